@@ -56,7 +56,7 @@ Units
      - one bit for each parent and each child ID
    * - Release step
      - ``release_step``
-     - returns a finished parent's IDs, reading its entry in free cycles of the write steering's port
+     - returns a finished parent's IDs, reading its entry when no host data frame waits or after a bounded wait
    * - Ring node and bridge
      - ``ring_node``, ``ring_bridge``
      - the register ring in the ``ring_clk`` domain and its handshake into the core
@@ -219,7 +219,11 @@ The latencies below count ``clk`` cycles from the edge that accepts the descript
      -
 
 Host write data read the parent entry in the same way (address in cycle 0, access in cycle 1, entry registered into a
-two-entry queue), and a copy stage then sends one target frame a cycle, primary then mirror, first part first.
+two-entry queue), and a copy stage then sends one target frame a cycle, primary then mirror, first part first. The
+parent table's read port serves the head host data frame whenever one waits, accepted or not, and the release step
+when none waits or once the release step has waited its bound of three cycles. The table's address and enable so depend
+only on the link's valid flag and registered state, not on the accept decision; the read data are used only after an
+accepted read or a grant.
 
 The command bound is 10 cycles and the return bound is 8, so each path keeps 2 cycles for register stages that
 placement may need. A queue adds no cycle when it is empty.

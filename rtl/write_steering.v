@@ -72,11 +72,16 @@ module write_steering (
     assign data_ready = room && !yield;
 
     wire accept = data_valid && data_ready;
-    wire steering_read = accept && epoch_match;
 
-    assign release_read_grant = release_read_request && !steering_read;
-    assign parent_read_enable = steering_read || release_read_grant;
-    assign parent_read_address = steering_read ? rx_id[8:0] : release_read_parent;
+    // The port goes to the release step when no frame waits or once it has waited its bound;
+    // otherwise the head frame reads its parent entry, accepted or not. The choice uses only the
+    // link's valid and registered state, so the table's address and enable are not behind the
+    // room and epoch decisions. A frame is accepted only when the release step does not hold the
+    // port (data_ready is low on a yield), and read data are used only after an accepted read or
+    // a grant, so a read that is not accepted changes nothing.
+    assign release_read_grant = release_read_request && (yield || !data_valid);
+    assign parent_read_enable = data_valid || release_read_request;
+    assign parent_read_address = release_read_grant ? release_read_parent : rx_id[8:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
