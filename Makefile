@@ -139,11 +139,23 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(patsubst $(CURDIR)/%,%,$(BUILD)) --out $(SIGNOFF_OUT)
 
-# Setup and hold fixes on the routed design, routed again where they touch it. It times on the
-# parasitics of the last sign-off run where they exist.
-export ECO_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
-eco: $(BUILD)/eco.gds
-$(BUILD)/eco.odb: $(BUILD)/final.odb flow/eco.tcl
+# Setup and hold fixes on the routed design, routed again where they touch it, written as the
+# final database of a build of its own (ECO_BUILD) that sign-off reads with -D build=ECO_BUILD.
+# It times on the parasitics of a sign-off run of the build it starts from (ECO_SPEF_DIR) where
+# they exist, else on its own extraction.
+ECO_BUILD ?= $(BUILD)/eco
+export ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+eco: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/common.tcl
+	@mkdir -p $(ECO_BUILD)/logs
+	ln -sf $(BUILD)/synth.v $(ECO_BUILD)/synth.v
+	cd $(DESIGN_ROOT) && ECO_FROM=$(BUILD)/final.odb RESULTS=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/eco.log $(FLOW_DIR)/eco.tcl > /dev/null 2> $(ECO_BUILD)/logs/eco.err \
+		|| { tail -n 20 $(ECO_BUILD)/logs/eco.log; cat $(ECO_BUILD)/logs/eco.err; exit 1; }
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(ECO_BUILD)/final.def $@ $(TOP) > $(ECO_BUILD)/logs/final_stream.log \
+		|| { tail -n 20 $(ECO_BUILD)/logs/final_stream.log; exit 1; }
+	@tail -n 1 $(ECO_BUILD)/logs/final_stream.log
 
 # Hand-off views, with each timing model and SPEF written in a session of its own corner
 VIEWS := $(CURDIR)/build/views

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 set ::clock_tree_built 1
-load_stage $results/final.odb
+load_stage $::env(ECO_FROM)
 set block [ord::get_db_block]
 
 # Time on sign-off's parasitics where a run left them, else extract afresh
@@ -85,8 +85,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $results/eco.odb
-write_def $results/eco.def
+write_db $results/final.odb
+write_def $results/final.def
 
 # Time the result on fresh parasitics
 extract_both_corners $results/eco.spef

@@ -34,6 +34,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 
+# Legalizing the repair's cells and routing the moved nets again cost setup in the second pass
+# (-0.504 ns before the repair, -0.745 ns after it and the antenna diodes). Repair once more on the
+# legalized and routed state, then legalize and route the changed nets again.
+estimate_parasitics -global_routing
+report_timing_summary groute_legalized
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+set_dont_use $delay_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_second.rpt
+
 # Protect long nets from antenna charge with diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose

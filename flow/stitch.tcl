@@ -126,6 +126,59 @@ proc serpentine {items north} {
     return [lindex $best 1]
 }
 
+# The clock gate, or the clock port, that feeds a flop's clock pin through buffers and inverters
+proc clock_group {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            return [plain [$inst getName]]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return none
+}
+
+# Order a half column group by group: the groups in a serpentine of their centres, and the flops
+# of each group in a serpentine of their own. Flops of one clock gate then follow each other, so
+# that few shift paths run between branches of the tree that are clocked apart and need hold cells.
+proc grouped_serpentine {items north} {
+    set groups [dict create]
+    foreach item $items {
+        dict lappend groups [clock_group [[lindex $item 2] findITerm CLK]] $item
+    }
+    set centres {}
+    dict for {group members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 0]}]
+            set sum_y [expr {$sum_y + [lindex $member 1]}]
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group 0]
+    }
+    set order {}
+    foreach centre [serpentine $centres $north] {
+        lappend order {*}[serpentine [dict get $groups [lindex $centre 2]] $north]
+    }
+    incr ::group_count [dict size $groups]
+    return $order
+}
+set group_count 0
+
 # Cut each clock's flops into columns of equal length from west to east. Each chain runs north
 # through the west half of its column and back south through the east half, so that both of
 # its ends lie near the south edge, where the scan pins are.
@@ -155,8 +208,8 @@ dict for {clock count} $chains_of {
     }
     foreach items [dict values $columns] {
         set half [expr {[llength $items] / 2}]
-        set order [concat [serpentine [lrange $items 0 [expr {$half - 1}]] 1] \
-            [serpentine [lrange $items $half end] 0]]
+        set order [concat [grouped_serpentine [lrange $items 0 [expr {$half - 1}]] 1] \
+            [grouped_serpentine [lrange $items $half end] 0]]
         set chain {}
         foreach item $order {
             set inst [lindex $item 2]
@@ -172,6 +225,7 @@ dict for {clock count} $chains_of {
 if {[llength $chains] != $chain_count} {
     utl::error FLW 63 "[llength $chains] chains formed, not $chain_count"
 }
+puts "chains formed from $group_count runs of flops under one clock gate or port each"
 
 # Find where the scan enable leaves its input buffer
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -113,3 +113,19 @@ file give the cause and the fix for the runs that decided something.
      - 6 router markers (19th iteration)
      -
      - :doc:`first_pass`
+   * - third pass (write steering port, chains within gate groups), clock tree
+     - clock tree
+     - +0.049 (0)
+     - +0.122 / +0.083
+     -
+     -
+     - 2,733,222
+     - :doc:`third_pass`
+   * - third pass, global route with two repair rounds
+     - global route
+     - -0.008 (-0.008)
+     - +0.198 / +0.061
+     - 0
+     -
+     - 2,748,191
+     - :doc:`third_pass`

@@ -107,8 +107,8 @@ first attempt had been ended with the job that ran it. It converged as the first
 
 At 6 markers after nineteen iterations (5.07 m of wire, Metal2 1.44 m, Metal3 1.94 m) the session ended,
 with the router still iterating and the antenna rounds, fill and extraction still to come, and the run ended
-with it. So there is still no routed database, GDS or sign-off run of the
-current netlist.
+with it. It was started once more from the same database and stopped again in its first iteration, when the
+write steering RTL changed (:doc:`third_pass`), so the second pass left no routed database, GDS or sign-off run.
 
 What failed or went unchecked
 -----------------------------

@@ -1,0 +1,93 @@
+Third pass: parent table port, chains within clock gate groups, second repair at global route
+============================================================================================
+
+The third pass starts from synthesis of commit ``a601ef0`` and runs the whole back end in ``build/be/pass3``
+(``make BUILD=build/be/pass3 place groute final``, 8 threads). It carries three changes, each taken from the
+reports of the second pass (:doc:`first_pass`). The second pass's detailed route was stopped when the RTL
+changed, since a layout of the old netlist would fail the equivalence and gate-level checks of sign-off.
+
+Parent table read port (RTL)
+----------------------------
+
+The second pass's worst path after global route ran from the host link's queue count through the room, yield
+and epoch decisions of write steering to the parent table's read address, against an SRAM clock 1.6 ns ahead
+of the launching register::
+
+    u_link_hi/count[2]_reg/CLK                     4.050
+    ... nor3 (valid), o21ai, xnor2, nand3, nor4 (epoch match), nand2 (accept), mux2 ...
+    u_parent_table_lo/u_sram/A_ADDR[1]            11.860
+    slack (VIOLATED)                              -0.745
+
+Write steering now gives the read port to the head host data frame whenever one waits, accepted or not, and
+to the release step when none waits or once it has waited its bound of three cycles (the bound is unchanged).
+The address and enable then depend only on the link's valid flag and the registered wait count. A frame is
+accepted only in a cycle in which the release step does not hold the port, and the read data are used only
+after an accepted read or a grant, so an extra read changes nothing. ``signoff run --only
+lock,design,bench,coverage,mutants`` at ``a601ef0``: bench 10 of 10, throughput 4.00 cycles per command, lines
+98.4%, branches 96.9%, mutants 27 of 30 and 19 of 20. ``--only gatesim`` on this pass's synthesized netlist:
+10 of 10 runs from four starts (the routed netlist item is open until the pass is routed).
+
+Scan chains within clock gate groups (flow)
+-------------------------------------------
+
+In the second pass 3,300 of the 5,548 hold cells of the first pass's tree sat on scan data pins, where a chain
+stepped from a register of one clock gate to a neighbour of another, clocked up to 0.9 ns apart. At global route
+of the second pass the worst slow-corner hold misses were still such steps, for example::
+
+    to_data[50]_reg/CLK              3.232   (port register)
+    u_child_id_list/list_count[5]_reg/CLK      4.110
+    u_child_id_list/list_count[5]_reg/SCD      slack -0.327
+
+``flow/stitch.tcl`` now orders each half column by clock gate: the groups in a serpentine of their centres, and
+the flops of each group in a serpentine of their own. The chains keep their columns, lengths (647 to 648 flops
+on ``clk``, 143 on ``ring_clk``) and synchronizer pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass
+     - Third pass
+   * - runs of one clock gate along the chains
+     - not counted
+     - 1,231
+   * - scan wire, Manhattan estimate (um)
+     - 192,352
+     - 546,303
+   * - hold cells after the clock tree
+     - 4,395 (71,769 um2)
+     - 2,258 (36,872 um2)
+   * - design area after the clock tree (um2)
+     - 2,763,679
+     - 2,733,222
+   * - global route wire (um)
+     - 6,229,612
+     - 6,730,070
+
+The chains now cost 0.35 m more wire, which global route absorbed without overflow; the hold cells and their area
+halved.
+
+Second repair at global route (flow)
+------------------------------------
+
+In the second pass, repair at global route reported its last setup slack as +0.032 ns, yet the stage ended at
+-0.745 ns once the 139 hold cells were legalized and the moved nets routed again. ``flow/groute.tcl`` now times
+the legalized and routed state, repairs setup and hold once more, and legalizes and routes the changed nets
+again before the antenna diodes. The third pass at global route, slow setup and hold at both corners (ns)::
+
+    before repair          slow setup -1.188 (TNS -35.416)   hold slow -0.062   fast -0.203
+    after first repair     slow setup +0.062 (TNS 0)         hold slow +0.046   fast -0.437
+    after second repair    slow setup -0.008 (TNS -0.008)    hold slow +0.198   fast +0.061
+
+Before repair the worst path was the carry of the extent's physical address from band A to the splitter in band
+B: the extent register's ``sg13g2_sdfrbpq_1`` drove 0.255 pF (1.49 ns) and two ``sg13g2_buf_1`` placement
+buffers drove 0.18 to 0.20 pF each (0.8 to 0.9 ns), ahead of the 25-bit add. Repair sized and buffered these
+wires. The second round inserted 308 hold cells and 6 setup buffers. Detailed routing was started from this
+database, with setup 8 ps short at global route, which the tool notes put about 0.6 ns below the extracted
+figure in this kit.
+
+What is not done yet
+--------------------
+
+- The scan chain checks (``make check-scan-cases``) and the shift simulation have to run on this pass's chains.
+- Detailed route, fill, GDS and the whole sign-off run of this pass follow in this record once they finish.
