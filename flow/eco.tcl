@@ -7,9 +7,16 @@ set block [ord::get_db_block]
 
 # Time on sign-off's parasitics where a run left them, else extract afresh
 set spef_dir $::env(ECO_SPEF_DIR)
-set spefs [dict create slow $spef_dir/slow_1p08V_125C.spef fast $spef_dir/fast_1p32V_m40C.spef]
-if {[file exists [dict get $spefs slow]] && [file exists [dict get $spefs fast]]} {
+set spefs [dict create]
+foreach corner {slow fast} {
+    set found [glob -nocomplain -directory $spef_dir *${corner}*.spef]
+    if {[llength $found] == 1} {
+        dict set spefs $corner [lindex $found 0]
+    }
+}
+if {[dict size $spefs] == 2} {
     dict for {corner path} $spefs {
+        puts "timing the $corner corner on $path"
         read_spef -corner $corner $path
     }
 } else {

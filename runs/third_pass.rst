@@ -65,7 +65,8 @@ on ``clk``, 143 on ``ring_clk``) and synchronizer pairs.
      - 6,730,070
 
 The chains now cost 0.35 m more wire, which global route absorbed without overflow; the hold cells and their area
-halved.
+halved. The two passes also differ in the write steering change and in their placement, so the figures compare
+the passes, not the stitching order alone.
 
 Second repair at global route (flow)
 ------------------------------------
@@ -89,5 +90,7 @@ figure in this kit.
 What is not done yet
 --------------------
 
-- The scan chain checks (``make check-scan-cases``) and the shift simulation have to run on this pass's chains.
+- On this pass's stitched database, ``make check-floorplan`` passed all 13 checks, each of the three broken chains
+  of ``make check-scan-cases`` failed at the item that it names, and ``make scan-sim`` shifted the flush pattern
+  through all 16 chains (16 passed, 0 failed). The shift simulation of the routed netlist is still to run.
 - Detailed route, fill, GDS and the whole sign-off run of this pass follow in this record once they finish.
