@@ -65,8 +65,8 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl
 
 $(BUILD)/%.odb: flow/common.tcl $(wildcard $(DESIGN_ROOT)/constraints/*.sdc)
 	@mkdir -p $(LOGS)
-	cd $(DESIGN_ROOT) && $(OPENROAD) -log $(LOGS)/$*.log $(FLOW_DIR)/$*.tcl > /dev/null 2> $(LOGS)/$*.err \
-		|| { tail -n 20 $(LOGS)/$*.log; cat $(LOGS)/$*.err; exit 1; }
+	cd $(DESIGN_ROOT) && $(OPENROAD) -log $(LOGS)/$*.log $(FLOW_DIR)/$*.tcl > $(LOGS)/$*.out 2> $(LOGS)/$*.err \
+		|| { tail -n 20 $(LOGS)/$*.log; tail -n 5 $(LOGS)/$*.out; cat $(LOGS)/$*.err; exit 1; }
 	@grep -hE '^\[(WARNING|ERROR)' $(LOGS)/$*.log | sort | uniq -c | sort -rn | head -20 || true
 
 # Rerun one stage from the database that the stage before it left
@@ -150,8 +150,8 @@ $(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/common.tcl
 	@mkdir -p $(ECO_BUILD)/logs
 	ln -sf $(BUILD)/synth.v $(ECO_BUILD)/synth.v
 	cd $(DESIGN_ROOT) && ECO_FROM=$(BUILD)/final.odb RESULTS=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports \
-		$(OPENROAD) -log $(ECO_BUILD)/logs/eco.log $(FLOW_DIR)/eco.tcl > /dev/null 2> $(ECO_BUILD)/logs/eco.err \
-		|| { tail -n 20 $(ECO_BUILD)/logs/eco.log; cat $(ECO_BUILD)/logs/eco.err; exit 1; }
+		$(OPENROAD) -log $(ECO_BUILD)/logs/eco.log $(FLOW_DIR)/eco.tcl > $(ECO_BUILD)/logs/eco.out 2> $(ECO_BUILD)/logs/eco.err \
+		|| { tail -n 20 $(ECO_BUILD)/logs/eco.log; tail -n 5 $(ECO_BUILD)/logs/eco.out; cat $(ECO_BUILD)/logs/eco.err; exit 1; }
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py
 	$(PYTHON_EXE) flow/stream.py $(ECO_BUILD)/final.def $@ $(TOP) > $(ECO_BUILD)/logs/final_stream.log \
 		|| { tail -n 20 $(ECO_BUILD)/logs/final_stream.log; exit 1; }

@@ -87,10 +87,40 @@ wires. The second round inserted 308 hold cells and 6 setup buffers. Detailed ro
 database, with setup 8 ps short at global route, which the tool notes put about 0.6 ns below the extracted
 figure in this kit.
 
+Detailed route
+--------------
+
+The first detailed route of this pass (``flow/route.tcl`` at commit ``703a282``, 8 threads, from 22:31 to
+00:00 before it was stopped for the change below) converged as the second pass had::
+
+    Number of violations = 46338, 23414, 21452, 1584, 517, 259, 107, 51, 17, 17, 11, 11, 4, 4, ... 4 (24th)
+
+From the 12th iteration on it held 4 markers, each iteration taking 3 to 4 minutes on the whole die. All four
+were Metal2 spacing at one spot of the middle channel, between a clock net of the register tables' tree, which
+carries the tree's non-default rule of double spacing, and two signal nets::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_1_0_0_u_registers\/g_table\[3\].target_clk net:_08970_
+        bbox = (993.2200, 2171.2550) - (993.2800, 2171.5450) on Layer Metal2
+
+The stage was changed (commit ``f2aab4b``) to stop after 15 iterations and route the marked nets once more from their guides,
+without their non-default rule. Run again from the same global route, it reached the same 4 markers; the two
+rounds of routing the marked nets again left 6, because the clock net's name was read without its escapes and
+so kept its rule, and only the two signal nets moved. Three antenna rounds then took the antenna violations from
+99 to 7 to 1, and 1 net was left (``net27409``, at ``_55238_/A1``). The stage then ended with exit status 1 after
+its last report line and before its last message, with nothing on its error output, and make deleted the
+database that it had begun to write. The cause was not found: the OpenROAD session's own output went to
+``/dev/null`` in that recipe.
+
+The stage now stops after the 12th iteration, writes ``route_detailed.odb`` before the antenna rounds, and
+leaves the marked nets to the ECO stage, which routes each net that a marker names again without its
+non-default rule. A rerun from the same global route with that script was started at 02:11 with its output kept.
+
 What is not done yet
 --------------------
 
 - On this pass's stitched database, ``make check-floorplan`` passed all 13 checks, each of the three broken chains
   of ``make check-scan-cases`` failed at the item that it names, and ``make scan-sim`` shifted the flush pattern
   through all 16 chains (16 passed, 0 failed). The shift simulation of the routed netlist is still to run.
-- Detailed route, fill, GDS and the whole sign-off run of this pass follow in this record once they finish.
+- Fill, GDS, extraction and the whole sign-off run of this pass; the scan shift simulation and the gate-level
+  runs of the routed netlist; the grid maps from sign-off's ir results.
