@@ -9,11 +9,12 @@ response. It holds about 54,000 standard cells after synthesis and twelve SRAM m
 ![Layout](doc/layout.png)
 
 The block is not signed off. The RTL, bench, protocol models, constraints and the flow through placement are complete
-and checked in CI. Scan stitching, the clock tree and global routing have run on the full design. Detailed routing
-of the second back-end pass reached 6 router markers and did not finish, so there is no routed database or GDS
-of the current netlist yet. No whole `signoff run` has been
-made yet, so timing with extracted parasitics, power, static IR drop, DRC and LVS are still open (see
-`signoff/pending`). The picture shows the second pass after global routing (`runs/first_pass.rst`).
+and checked in CI. The third back-end pass (`runs/third_pass.rst`) has taken the current netlist through scan
+stitching, the clock tree and global routing with setup 8 ps short and hold met at both corners, and through
+detailed routing to 4 router markers at one spot; its route stage then ended without a database, and a rerun of
+that stage is recorded there. No whole `signoff run` has been made yet, so timing with extracted parasitics,
+power, static IR drop, DRC and LVS are still open (see `signoff/pending`). The picture shows the second pass after
+global routing (`runs/first_pass.rst`).
 
 ## Targets and results
 
@@ -22,19 +23,27 @@ made yet, so timing with extracted parasitics, power, static IR drop, DRC and LV
 | Command throughput | at most 4.0 cycles per command | 4.00 | bench `test=throughput`, `signoff run --only bench,gatesim` at `024531b` | met on RTL and synthesized netlist |
 | Command latency, no contention | first child within 10 cycles | at most 8 | bench, every run, same run | met |
 | Return latency, no contention | within 8 cycles | at most 6 | bench, every run, same run | met |
-| Bench | every run passes | 10 of 10 on RTL, 10 of 10 on the synthesized netlist from 4 starts | same run | met; routed netlist not yet run |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` at `2f85c83` | met |
-| Coverage | 90% lines and branches | 98.5% lines, 97.1% branches | `signoff run --only coverage` at `2f85c83` | met |
-| Cells | about 31,000 planned, 62,000 locked ceiling | 41,628 logic cells (53,984 with ABC buffers) | `signoff run --only size` at `024531b` | within the ceiling, 34% over the plan (`runs/trial_synthesis.rst`) |
+| Bench | every run passes | 10 of 10 on RTL, 10 of 10 on the synthesized netlist from 4 starts | `signoff run --only lock,design,bench,coverage,mutants` at `a601ef0`; `--only gatesim` on the third pass's netlist | met; routed netlist not yet run |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` at `a601ef0` | met |
+| Coverage | 90% lines and branches | 98.4% lines, 96.9% branches | `signoff run --only coverage` at `a601ef0` | met |
+| Cells | about 31,000 planned, 62,000 locked ceiling | 41,792 logic cells (54,222 with ABC buffers) | `make place` and `signoff run --only size` on the third pass at `a601ef0` | within the ceiling, 35% over the plan (`runs/trial_synthesis.rst`) |
 | Outline | 3:4 at 50% utilization | 1,975.68 x 2,634.24 um, 49.9% | `make test` at `1f4a116` | met |
 | Edges, halos, layers, taps | as specified | 13 of 13 floorplan checks pass once stitched | `make check-floorplan` on the stitched depth-1 database, scripts at `52756bd` | met |
-| Setup, slow corner, 8.51 ns | WNS at least 0 | +0.062 ns placed (ideal clocks), +0.047 ns after the clock tree, -0.745 ns after global route | `make place` at `1f4a116`; second pass at `3a7346e` | open |
-| Hold, slow and fast | WNS at least 0 | +0.059 / +0.015 ns after the clock tree, -0.327 / -0.168 ns after global route | second pass at `3a7346e` | open |
-| Scan | 16 chains, full scan | 16 chains stitched (15 of 647 to 648 flops, ring_clk flops on chain 15), shift simulation passes | `make stitch scan-sim` on the depth-1 netlist, scripts at `52756bd` | met before routing |
+| Setup, slow corner, 8.51 ns | WNS at least 0 | +0.036 ns placed (ideal clocks), +0.049 ns after the clock tree, -0.008 ns after global route | third pass at `703a282` (`runs/third_pass.rst`) | open |
+| Hold, slow and fast | WNS at least 0 | +0.122 / +0.083 ns after the clock tree, +0.198 / +0.061 ns after global route | third pass at `703a282` | open until extracted |
+| Scan | 16 chains, full scan | 16 chains stitched within clock gate groups (15 of 647 to 648 flops, ring_clk flops on chain 15), shift simulation passes | `make stitch check-floorplan check-scan-cases scan-sim` on the third pass at `703a282` | met before routing |
 | Memory BIST | all twelve SRAMs | passes on RTL and synthesized netlist (`test=bist`) | `024531b` | routed netlist not yet run |
 | Static IR drop | 1.6% at the workload's power | 11 mV (0.9%) estimated by hand | `doc/specification.rst` | open, not measured |
 | Electromigration | under 70% of the DC limit | at most about 10% estimated by hand | `doc/specification.rst` | open, not measured |
-| Detailed route, DRC, LVS | clean | router at 6 markers, unfinished; DRC and LVS not run | second pass at `3a7346e` | open |
+| Detailed route, DRC, LVS | clean | 4 router markers from the 12th iteration, 1 antenna net, database lost at the stage's end; DRC and LVS not run | third pass at `f2aab4b` | open |
+
+## RTL freeze
+
+The RTL is frozen at commit `a601ef0`. Its last change gave the parent table's read port to write steering and
+the release step by the link's valid flag and a registered wait count, for the worst path of the second pass
+(`runs/third_pass.rst`). With it, the third pass came within 8 ps of setup at global route, and the paths that
+remained were repaired by the flow. A later RTL change needs a reason from a report, a review or a failing test,
+and is listed with it in `runs/`.
 
 ## Building
 
@@ -46,7 +55,8 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis to placement with the floorplan check, its bad cases and the early sign-off |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid and placement into `build/flow/` |
-| `make stitch cts route final` | scan stitching, clock tree, routing, fill and GDS |
+| `make stitch cts groute route final` | scan stitching, clock tree, global and detailed routing, fill and GDS |
+| `make eco` | setup and hold fixes and the router's marked nets on the routed database, as a build of its own |
 | `make signoff` | the whole sign-off run on the routed database |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
