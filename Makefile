@@ -169,5 +169,15 @@ views: $(BUILD)/final.gds flow/views.tcl
 	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 	@ls -l $(VIEWS)
 
+# The layout picture doc/layout.png, drawn from a database of this build (the final one unless
+# PICTURE_ODB names another)
+PICTURE_ODB ?= $(BUILD)/final.odb
+.PHONY: picture
+picture:
+	@mkdir -p $(BUILD)/picture
+	ODB=$(PICTURE_ODB) DEF=$(BUILD)/picture/layout.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/picture/write_def.log
+	$(PYTHON_EXE) flow/stream.py $(BUILD)/picture/layout.def $(BUILD)/picture/layout.gds $(TOP) > $(BUILD)/picture/stream.log
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture/layout.gds doc/layout.png 800
+
 clean-flow:
 	rm -rf $(BUILD)

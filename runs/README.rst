@@ -129,3 +129,11 @@ file give the cause and the fix for the runs that decided something.
      -
      - 2,748,191
      - :doc:`third_pass`
+   * - third pass, detailed route, rerun stopped after the 12th iteration
+     - detailed route (checkpoint before the antenna rounds)
+     -
+     -
+     - 0
+     - 4 router markers
+     -
+     - :doc:`third_pass`

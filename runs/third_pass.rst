@@ -114,7 +114,16 @@ database that it had begun to write. The cause was not found: the OpenROAD sessi
 
 The stage now stops after the 12th iteration, writes ``route_detailed.odb`` before the antenna rounds, and
 leaves the marked nets to the ECO stage, which routes each net that a marker names again without its
-non-default rule. A rerun from the same global route with that script was started at 02:11 with its output kept.
+non-default rule. Rerun from the same global route with that script (commit ``abb6c3d``), it reached
+the same markers in the same order and wrote ``route_detailed.odb`` after the 12th iteration (4 markers, 63
+minutes on 8 threads)::
+
+    Number of violations = 46338, 23414, 21452, 1584, 517, 259, 107, 51, 17, 17, 11, 11, 4
+
+``doc/layout.png`` is this checkpoint, drawn by ``make picture PICTURE_ODB=.../route_detailed.odb``. It shows the
+logic packed into the middle of bands B and C and along the middle channel, with the east ends of both bands
+almost empty; the stuck spot lies in that channel. A lower placement density or a fence that spreads band B east
+is the next thing to try against the markers, together with a clock tree built without its non-default rule.
 
 What is not done yet
 --------------------

@@ -11,10 +11,11 @@ response. It holds about 54,000 standard cells after synthesis and twelve SRAM m
 The block is not signed off. The RTL, bench, protocol models, constraints and the flow through placement are complete
 and checked in CI. The third back-end pass (`runs/third_pass.rst`) has taken the current netlist through scan
 stitching, the clock tree and global routing with setup 8 ps short and hold met at both corners, and through
-detailed routing to 4 router markers at one spot; its route stage then ended without a database, and a rerun of
-that stage is recorded there. No whole `signoff run` has been made yet, so timing with extracted parasitics,
-power, static IR drop, DRC and LVS are still open (see `signoff/pending`). The picture shows the second pass after
-global routing (`runs/first_pass.rst`).
+detailed routing to 4 router markers at one spot; its first route stage ended without a database, and the rerun
+kept a routed checkpoint with the same 4 markers. No whole `signoff run` has been made yet, so timing with extracted parasitics,
+power, static IR drop, DRC and LVS are still open (see `signoff/pending`). The picture shows the third pass after
+detailed routing, at the rerun's checkpoint before the antenna rounds (`route_detailed.odb`, 4 router markers),
+drawn by `flow/picture.py` (`runs/third_pass.rst`).
 
 ## Targets and results
 
