@@ -2,7 +2,6 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 load_stage $results/groute.odb
-set block [ord::get_db_block]
 
 if {![grt::have_routes]} {
     utl::error FLW 40 "groute.odb holds no global routes"
