@@ -175,7 +175,7 @@ PICTURE_ODB ?= $(BUILD)/final.odb
 .PHONY: picture
 picture:
 	@mkdir -p $(BUILD)/picture
-	ODB=$(PICTURE_ODB) DEF=$(BUILD)/picture/layout.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/picture/write_def.log
+	ODB=$(PICTURE_ODB) DEF=$(BUILD)/picture/layout.def $(OPENROAD) scripts/write_netlist.tcl > $(BUILD)/picture/write_def.log
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/picture/layout.def $(BUILD)/picture/layout.gds $(TOP) > $(BUILD)/picture/stream.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture/layout.gds doc/layout.png 800
 
