@@ -126,7 +126,8 @@ gds: $(BUILD)/final.gds
 
 $(BUILD)/cts.odb: $(BUILD)/$(CTS_FROM).odb flow/cts.tcl flow/clock_report.tcl
 $(BUILD)/groute.odb: $(BUILD)/cts.odb flow/groute.tcl
-$(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl
+$(BUILD)/route_detailed.odb: $(BUILD)/groute.odb flow/route_detailed.tcl
+$(BUILD)/route.odb: $(BUILD)/route_detailed.odb flow/route.tcl
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl flow/clock_report.tcl
 
 $(BUILD)/%.gds: $(BUILD)/%.odb flow/stream.py

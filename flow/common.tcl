@@ -8,6 +8,48 @@ set_thread_count $::env(THREADS)
 
 set halo 10.0
 
+# Put every pin box of the block on the manufacturing grid, the grid that the kit's DRC deck checks.
+# A box off the grid is drawn again as a new pin of the same port, rounded outwards.
+proc snap_pins_to_grid {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    if {$grid <= 1} {
+        return 0
+    }
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set boxes {}
+            set off 0
+            foreach box [$pin getBoxes] {
+                set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                foreach value $coords {
+                    if {$value % $grid} {
+                        set off 1
+                    }
+                }
+                lappend boxes [list [$box getTechLayer] $coords]
+            }
+            if {!$off} {
+                continue
+            }
+            set status [$pin getPlacementStatus]
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $bterm]
+            foreach box $boxes {
+                lassign $box layer coords
+                lassign $coords x0 y0 x1 y1
+                odb::dbBox_create $pin $layer [expr {$x0 / $grid * $grid}] [expr {$y0 / $grid * $grid}] \
+                    [expr {($x1 + $grid - 1) / $grid * $grid}] [expr {($y1 + $grid - 1) / $grid * $grid}]
+            }
+            $pin setPlacementStatus $status
+            incr moved
+        }
+    }
+    puts "pins put on the ${grid}-unit manufacturing grid: $moved"
+    return $moved
+}
+
 # Read the timing views of both corners
 proc load_timing {} {
     define_corners slow fast

@@ -9,6 +9,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# Databases from a floorplan of before the taps were snapped hold tap pins off the 5 nm grid
+snap_pins_to_grid
+
 # Write the database and the DEF before extraction, which drops the router's patches
 write_db $results/final.odb
 write_def $results/final.def

@@ -84,6 +84,7 @@ foreach net_name {VSS VDD} {
         puts [format "tap %s %d at %.2f %.2f" $net_name $tap $x [expr {[$strap yMin] / double($units)}]]
     }
 }
+snap_pins_to_grid
 
 # Stop on a supply that does not reach every cell and macro
 foreach net_name {VDD VSS} {

@@ -1,17 +1,7 @@
-# Detailed route
+# Antenna repair on the detailed route, then route again where the diodes went in
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage $results/groute.odb
-
-if {![grt::have_routes]} {
-    utl::error FLW 40 "groute.odb holds no global routes"
-}
-
-# The router stops after its 12th iteration. In the second and third passes it reached 6 and 4 markers
-# by the 12th to 19th iteration and then held them for every later one, each of which took 3 to 4
-# minutes on the whole die. Routing the marked nets once more from their guides (the third pass, two
-# rounds) took the 4 markers to 6, so what is left goes to the ECO stage.
-set end_iter 12
+load_stage $results/route_detailed.odb
 
 # Markers in a router report
 proc marker_count {report} {
@@ -21,18 +11,13 @@ proc marker_count {report} {
     return [regexp -all -line {^violation type} [exec cat $report]]
 }
 
-# Route on the global guides, signals on Metal2 to Metal5 as load_stage set them
+# Each round inserts diodes at the nets that still break the antenna rules and routes again; a round
+# on the whole die takes about 20 minutes (third pass: 99 violations, then 7 or 8, then 1).
 set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_options -droute_end_iter $end_iter
-puts "router markers after the first route: [marker_count $reports/route_drc.rpt]"
-
-# Keep the routed state before the antenna rounds
-write_db $results/route_detailed.odb
-
-# Mend what the routed wires still break of the antenna rules, and route again
 for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/route_antenna_$round.txt]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_route {*}$route_options -droute_end_iter 8
+    puts "router markers after antenna round $round: [marker_count $reports/route_drc.rpt]"
 }
 check_antennas -report_file $reports/route_antenna.txt
 
