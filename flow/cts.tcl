@@ -28,13 +28,11 @@ if {$sram_plan eq "early"} {
     }
 }
 
-# Build the tree. Liberty's fanout limit of 8 binds the leaves and every buffer. The tree's nets take the
-# LEF's own spacing: in the third pass the tool's default rule of double spacing on the upper levels left
-# the router's last 4 markers, all Metal2 spacing against one such net in the middle channel.
+# Build the tree. Liberty's fanout limit of 8 binds the leaves and every buffer.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
-    -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+    -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 
 set_propagated_clock [all_clocks]

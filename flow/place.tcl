@@ -37,11 +37,8 @@ puts "scan pins not stitched yet: [dict size $unstitched]"
 # Buffer every port that switches
 buffer_ports -inputs -outputs
 
-# Spread the cells without the pins, then place the pins beside their logic. The cells fill about 35% of
-# the core outside the macros. At a target density of 0.60 (third pass) they packed into the middle of
-# bands B and C and along the middle channel, where the router's last markers sat, and left the east ends of
-# both bands almost empty; 0.50 spreads them further.
-set density 0.50
+# Spread the cells without the pins, then place the pins beside their logic
+set density 0.60
 global_placement -skip_io -density $density
 
 # Share each tie cell among up to eight nearby loads, the kit's fanout limit.
