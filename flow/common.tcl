@@ -50,16 +50,18 @@ proc snap_pins_to_grid {} {
     return $moved
 }
 
-# Read the timing views of both corners
+# Read the timing views of the corners in TIMING_CORNERS (slow and fast unless a stage asks for typ too)
+proc timing_corners {} {
+    return [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : "slow fast"}]
+}
 proc load_timing {} {
-    define_corners slow fast
-    read_liberty -corner slow $::env(STDCELL_SLOW_LIB)
-    read_liberty -corner fast $::env(STDCELL_FAST_LIB)
-    foreach lib $::env(MACRO_SLOW_LIBS) {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $::env(MACRO_FAST_LIBS) {
-        read_liberty -corner fast $lib
+    define_corners {*}[timing_corners]
+    foreach corner [timing_corners] {
+        set key [string toupper $corner]
+        read_liberty -corner $corner $::env(STDCELL_${key}_LIB)
+        foreach lib $::env(MACRO_${key}_LIBS) {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -74,18 +76,46 @@ proc load_constraints {} {
     }
 }
 
+# Give each cut layer the resistance a cut that the technology LEF gives it. The platform's RC file sets
+# the vias to a tenth of that (2 ohm against 20 for Via1 to Via4), which also goes into the database and
+# so into the flow's own extraction, while sign-off extracts with the LEF's values.
+proc set_cut_resistance_from_lef {} {
+    set layer ""
+    set cut 0
+    set count 0
+    foreach line [split [exec cat $::env(TECH_LEF)] \n] {
+        set line [string trim $line]
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            incr count
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 43 "no cut layer resistance found in $::env(TECH_LEF)"
+    }
+}
+
 # Set wire parasitics and routing layers
 proc load_parasitics {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_cut_resistance_from_lef
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
-# Extract with the flow's rules and annotate both corners from one SPEF
+# Extract with the flow's rules and annotate every corner from one SPEF
 proc extract_both_corners {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $spef
-    foreach corner {slow fast} {
+    foreach corner [timing_corners] {
         read_spef -corner $corner $spef
     }
 }
