@@ -50,6 +50,104 @@ proc snap_pins_to_grid {} {
     return $moved
 }
 
+# Clock leaves whose far sinks see a slow edge. In the third pass sign-off found 105 clock pins over its
+# 150 ps at the typical corner (386 ps worst), on leaf nets of gated clocks whose few registers lie far
+# apart (4 registers over 190 by 344 um on a 0.38 pF net), where the wire, not the driver, sets the edge.
+# Each such net keeps the sinks within 40 um of its driver; the others are grouped, farthest first, with
+# the free sinks within 30 um, and each group gets a buffer at its centre, fed from the net. The new
+# buffers are placed but not legalized. Slew is read at the slow corner on the parasitics loaded now.
+proc split_slow_clock_leaves {limit prefix} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set group_reach 30.0
+    set near_driver 40.0
+    set slow_nets [dict create]
+    set slow_pins 0
+    foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical {*/A_CLK */B_CLK}]] {
+        if {[get_property $pin slew_max] <= $limit} {
+            continue
+        }
+        incr slow_pins
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set slow_nets [$net getName] $net
+    }
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set split 0
+    set buffers 0
+    dict for {name net} $slow_nets {
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [iterm_xy $driver] dx dy
+        set far {}
+        foreach iterm $sinks {
+            lassign [iterm_xy $iterm] x y
+            lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+        }
+        set far [lsort -real -decreasing -index 0 $far]
+        set taken {}
+        set index 0
+        foreach seed $far {
+            lassign $seed distance sx sy seed_iterm
+            if {[dict exists $taken $seed_iterm] || $distance <= $near_driver} {
+                continue
+            }
+            set group {}
+            foreach other $far {
+                lassign $other - x y iterm
+                if {![dict exists $taken $iterm] && abs($x - $sx) + abs($y - $sy) <= $group_reach} {
+                    lappend group [list $x $y $iterm]
+                    dict set taken $iterm 1
+                }
+            }
+            set cx 0.0
+            set cy 0.0
+            foreach member $group {
+                set cx [expr {$cx + [lindex $member 0]}]
+                set cy [expr {$cy + [lindex $member 1]}]
+            }
+            set cx [expr {$cx / [llength $group]}]
+            set cy [expr {$cy / [llength $group]}]
+            set base [string map {/ _ \\ "" \[ _ \] _ . _} $name]
+            set buffer [odb::dbInst_create $block $master ${prefix}_${index}_$base]
+            set leaf [odb::dbNet_create $block ${prefix}_${index}_$base]
+            $leaf setSigType CLOCK
+            $buffer setLocation [expr {round($cx * $units)}] [expr {round($cy * $units)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $leaf
+            foreach member $group {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            incr index
+            incr buffers
+        }
+        if {$index} {
+            incr split
+        }
+    }
+    puts "clock pins over $limit ns (slow): $slow_pins on [dict size $slow_nets] nets, nets split: $split, leaf buffers: $buffers"
+    return $buffers
+}
+
+# Centre of the instance of a pin, in um
+proc iterm_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
 # Read the timing views of the corners in TIMING_CORNERS (slow and fast unless a stage asks for typ too)
 proc timing_corners {} {
     return [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : "slow fast"}]

@@ -40,103 +40,13 @@ proc snapshot {} {
 remove_fillers
 set before [snapshot]
 
-# Clock nets whose far sinks see a slow edge. In the third pass, sign-off found 105 clock pins over its
-# 150 ps at the typical corner (386 ps worst). They sit on leaf nets of gated clocks whose few registers
-# lie far apart (4 registers over 190 by 344 um on a 0.38 pF net), where the wire, not the driver, sets
-# the edge. Each such net keeps the sinks near its driver; the others are grouped by distance, and each
-# group gets a buffer at its centre, fed from the net.
-# The slow corner's slew is compared with 0.16 ns: on these wires it reads 1.17 times the typical
-# corner's (452 against 386 ps on the worst pin), so 0.16 ns slow is about 137 ps typical.
-set clock_slew_limit 0.16
-set group_reach 30.0
-set near_driver 40.0
-set units [$block getDbUnitsPerMicron]
-proc pin_xy {iterm} {
-    set box [[$iterm getInst] getBBox]
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-}
-set slow_nets [dict create]
-set slow_pins 0
-foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical {*/A_CLK */B_CLK}]] {
-    if {[get_property $pin slew_max] <= $clock_slew_limit} {
-        continue
-    }
-    incr slow_pins
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict set slow_nets [$net getName] $net
-}
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set split 0
-set leaf_buffers 0
-dict for {name net} $slow_nets {
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-            lappend sinks $iterm
-        }
-    }
-    if {$driver eq ""} {
-        continue
-    }
-    lassign [pin_xy $driver] dx dy
-    # Farthest sink first, each with the free sinks within reach of it
-    set far {}
-    foreach iterm $sinks {
-        lassign [pin_xy $iterm] x y
-        lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
-    }
-    set far [lsort -real -decreasing -index 0 $far]
-    set taken {}
-    set index 0
-    foreach seed $far {
-        lassign $seed distance sx sy seed_iterm
-        if {[dict exists $taken $seed_iterm] || $distance <= $near_driver} {
-            continue
-        }
-        set group {}
-        foreach other $far {
-            lassign $other - x y iterm
-            if {![dict exists $taken $iterm] && abs($x - $sx) + abs($y - $sy) <= $group_reach} {
-                lappend group [list $x $y $iterm]
-                dict set taken $iterm 1
-            }
-        }
-        set cx 0.0
-        set cy 0.0
-        foreach member $group {
-            set cx [expr {$cx + [lindex $member 0]}]
-            set cy [expr {$cy + [lindex $member 1]}]
-        }
-        set cx [expr {$cx / [llength $group]}]
-        set cy [expr {$cy / [llength $group]}]
-        set base [string map {/ _ \\ "" \[ _ \] _ . _} $name]
-        set buffer [odb::dbInst_create $block $buffer_master eco_leaf_${index}_$base]
-        set leaf [odb::dbNet_create $block eco_leaf_${index}_$base]
-        $leaf setSigType CLOCK
-        $buffer setLocation [expr {round($cx * $units)}] [expr {round($cy * $units)}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
-        foreach member $group {
-            set iterm [lindex $member 2]
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        incr index
-        incr leaf_buffers
-    }
-    if {$index} {
-        incr split
-    }
-}
-puts "clock pins over $clock_slew_limit ns (slow): $slow_pins on [dict size $slow_nets] nets, nets split: $split, leaf buffers: $leaf_buffers"
+# Clock leaves whose far sinks see a slow edge (sign-off holds clock pins to 150 ps at the typical
+# corner). The slow corner's slew is compared with 0.16 ns: on these wires it reads 1.17 times the typical
+# corner's (452 against 386 ps on the third pass's worst pin), so 0.16 ns slow is about 137 ps typical.
+global_route -start_incremental
+split_slow_clock_leaves 0.16 eco_leaf
 
 # Add electrical, setup and hold fixes, holding every other cell where it is
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */sg13g2_dlygate4sd3_1}]

@@ -20,10 +20,20 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/groute_
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 
+# Buffer the far groups of clock leaves that read slow on global-route parasitics (0.14 ns at the slow
+# corner, under the ECO stage's 0.16 since these parasitics are estimates), legalize and route them
+global_route -start_incremental
+split_slow_clock_leaves 0.14 leaf_split
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_leaves.rpt
+estimate_parasitics -global_routing
+
 # Repair on global-route parasitics, which the resizer routes again as it goes. Delay cells are
-# freed for hold only.
+# freed for hold only. Slew and capacitance keep 15% in hand: sign-off extracts 1.12 times the
+# nominal capacitance at the slow corner, and in the third pass it found 107 pins over 300 fF
+# that this repair had left within it.
 set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */sg13g2_dlygate4sd3_1}]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
