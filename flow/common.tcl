@@ -55,81 +55,72 @@ proc snap_pins_to_grid {} {
 # apart (4 registers over 190 by 344 um on a 0.38 pF net), where the wire, not the driver, sets the edge.
 # Each such net keeps the sinks within 40 um of its driver; the others are grouped, farthest first, with
 # the free sinks within 30 um, and each group gets a buffer at its centre, fed from the net. The new
-# buffers are placed but not legalized. Slew is read at the slow corner on the parasitics loaded now.
+# buffers are placed by the resizer but not legalized. Slew is read at the slow corner on the parasitics
+# loaded now.
+proc slow_clock_pins {limit} {
+    set pins {}
+    foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical {*/A_CLK */B_CLK}]] {
+        if {[get_property $pin slew_max] > $limit} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
 proc split_slow_clock_leaves {limit prefix} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set group_reach 30.0
-    set near_driver 40.0
+    # The resizer legalizes each new buffer through the detailed placer, whose grid a first
+    # detailed_placement sets up (without it OpenROAD stopped with a floating point exception)
+    detailed_placement
     set slow_nets [dict create]
     set slow_pins 0
-    foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical {*/A_CLK */B_CLK}]] {
-        if {[get_property $pin slew_max] <= $limit} {
-            continue
-        }
+    foreach pin [slow_clock_pins $limit] {
         incr slow_pins
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        dict set slow_nets [$net getName] $net
+        set net [get_nets -of_objects $pin]
+        dict set slow_nets [get_full_name $net] $net
     }
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set group_reach 30.0
+    set near_driver 40.0
+    set buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0]
     set split 0
     set buffers 0
     dict for {name net} $slow_nets {
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                lappend sinks $iterm
-            }
-        }
-        if {$driver eq ""} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
             continue
         }
-        lassign [iterm_xy $driver] dx dy
+        lassign [pin_xy $driver] dx dy
         set far {}
-        foreach iterm $sinks {
-            lassign [iterm_xy $iterm] x y
-            lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            lassign [pin_xy $pin] x y
+            lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $pin]
         }
         set far [lsort -real -decreasing -index 0 $far]
         set taken {}
         set index 0
         foreach seed $far {
-            lassign $seed distance sx sy seed_iterm
-            if {[dict exists $taken $seed_iterm] || $distance <= $near_driver} {
+            lassign $seed distance sx sy seed_pin
+            set seed_name [get_full_name $seed_pin]
+            if {[dict exists $taken $seed_name] || $distance <= $near_driver} {
                 continue
             }
             set group {}
-            foreach other $far {
-                lassign $other - x y iterm
-                if {![dict exists $taken $iterm] && abs($x - $sx) + abs($y - $sy) <= $group_reach} {
-                    lappend group [list $x $y $iterm]
-                    dict set taken $iterm 1
-                }
-            }
             set cx 0.0
             set cy 0.0
-            foreach member $group {
-                set cx [expr {$cx + [lindex $member 0]}]
-                set cy [expr {$cy + [lindex $member 1]}]
+            foreach other $far {
+                lassign $other - x y pin
+                set pin_name [get_full_name $pin]
+                if {![dict exists $taken $pin_name] && abs($x - $sx) + abs($y - $sy) <= $group_reach} {
+                    lappend group $pin
+                    dict set taken $pin_name 1
+                    set cx [expr {$cx + $x}]
+                    set cy [expr {$cy + $y}]
+                }
             }
             set cx [expr {$cx / [llength $group]}]
             set cy [expr {$cy / [llength $group]}]
             set base [string map {/ _ \\ "" \[ _ \] _ . _} $name]
-            set buffer [odb::dbInst_create $block $master ${prefix}_${index}_$base]
-            set leaf [odb::dbNet_create $block ${prefix}_${index}_$base]
-            $leaf setSigType CLOCK
-            $buffer setLocation [expr {round($cx * $units)}] [expr {round($cy * $units)}]
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $leaf
-            foreach member $group {
-                set iterm [lindex $member 2]
-                $iterm disconnect
-                $iterm connect $leaf
-            }
+            # insert_buffer's own command for two or more loads, used for a single load too
+            rsz::insert_buffer_before_loads_cmd $net $group $buffer_cell [sta::distance_ui_sta $cx] \
+                [sta::distance_ui_sta $cy] 1 ${prefix}_${index}_$base ${prefix}_${index}_$base 0
             incr index
             incr buffers
         }
@@ -141,9 +132,9 @@ proc split_slow_clock_leaves {limit prefix} {
     return $buffers
 }
 
-# Centre of the instance of a pin, in um
-proc iterm_xy {iterm} {
-    set box [[$iterm getInst] getBBox]
+# Centre of the instance of a timing pin, in um
+proc pin_xy {pin} {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }

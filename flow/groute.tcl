@@ -27,6 +27,7 @@ split_slow_clock_leaves 0.14 leaf_split
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_leaves.rpt
 estimate_parasitics -global_routing
+puts "clock pins over 0.14 ns (slow) after the split: [llength [slow_clock_pins 0.14]]"
 
 # Repair on global-route parasitics, which the resizer routes again as it goes. Delay cells are
 # freed for hold only. Slew and capacitance keep 15% in hand: sign-off extracts 1.12 times the
