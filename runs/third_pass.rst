@@ -125,11 +125,94 @@ logic packed into the middle of bands B and C and along the middle channel, with
 almost empty; the stuck spot lies in that channel. A lower placement density or a fence that spreads band B east
 is the next thing to try against the markers, together with a clock tree built without its non-default rule.
 
+Antenna rounds and fill
+-----------------------
+
+Detailed routing now runs as two stages: ``route_detailed`` (global guides to the 12th iteration, writes
+``route_detailed.odb``) and ``route`` (antenna rounds from that database, writes ``route.odb``), so that a stop
+in the antenna rounds no longer costs the hour of routing. ``make ... -o .../route_detailed.odb final`` at
+commit ``477567f`` ran the antenna rounds from the checkpoint::
+
+    round 1   ANT-0002 Found 99 net violations, GRT-0015 Inserted 159 diodes
+              Number of violations = 3309, 1494, 1468, 41, 15, 4, 4, 1, 1
+    round 2   ANT-0002 Found 5 net violations, GRT-0015 Inserted 10 diodes
+              Number of violations = 206, 25, 11, 2, 2, 1, 1, 1
+    round 3   ANT-0002 Found 0 net violations
+    router markers: 1
+    Design area 2749111 um^2 55% utilization.
+
+The router's last marker was a Metal3 short between the same clock net and ``net24541`` at (989.7, 2171.3);
+sign-off's routing check, which reads the routed database, found no short, open or rule violation (below).
+The final stage placed 170,264 fill cells without decaps and snapped the ten supply tap pins to the kit's
+5 nm grid (``flow/common.tcl``, ``snap_pins_to_grid``): a sign-off trial of ``drc`` on the routed checkpoint's
+GDS had named 32 edges of them under ``topmetal2_pin_Offgrid``, together with 4,588 ``NW.b`` and 122
+``pSD.b`` markers at row gaps that fill closes. The flow's own extraction of the final database read
+slow setup -0.601 ns (TNS -5.276), hold +0.014 ns slow and +0.039 ns fast.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/marquee_ios.toml -j 7 -D build=build/be/pass3 --out build/signoff/pass3 --record`` at
+``b6c6d3b`` (59 minutes, 54 of them the DRC deck): 23 checks passed, among them ``drc`` (kit deck, 3 of 3),
+``lvs`` (13 of 13), ``routing`` (0 of 60,084 nets open, 0 violations), ``antenna``, ``equiv``, ``rtl``,
+``gatesim`` on the synthesized and routed netlists (ten runs from four starts each), ``power`` (31.08 mW on
+``test=workload`` at the typical corner), ``ir`` (VDD 0.246%, VSS 0.272% against 1.6%), ``mutants`` and
+``coverage``. Its figures are in ``runs/signoff.csv``. What failed::
+
+    FAIL  crossings   unlisted/func: u_registers.core_running_reg (clk) to
+                      u_ring_bridge.u_core_running_sync.stage_1_reg (ring_clk)
+    FAIL  electrical  slew/func/slow_1p08V_125C: 125 pins over; worst
+                      u_extent_lookup/extent1_physical[6]_reg/D 3.618 ns (at most 2.507)
+                      capacitance/func/slow_1p08V_125C: 107 pins over; worst place24471/X 463.5 fF (at most 300)
+                      slew/func/typ_1p20V_25C: 5 pins over; worst u_volume_table/u_sram/A_DIN[29] 0.7087 ns
+                      (at most 0.476)
+    OPEN  slack       setup/func/slow_1p08V_125C: -1.2235 ns, u_ring_bridge/request_data_address[1]_reg/Q to
+                      u_ring_bridge/response_data_read_data[3]_reg/D; 191 of 21146 endpoints miss, by 31.95 ns
+    FAIL  clocks      slew/func/typ_1p20V_25C: 386.05 ps (at most 150),
+                      u_extent_lookup/extent0_physical[23]_reg/CLK; 105 of 9860 pins over
+
+plus the two pending rows of routing and of the routed gate-level runs, which now pass and were removed.
+Hold was met at every corner (+0.066 ns), port-register skew within 0.287 ns of the mean at the slow corner.
+
+Diagnosis:
+
+- The crossing entry named the core's running flag by the ring bridge's register, which synthesis merged
+  into ``u_registers.core_running_reg``; the entry now names that register.
+- The flow timed 0.6 ns better than sign-off on the same database. Sign-off sets each cut layer to the
+  technology LEF's resistance (20 ohm for Via1 to Via4, 4 and 2.2 for the top vias) before it extracts,
+  where the platform's RC file had set the flow's vias to 2 ohm; and it scales capacitance by 1.12 at the slow
+  corner (``*C_UNIT 1.12 PF`` in its SPEF). The worst path above has a ``sg13g2_nor2_1`` on 185 fF with a 2.34 ns
+  edge and an ``sg13g2_a21o_1`` on 325 fF, which the flow's estimate had left unrepaired. The flow now gives the
+  vias the LEF's resistance (``set_cut_resistance_from_lef``), and global route repairs slew and capacitance
+  with 15% in hand.
+- Every clock pin over 150 ps sits on a leaf net of a gated clock whose few registers lie far apart. The
+  worst::
+
+      clkbuf_4_9__f_u_extent_lookup/stage6_clk/X (sg13g2_buf_16)   4 loads, 0.379 pF   slew 0.076
+      u_extent_lookup/extent0_physical[23]_reg/CLK                 wire 0.209 ns       slew 0.452 (slow)
+
+  The leaf's five pins span 190 by 344 um, so the wire sets the edge, and a stronger driver cannot help.
+  ``split_slow_clock_leaves`` keeps the sinks within 40 um of such a driver and gives each group of the
+  others (30 um reach, farthest first) a ``sg13g2_buf_8`` at its centre.
+- The SRAM data pins over the typical and fast slew limits are not seen by a flow that times only the slow and
+  fast corners with the slow corner's larger limits; the ECO stage loads the typical corner too.
+
+Own checks on the final database
+--------------------------------
+
+- ``make scan-sim BUILD=build/be/pass3 SCAN_NETLIST=build/scan_sim/final_pass3.v`` on the netlist written from
+  ``final.odb``: 16 passed, 0 failed, ``scan sim: PASS``.
+- ``make grid-maps BUILD=build/be/pass3 SIGNOFF_IR=build/signoff/pass3/ir`` on the sign-off run's ir results:
+  worst static drop at 1.25 times the workload's power 3.68 mV on VDD and 4.09 mV on VSS (0.31% and 0.34% of
+  1.2 V), worst strap or via 35.7% of its DC limit (Metal1 rail of VDD) against 70%, ``grid maps: PASS``.
+  The maps are ``doc/grid/*.png`` and the table ``runs/grid_maps_pass3.txt``. The limits are the technology
+  LEF's, which states no temperature, so they are taken as the limits at 125 C (open).
+
 What is not done yet
 --------------------
 
-- On this pass's stitched database, ``make check-floorplan`` passed all 13 checks, each of the three broken chains
-  of ``make check-scan-cases`` failed at the item that it names, and ``make scan-sim`` shifted the flush pattern
-  through all 16 chains (16 passed, 0 failed). The shift simulation of the routed netlist is still to run.
-- Fill, GDS, extraction and the whole sign-off run of this pass; the scan shift simulation and the gate-level
-  runs of the routed netlist; the grid maps from sign-off's ir results.
+- Setup at the slow corner, the slew and capacitance limits and the typical corner's clock pin slew (above).
+  The ECO stage on this pass's final database, timed on the sign-off run's parasitics, and a fifth pass from
+  this pass's clock tree with the corrected via resistance, the leaf split and the margins at global route are
+  recorded in the runs table as they finish.
+- The DC current limits' temperature (``em_temperature``).

@@ -9,13 +9,12 @@ response. It holds about 54,000 standard cells after synthesis and twelve SRAM m
 ![Layout](doc/layout.png)
 
 The block is not signed off. The RTL, bench, protocol models, constraints and the flow through placement are complete
-and checked in CI. The third back-end pass (`runs/third_pass.rst`) has taken the current netlist through scan
-stitching, the clock tree and global routing with setup 8 ps short and hold met at both corners, and through
-detailed routing to 4 router markers at one spot; its first route stage ended without a database, and the rerun
-kept a routed checkpoint with the same 4 markers. No whole `signoff run` has been made yet, so timing with extracted parasitics,
-power, static IR drop, DRC and LVS are still open (see `signoff/pending`). The picture shows the third pass after
-detailed routing, at the rerun's checkpoint before the antenna rounds (`route_detailed.odb`, 4 router markers),
-drawn by `flow/picture.py` (`runs/third_pass.rst`).
+and checked in CI. The third back-end pass (`runs/third_pass.rst`) has taken the frozen netlist through scan stitching,
+the clock tree, global and detailed routing, antenna repair, fill and GDS, and through a whole `signoff run` in both
+modes at every corner: 23 checks pass, DRC and LVS with the kit's decks, routing, power, static IR drop and the gate-level
+runs of the routed netlist among them. Setup at the slow corner (-1.224 ns), slew and capacitance limits, and the clock
+pins' slew at the typical corner are still open (see `signoff/pending`). The picture shows the third pass after
+detailed routing, at the checkpoint before the antenna rounds (`route_detailed.odb`), drawn by `flow/picture.py`.
 
 ## Targets and results
 
@@ -30,13 +29,17 @@ drawn by `flow/picture.py` (`runs/third_pass.rst`).
 | Cells | about 31,000 planned, 62,000 locked ceiling | 41,792 logic cells (54,222 with ABC buffers) | `make place` and `signoff run --only size` on the third pass at `a601ef0` | within the ceiling, 35% over the plan (`runs/trial_synthesis.rst`) |
 | Outline | 3:4 at 50% utilization | 1,975.68 x 2,634.24 um, 49.9% | `make test` at `1f4a116` | met |
 | Edges, halos, layers, taps | as specified | 13 of 13 floorplan checks pass once stitched | `make check-floorplan` on the stitched depth-1 database, scripts at `52756bd` | met |
-| Setup, slow corner, 8.51 ns | WNS at least 0 | +0.036 ns placed (ideal clocks), +0.049 ns after the clock tree, -0.008 ns after global route | third pass at `703a282` (`runs/third_pass.rst`) | open |
-| Hold, slow and fast | WNS at least 0 | +0.122 / +0.083 ns after the clock tree, +0.198 / +0.061 ns after global route | third pass at `703a282` | open until extracted |
-| Scan | 16 chains, full scan | 16 chains stitched within clock gate groups (15 of 647 to 648 flops, ring_clk flops on chain 15), shift simulation passes | `make stitch check-floorplan check-scan-cases scan-sim` on the third pass at `703a282` | met before routing |
-| Memory BIST | all twelve SRAMs | passes on RTL and synthesized netlist (`test=bist`) | `024531b` | routed netlist not yet run |
-| Static IR drop | 1.6% at the workload's power | 11 mV (0.9%) estimated by hand | `doc/specification.rst` | open, not measured |
-| Electromigration | under 70% of the DC limit | at most about 10% estimated by hand | `doc/specification.rst` | open, not measured |
-| Detailed route, DRC, LVS | clean | 4 router markers from the 12th iteration, 1 antenna net, database lost at the stage's end; DRC and LVS not run | third pass at `f2aab4b` | open |
+| Setup, slow corner, 8.51 ns | WNS at least 0 | -1.224 ns (TNS -31.95 ns, 191 endpoints) with extracted parasitics | whole `signoff run` of the third pass at `b6c6d3b` | open |
+| Hold, every corner | WNS at least 0 | +0.066 ns | same run | met |
+| Clock pin slew, typical corner | at most 150 ps | 386 ps, 105 of 9,860 pins over | same run | open |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 125 pins over slew and 107 over 300 fF at the slow corner | same run | open |
+| Port register skew | 3% of the period or 500 ps of the mean | 0.287 ns (clk, slow corner) | same run | met |
+| Scan | 16 chains, full scan | 16 chains stitched within clock gate groups (15 of 647 to 648 flops, ring_clk flops on chain 15); shift simulation passes on the stitched and on the final routed netlist | `make scan-sim` on the third pass's `final.odb` at `477567f` | met |
+| Memory BIST | all twelve SRAMs | passes on RTL, synthesized and routed netlist (`test=bist`) | same sign-off run | met |
+| Power | from the workload run | 31.08 mW at the typical corner | same sign-off run | reported |
+| Static IR drop | 1.6% at the workload's power | VDD 0.246%, VSS 0.272% | same sign-off run | met |
+| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC | worst drop 0.34%, worst 35.7% of DC (Metal1 rail) | `make grid-maps` on that run's ir results (`runs/grid_maps_pass3.txt`) | met; the LEF's limits state no temperature, 125 C assumed (open) |
+| Routing, antenna, DRC, LVS | clean | 0 opens, 0 shorts, 0 rule violations, 0 antenna nets; DRC (kit deck) and LVS pass | same sign-off run | met |
 
 ## RTL freeze
 
@@ -56,8 +59,8 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis to placement with the floorplan check, its bad cases and the early sign-off |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid and placement into `build/flow/` |
-| `make stitch cts groute route final` | scan stitching, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | setup and hold fixes and the router's marked nets on the routed database, as a build of its own |
+| `make stitch cts groute route final` | scan stitching, clock tree, global routing (with the split of slow clock leaves and the repairs), detailed routing (`route_detailed`, then the antenna rounds in `route`), fill and GDS |
+| `make eco` | on the routed database, as a build of its own: slow clock leaves split, slew, capacitance, setup and hold repaired on a sign-off run's parasitics (`ECO_SPEF_DIR`), and the router's marked nets routed again |
 | `make signoff` | the whole sign-off run on the routed database |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
