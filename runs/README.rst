@@ -137,3 +137,27 @@ file give the cause and the fix for the runs that decided something.
      - 4 router markers
      -
      - :doc:`third_pass`
+   * - third pass, antenna rounds from the checkpoint, fill (flow's own extraction)
+     - GDS
+     - -0.601 (-5.276)
+     - +0.014 / +0.039
+     - 0
+     - 1 router marker, 0 antenna nets
+     - 2,749,111
+     - :doc:`third_pass`
+   * - third pass, whole sign-off run (extracted, 20 ohm vias, 1.12 times capacitance at the slow corner)
+     - sign-off, 23 checks pass
+     - -1.224 (-31.95)
+     - +0.066 (every corner)
+     - 0
+     - clean (DRC and LVS pass)
+     -
+     - :doc:`third_pass`
+   * - fourth pass (density 0.50, clock tree without its rule), stopped
+     - global route
+     - +0.021 (0)
+     - +0.183 / -0.045
+     - 0
+     -
+     -
+     - :doc:`third_pass`
