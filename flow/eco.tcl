@@ -46,12 +46,16 @@ set before [snapshot]
 global_route -start_incremental
 split_slow_clock_leaves 0.16 eco_leaf
 
-# Add electrical, setup and hold fixes, holding every other cell where it is
+# Add electrical, setup and hold fixes, holding every other cell where it is. Setup is repaired by
+# sizing and pin swaps unless ECO_SETUP_MOVES names more moves: on the third pass, sizing alone took
+# setup from -1.307 to +0.047 ns on sign-off's parasitics, while the 357 cells that buffering, a hold
+# margin of 0.1 ns and the leaf split added left 42 router markers. Hold keeps 0.03 ns in hand.
+set setup_moves [expr {[info exists ::env(ECO_SETUP_MOVES)] ? $::env(ECO_SETUP_MOVES) : "sizeup,swap"}]
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence $setup_moves
 set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */sg13g2_dlygate4sd3_1}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.03
 set_dont_use $delay_cells
 set locked {}
 foreach inst [$block getInsts] {
