@@ -13,8 +13,8 @@ and checked in CI. The third back-end pass (`runs/third_pass.rst`) has taken the
 the clock tree, global and detailed routing, antenna repair, fill and GDS, and through a whole `signoff run` in both
 modes at every corner: 23 checks pass, DRC and LVS with the kit's decks, routing, power, static IR drop and the gate-level
 runs of the routed netlist among them. Setup at the slow corner (-1.224 ns), slew and capacitance limits, and the clock
-pins' slew at the typical corner are still open (see `signoff/pending`). The picture shows the third pass after
-detailed routing, at the checkpoint before the antenna rounds (`route_detailed.odb`), drawn by `flow/picture.py`.
+pins' slew at the typical corner are still open (see `signoff/pending`). The picture shows the third pass's final
+database, routed and filled, the one that sign-off read (`make picture BUILD=build/be/pass3`, `flow/picture.py`).
 
 ## Targets and results
 
