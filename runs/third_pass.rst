@@ -120,7 +120,8 @@ minutes on 8 threads)::
 
     Number of violations = 46338, 23414, 21452, 1584, 517, 259, 107, 51, 17, 17, 11, 11, 4
 
-``doc/layout.png`` is this checkpoint, drawn by ``make picture PICTURE_ODB=.../route_detailed.odb``. It shows the
+The checkpoint's picture, drawn by ``make picture PICTURE_ODB=.../route_detailed.odb`` (``doc/layout.png`` until the final
+database's picture replaced it at commit ``e1d5643``), shows the
 logic packed into the middle of bands B and C and along the middle channel, with the east ends of both bands
 almost empty; the stuck spot lies in that channel. A lower placement density or a fence that spreads band B east
 is the next thing to try against the markers, together with a clock tree built without its non-default rule.
