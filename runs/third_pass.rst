@@ -124,7 +124,8 @@ The checkpoint's picture, drawn by ``make picture PICTURE_ODB=.../route_detailed
 database's picture replaced it at commit ``e1d5643``), shows the
 logic packed into the middle of bands B and C and along the middle channel, with the east ends of both bands
 almost empty; the stuck spot lies in that channel. A lower placement density or a fence that spreads band B east
-is the next thing to try against the markers, together with a clock tree built without its non-default rule.
+was the next thing to try against the markers, together with a clock tree built without its non-default rule;
+a fourth pass tried both and was stopped at global route once the antenna rounds below had cleared the markers.
 
 Antenna rounds and fill
 -----------------------
