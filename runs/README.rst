@@ -161,3 +161,35 @@ file give the cause and the fix for the runs that decided something.
      -
      -
      - :doc:`third_pass`
+   * - third pass, ECO on sign-off's parasitics (``6b1241d``), stopped in its antenna rounds
+     - detailed route (ECO)
+     - +0.047 after sizing (estimate)
+     - +0.100 after 110 hold cells (estimate)
+     -
+     - 42 router markers
+     -
+     - :doc:`fifth_pass`
+   * - fifth pass (from the third pass's tree; LEF via resistance, leaf split, 15% repair margins), global route
+     - global route
+     - -0.056 (-0.062)
+     - +0.185 / +0.042
+     - 0
+     -
+     - 2,755,557
+     - :doc:`fifth_pass`
+   * - fifth pass, detailed route, antenna rounds, fill (flow's own extraction)
+     - GDS
+     - -0.672 (-8.070)
+     - +0.235 / +0.046
+     - 0
+     - 25 router markers, 0 antenna nets
+     - 2,756,602
+     - :doc:`fifth_pass`
+   * - fifth pass, sign-off without DRC, bench, coverage, mutants (``a41624e``)
+     - sign-off, 20 checks pass
+     - -1.310 (-41.15)
+     - +0.070 (every corner)
+     - 0
+     - 6 Metal2 spacing (sign-off's check); LVS passes
+     -
+     - :doc:`fifth_pass`

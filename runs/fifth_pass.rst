@@ -77,3 +77,67 @@ Before repair the pass reads 0.37 ns worse than the third pass (-1.188 ns), whic
 path after repair is still the ring bridge's bounded path through ``_45184_`` (``sg13g2_nor2_1`` on 155 fF, a
 1.96 ns edge) and a chain of six ``sg13g2_buf_1`` placement buffers; repair at global route does not size that
 gate up.
+
+Detailed routing stopped after its 12th iteration with 32 markers, four times the third pass's count, at three
+spots of the middle channel (near (1039, 1170), (1037, 1200) and (945, 2183)); the 281 leaf buffers and 128
+repair buffers sit in the channel's crowded rows::
+
+    Number of violations = 46318, 23153, 21429, 1615, 508, 332, 163, 80, 63, 58, 40, 32, 32
+    antenna round 1: ANT-0002 Found 94 net violations, GRT-0015 Inserted 177 diodes ... 18 markers
+    antenna round 2: ANT-0002 Found 9 net violations, GRT-0015 Inserted 15 diodes ... 33 markers
+    round 3: ANT-0002 Found 0 net violations
+    router markers: 25
+
+The final stage's own extraction, now with the LEF's via resistance, read slow setup -0.672 ns (TNS -8.070),
+hold +0.235 ns slow and +0.046 ns fast (third pass: -0.601 ns with 2 ohm vias).
+
+Sign-off of the fifth pass, without DRC
+---------------------------------------
+
+``signoff run signoff/marquee_ios.toml --only lock,design,size,structure,placement,antenna,equiv,crossings,grid,
+parasitics,electrical,corners,slack,exceptions,clocks,constrained,gatesim,sdc,macros,power,routing,ir,lvs,rtl -j 14
+-D build=build/be/pass5 --out build/signoff/pass5`` at ``a41624e``. DRC (54 minutes in the third pass's run),
+bench, coverage and mutants were left out for time; the RTL and the bench are those of the third pass's run.
+Against the third pass's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Third pass
+     - Fifth pass
+   * - setup, func, slow corner (ns)
+     - -1.224 (TNS -31.95, 191 endpoints)
+     - -1.310 (TNS -41.15, 216 endpoints)
+   * - clock pins over 150 ps at the typical corner
+     - 105 (386 ps worst)
+     - 1 (150.17 ps, ``u_volume_lookup/lookup_index[1]_reg/CLK``)
+   * - pins over Liberty's slew, slow corner
+     - 125 (3.618 ns worst)
+     - 82 (3.847 ns at ``u_extent_lookup/extent1_physical[5]_reg/D``)
+   * - pins over 300 fF, slow corner
+     - 107 (463.5 fF worst)
+     - 77 (560.8 fF at ``u_bist_controller/test_address[5]_reg/Q``)
+   * - SRAM data pins over the typical corner's slew limit
+     - 5 (0.709 ns worst)
+     - 1 (0.680 ns at ``u_volume_table/u_sram/A_DIN[28]``)
+   * - routing rule violations (sign-off's check)
+     - 0
+     - 6, Metal2 spacing between ``clknet_0_u_live_maps/map_group[24].child_clk`` and ``_35388_``, ``_35390_`` at
+       (1039.8, 1200.3)
+   * - crossings
+     - fail (entry named the wrong register)
+     - pass, 6 of 6
+
+Passed as in the third pass: lock, design, size, structure, placement, antenna, equiv, grid, parasitics, corners,
+exceptions, constrained, gatesim (20 of 20), sdc, macros, power (31.53 mW), ir, lvs (13 of 13) and rtl; hold
++0.070 ns at every corner. Verdict: ``SIGNOFF FAIL`` (20 passed; failed: routing; open: slack, clocks, electrical;
+not run: bench, coverage, mutants, drc and the project-level checks).
+
+The leaf split did what it was for. Repair with 15% in hand at global route took off about a third of the
+electrical misses but left the worst ones, on long nets such as the BIST controller's test address to the
+twelve SRAMs, which read much heavier extracted than on global-route parasitics. Setup is 87 ps worse: the
+worst path is the same ring bridge path, and the 20 ohm vias that sign-off has always counted now enter the
+flow's repair too, which still does not size up ``_45184_``. On sign-off's parasitics, sizing alone took that
+path and the rest to +0.047 ns in the stopped ECO above, so the next step is the ECO stage, now limited to
+sizing, pin swaps and hold cells with 0.03 ns in hand, on this pass's database with the parasitics of this run.
