@@ -13,7 +13,11 @@ and checked in CI. The third back-end pass (`runs/third_pass.rst`) has taken the
 the clock tree, global and detailed routing, antenna repair, fill and GDS, and through a whole `signoff run` in both
 modes at every corner: 23 checks pass, DRC and LVS with the kit's decks, routing, power, static IR drop and the gate-level
 runs of the routed netlist among them. Setup at the slow corner (-1.224 ns), slew and capacitance limits, and the clock
-pins' slew at the typical corner are still open (see `signoff/pending`). The picture shows the third pass's final
+pins' slew at the typical corner are still open (see `signoff/pending`). A fifth pass from the same clock tree
+(`runs/fifth_pass.rst`), with the technology LEF's via resistance in the flow and the far register groups of slow
+clock leaves buffered at global route, took the clock pins over 150 ps from 105 to 1 and the slew and capacitance
+misses down by a third in a sign-off run without DRC, with setup at -1.310 ns and 6 Metal2 spacing violations;
+the ECO stage on sign-off's parasitics, now limited to sizing and hold cells, is the next step. The picture shows the third pass's final
 database, routed and filled, the one that sign-off read (`make picture BUILD=build/be/pass3`, `flow/picture.py`).
 
 ## Targets and results
@@ -29,17 +33,17 @@ database, routed and filled, the one that sign-off read (`make picture BUILD=bui
 | Cells | about 31,000 planned, 62,000 locked ceiling | 41,792 logic cells (54,222 with ABC buffers) | `make place` and `signoff run --only size` on the third pass at `a601ef0` | within the ceiling, 35% over the plan (`runs/trial_synthesis.rst`) |
 | Outline | 3:4 at 50% utilization | 1,975.68 x 2,634.24 um, 49.9% | `make test` at `1f4a116` | met |
 | Edges, halos, layers, taps | as specified | 13 of 13 floorplan checks pass once stitched | `make check-floorplan` on the stitched depth-1 database, scripts at `52756bd` | met |
-| Setup, slow corner, 8.51 ns | WNS at least 0 | -1.224 ns (TNS -31.95 ns, 191 endpoints) with extracted parasitics | whole `signoff run` of the third pass at `b6c6d3b` | open |
+| Setup, slow corner, 8.51 ns | WNS at least 0 | -1.224 ns (TNS -31.95 ns, 191 endpoints) with extracted parasitics; fifth pass -1.310 ns | whole `signoff run` of the third pass at `b6c6d3b`; fifth pass's run without DRC at `a41624e` | open |
 | Hold, every corner | WNS at least 0 | +0.066 ns | same run | met |
-| Clock pin slew, typical corner | at most 150 ps | 386 ps, 105 of 9,860 pins over | same run | open |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 125 pins over slew and 107 over 300 fF at the slow corner | same run | open |
+| Clock pin slew, typical corner | at most 150 ps | 386 ps, 105 of 9,860 pins over; fifth pass 150.17 ps, 1 pin over | same two runs | open |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 125 pins over slew and 107 over 300 fF at the slow corner; fifth pass 82 and 77 | same two runs | open |
 | Port register skew | 3% of the period or 500 ps of the mean | 0.287 ns (clk, slow corner) | same run | met |
 | Scan | 16 chains, full scan | 16 chains stitched within clock gate groups (15 of 647 to 648 flops, ring_clk flops on chain 15); shift simulation passes on the stitched and on the final routed netlist | `make scan-sim` on the third pass's `final.odb` at `477567f` | met |
 | Memory BIST | all twelve SRAMs | passes on RTL, synthesized and routed netlist (`test=bist`) | same sign-off run | met |
 | Power | from the workload run | 31.08 mW at the typical corner | same sign-off run | reported |
 | Static IR drop | 1.6% at the workload's power | VDD 0.246%, VSS 0.272% | same sign-off run | met |
 | Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC | worst drop 0.34%, worst 35.7% of DC (Metal1 rail) | `make grid-maps` on that run's ir results (`runs/grid_maps_pass3.txt`) | met; the LEF's limits state no temperature, 125 C assumed (open) |
-| Routing, antenna, DRC, LVS | clean | 0 opens, 0 shorts, 0 rule violations, 0 antenna nets; DRC (kit deck) and LVS pass | same sign-off run | met |
+| Routing, antenna, DRC, LVS | clean | 0 opens, 0 shorts, 0 rule violations, 0 antenna nets; DRC (kit deck) and LVS pass; fifth pass: 6 Metal2 spacing violations, LVS passes, DRC not run | third pass's whole run; fifth pass's run without DRC | met in the third pass |
 
 ## RTL freeze
 
