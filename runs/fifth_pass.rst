@@ -5,7 +5,7 @@ The third pass's whole sign-off run (:doc:`third_pass`) left setup (-1.224 ns at
 capacitance limits, and 105 clock pins over 150 ps at the typical corner. This record holds the two runs made
 against them: the ECO stage on the third pass's final database, and a fifth pass from the third pass's clock
 tree with the same fixes moved into global route. (The fourth pass, with a placement density of 0.50 and a
-tree without its spacing rule, was stopped at global route once the third pass's routing came out clean; its
+tree without its spacing rule, was stopped after global route once the third pass's routing came out clean; its
 figures are in the runs table.)
 
 ECO on the third pass, stopped
@@ -36,13 +36,14 @@ detailed route of the 979 nets, which the router runs over the whole die, went::
     antenna round 1: ANT-0002 Found 40 net violations, GRT-0015 Inserted 68 diodes
     Number of violations = 2143, 217, 167, 50, 43, 43, 42, 42                   (stopped)
 
-After 90 minutes, with 42 markers held from one iteration to the next and two more antenna rounds ahead, the
+After 98 minutes, with 42 markers held from one iteration to the next and two more antenna rounds ahead, the
 run was stopped so that the fifth pass could have the cores; it wrote no database. What it showed: sizing alone
 took the setup paths to +0.047 ns on sign-off's parasitics, and 357 new cells at once are more than the router
 mends in an ECO on this die.
 
-The same run found the leaf buffers made by odb calls left the resizer without parasitics for their nets, and
-at global route such buffers stopped repair with ``EST-0104 inconsistent parasitics state``. The split now
+That run made its leaf buffers by odb calls. The fifth pass's first global route did the same and stopped at
+its first repair with ``EST-0104 inconsistent parasitics state``, since the resizer had no parasitics for the new
+nets. The split now
 inserts each buffer through the resizer (``rsz::insert_buffer_before_loads_cmd``, the command that
 ``insert_buffer`` uses for two or more loads), after a first ``detailed_placement`` that sets up the placer's grid;
 without it the resizer's legalization stopped OpenROAD with a floating point exception in
