@@ -214,7 +214,7 @@ What is not done yet
 --------------------
 
 - Setup at the slow corner, the slew and capacitance limits and the typical corner's clock pin slew (above).
-  The ECO stage on this pass's final database, timed on the sign-off run's parasitics, and a fifth pass from
-  this pass's clock tree with the corrected via resistance, the leaf split and the margins at global route are
-  recorded in the runs table as they finish.
+  The ECO stage on this pass's final database, timed on the sign-off run's parasitics (stopped in its antenna
+  rounds), and a fifth pass from this pass's clock tree with the corrected via resistance, the leaf split and the
+  margins at global route are recorded in :doc:`fifth_pass`.
 - The DC current limits' temperature (``em_temperature``).
