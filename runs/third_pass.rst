@@ -203,7 +203,14 @@ Own checks on the final database
 --------------------------------
 
 - ``make scan-sim BUILD=build/be/pass3 SCAN_NETLIST=build/scan_sim/final_pass3.v`` on the netlist written from
-  ``final.odb``: 16 passed, 0 failed, ``scan sim: PASS``.
+  ``final.odb``: 16 passed, 0 failed, ``scan sim: PASS``. ``make scan-sim-cases`` with the same netlist: each
+  broken chain of ``tests/cases`` failed on its own chain alone (for example ``scan_sim_cut_link``: ``FAIL chain 7
+  on clk: 648 flops, 341 wrong bits from cycle 650``, 15 passed, 1 failed).
+- ``make four-state`` at ``a41624e`` (Icarus, RTL with the kit's cell models): ``FOUR STATE PASS: 1539 cycles
+  checked, no control output X or Z``; ``make four-state-cases``: the register left without reset failed with
+  ``FOUR STATE FAIL: 3078 unknown control outputs in 1539 cycles`` (``ho_valid`` and ``to_valid`` unknown in reset).
+- ``make grid-maps-cases``: the results with renamed columns failed at the input check, and the via over its limit
+  failed with ``FAIL em VDD TopVia2: 1 over 70% of the DC limit, worst 80.0%``.
 - ``make grid-maps BUILD=build/be/pass3 SIGNOFF_IR=build/signoff/pass3/ir`` on the sign-off run's ir results:
   worst static drop at 1.25 times the workload's power 3.68 mV on VDD and 4.09 mV on VSS (0.31% and 0.34% of
   1.2 V), worst strap or via 35.7% of its DC limit (Metal1 rail of VDD) against 70%, ``grid maps: PASS``.
