@@ -203,9 +203,9 @@ Own checks on the final database
 --------------------------------
 
 - ``make scan-sim BUILD=build/be/pass3 SCAN_NETLIST=build/scan_sim/final_pass3.v`` on the netlist written from
-  ``final.odb``: 16 passed, 0 failed, ``scan sim: PASS``. ``make scan-sim-cases`` with the same netlist: each
-  broken chain of ``tests/cases`` failed on its own chain alone (for example ``scan_sim_cut_link``: ``FAIL chain 7
-  on clk: 648 flops, 341 wrong bits from cycle 650``, 15 passed, 1 failed).
+  ``final.odb``: 16 passed, 0 failed, ``scan sim: PASS``. ``make scan-sim-cases`` with the same netlist: its one
+  case, ``scan_sim_cut_link``, failed on the chain it cuts alone (``FAIL chain 7 on clk: 648 flops, 341 wrong bits
+  from cycle 650``, 15 passed, 1 failed).
 - ``make four-state`` at ``a41624e`` (Icarus, RTL with the kit's cell models): ``FOUR STATE PASS: 1539 cycles
   checked, no control output X or Z``; ``make four-state-cases``: the register left without reset failed with
   ``FOUR STATE FAIL: 3078 unknown control outputs in 1539 cycles`` (``ho_valid`` and ``to_valid`` unknown in reset).
