@@ -50,22 +50,30 @@ proc snap_pins_to_grid {} {
     return $moved
 }
 
-# Clock leaves whose far sinks see a slow edge. In the third pass sign-off found 105 clock pins over its
-# 150 ps at the typical corner (386 ps worst), on leaf nets of gated clocks whose few registers lie far
-# apart (4 registers over 190 by 344 um on a 0.38 pF net), where the wire, not the driver, sets the edge.
-# Each such net keeps the sinks within 40 um of its driver; the others are grouped, farthest first, with
-# the free sinks within 30 um, and each group gets a buffer at its centre, fed from the net. The new
-# buffers are placed by the resizer but not legalized. Slew is read at the slow corner on the parasitics
-# loaded now.
+# Clock pins of registers and SRAMs whose slew at the slow corner, on the parasitics loaded now, is over
+# the limit. all_registers may name an SRAM's clock pin too, so each pin is taken once.
 proc slow_clock_pins {limit} {
     set pins {}
+    set seen {}
     foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical {*/A_CLK */B_CLK}]] {
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
         if {[get_property $pin slew_max] > $limit} {
             lappend pins $pin
         }
     }
     return $pins
 }
+
+# Clock leaves whose far sinks see a slow edge. In the third pass sign-off found 105 clock pins over its
+# 150 ps at the typical corner (386 ps worst), on leaf nets of gated clocks whose few registers lie far
+# apart (4 registers over 190 by 344 um on a 0.38 pF net), where the wire, not the driver, sets the edge.
+# Each such net keeps the sinks within 40 um of its driver; the others are grouped, farthest first, with
+# the free sinks within 30 um, and each group gets a buffer at its centre, fed from the net. The resizer
+# puts each buffer on a legal site near that centre; the caller legalizes again with the rest.
 proc split_slow_clock_leaves {limit prefix} {
     # The resizer legalizes each new buffer through the detailed placer, whose grid a first
     # detailed_placement sets up (without it OpenROAD stopped with a floating point exception)
@@ -137,6 +145,14 @@ proc pin_xy {pin} {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Markers in a detailed router report
+proc marker_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    return [regexp -all -line {^violation type} [exec cat $report]]
 }
 
 # Read the timing views of the corners in TIMING_CORNERS (slow and fast unless a stage asks for typ too)

@@ -3,14 +3,6 @@ source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 load_stage $results/route_detailed.odb
 
-# Markers in a router report
-proc marker_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    return [regexp -all -line {^violation type} [exec cat $report]]
-}
-
 # Each round inserts diodes at the nets that still break the antenna rules and routes again; a round
 # on the whole die takes about 20 minutes (third pass: 99 violations, then 7 or 8, then 1).
 set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]

@@ -14,14 +14,6 @@ if {![grt::have_routes]} {
 # rounds) took the 4 markers to 6, so what is left goes to the ECO stage.
 set end_iter 12
 
-# Markers in a router report
-proc marker_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    return [regexp -all -line {^violation type} [exec cat $report]]
-}
-
 # Route on the global guides, signals on Metal2 to Metal5 as load_stage set them
 set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options -droute_end_iter $end_iter
