@@ -130,7 +130,9 @@ Against the third pass's whole run:
      - fail (entry named the wrong register)
      - pass, 6 of 6
 
-Passed as in the third pass: lock, design, size, structure, placement, antenna, equiv, grid, parasitics, corners,
+The run's verdict lines are in ``runs/signoff_pass5_excerpt.txt`` (the third pass's in
+``runs/signoff_pass3_excerpt.txt``), and ``runs/layout_pass5.png`` is the fifth pass's final database, drawn by
+``make picture BUILD=build/be/pass5``. Passed as in the third pass: lock, design, size, structure, placement, antenna, equiv, grid, parasitics, corners,
 exceptions, constrained, gatesim (20 of 20), sdc, macros, power (31.53 mW), ir, lvs (13 of 13) and rtl; hold
 +0.070 ns at every corner. Verdict: ``SIGNOFF FAIL`` (20 passed; failed: routing; open: slack, clocks, electrical;
 not run: bench, coverage, mutants, drc and the project-level checks).
