@@ -244,7 +244,10 @@ Clocks, resets and modes
 All logic runs on ``clk`` except the ring node and its side of the bridge, which run on ``ring_clk``. The bridge is a
 four-phase request and acknowledge handshake through two-flop synchronizers. Its data are held stable from before the
 request until the acknowledge returns, so they cross without synchronizers and are bounded by a maximum delay of one
-``clk`` period in the constraints.
+``clk`` period in the constraints. Each crossing ends at a register. The core takes the request's opcode, address and
+write data into its own registers in the cycle that it takes the request, and the access logic runs from those
+registers on ``clk`` alone. The response is loaded into registers on ``clk`` when the access is done, and the ring side
+reads them once the acknowledge has been seen.
 
 Each reset is asserted asynchronously and released through a reset synchronizer in its own domain. The behaviour of a
 reset of one domain alone is given in :doc:`interface`.
@@ -274,8 +277,9 @@ through ``clock_gate``, which holds the kit's ``sg13g2_slgcp_1``.
 Floorplan
 ---------
 
-The die is a rectangle of width to height 3:4 with the core sized for 50% utilization of macros and cells together at
-the floorplan. The macros take 1.52 mm2:
+The die is fixed at 1,975.68 by 2,634.24 um (5.204 mm2), a rectangle of width to height 3:4 whose core gave 50%
+utilization of macros and cells together at the RTL freeze. The floorplan takes this outline as given and reports the
+utilization against it. The macros take 1.52 mm2:
 
 .. list-table::
    :header-rows: 1

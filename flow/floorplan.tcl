@@ -54,16 +54,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the die at 3:4 for the target utilization, with a margin that falls on both track grids.
-# The die is 3s by 4s, and (3s - 2 margin)(4s - 2 margin) is solved for s at the target core area.
-set utilization 0.50
+# The outline is fixed at 1,975.68 by 2,634.24 um (3:4, scale 658.56 um, on the 0.48 um and 0.42 um
+# grids), the die that a 50% starting utilization gave at the RTL freeze. The cell area is only
+# reported against it.
 set margin 20.16
-set core_target [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set scale [expr {(14.0 * $margin + sqrt(196.0 * $margin * $margin - 48.0 * (4.0 * $margin * $margin - $core_target))) / 24.0}]
-
-# Round the scale so that the die sides fall on the 0.48 um and 0.42 um grids
 set grid 3.36
-set scale [expr {ceil($scale / $grid) * $grid}]
+set scale 658.56
+set utilization_limit 0.60
+set utilization_at_start [expr {($cell_area + $scan_growth + $macro_area) /
+    ((3 * $scale - 2 * $margin) * (4 * $scale - 2 * $margin))}]
+if {$utilization_at_start > $utilization_limit} {
+    utl::error FLW 11 [format "cells and macros take %.1f%% of the fixed core, over %.0f%%" \
+        [expr {100 * $utilization_at_start}] [expr {100 * $utilization_limit}]]
+}
 
 # Macro rows from north to south, each as its west and east stacks from north to south.
 # A macro above its band is R0 and one below is MX, so that its pin edge faces the band.
@@ -100,16 +103,12 @@ foreach row $rows {
     set macro_height [expr {$macro_height + $height}]
 }
 
-# Widen the die where the macro rows and the channel would not fit
+# The macro rows and the channel must fit the fixed outline
 set least_width [expr {2 * $widest + $channel + 2 * $halo}]
 set least_band 60.0
 set least_height [expr {$macro_height + 3 * $least_band}]
-set sized $scale
-while {3 * $scale - 2 * $margin < $least_width || 4 * $scale - 2 * $margin < $least_height} {
-    set scale [expr {$scale + $grid}]
-}
-if {$scale > $sized} {
-    utl::warn FLW 10 "die enlarged to fit the macro rows and channel, so the utilization falls below target"
+if {3 * $scale - 2 * $margin < $least_width || 4 * $scale - 2 * $margin < $least_height} {
+    utl::error FLW 10 "the macro rows and the channel do not fit the fixed outline"
 }
 set die_width [expr {3 * $scale}]
 set die_height [expr {4 * $scale}]

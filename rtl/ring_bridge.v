@@ -157,9 +157,31 @@ module ring_bridge (
         .data_out (request_seen)
     );
 
-    assign access_write = (request_data_opcode == 8'h02);
-    assign access_address = request_data_address;
-    assign access_write_data = request_data_write_data;
+    // Take the request's payload into core registers as the request is taken, so that the crossing ends at
+    // a register and the access logic runs from core registers alone. The payload is held stable from
+    // before the request rises until the acknowledge has fallen, so it has settled when it is taken.
+    wire       take_request = (core_state == CORE_IDLE) & request_seen & request_seen_low;
+    reg        access_write_q;
+    reg [15:0] access_address_q;
+    reg [63:0] access_write_data_q;
+    wire       access_clk;
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (take_request),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always @(posedge access_clk) begin
+        access_write_q <= (request_data_opcode == 8'h02);
+        access_address_q <= request_data_address;
+        access_write_data_q <= request_data_write_data;
+    end
+
+    assign access_write = access_write_q;
+    assign access_address = access_address_q;
+    assign access_write_data = access_write_data_q;
 
     // Take a request only after it has been seen low since the core reset, so that no access is made twice
     always @(posedge clk or negedge rst_n) begin
@@ -177,7 +199,7 @@ module ring_bridge (
             end
             case (core_state)
                 CORE_IDLE: begin
-                    if (request_seen && request_seen_low) begin
+                    if (take_request) begin
                         access_start <= 1'b1;
                         request_seen_low <= 1'b0;
                         core_state <= CORE_ACCESS;
