@@ -23,6 +23,10 @@ export FLOW_SDC := $(call design_field,['flow']['sdc'])
 # OpenROAD threads, pinned so that runs repeat
 export THREADS := 8
 
+# Corners loaded in every repair. The SRAM data inputs' slew limits are tighter at the typical and
+# fast corners than at the slow one.
+export TIMING_CORNERS := slow typ fast
+
 # Kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -155,9 +155,9 @@ proc marker_count {report} {
     return [regexp -all -line {^violation type} [exec cat $report]]
 }
 
-# Read the timing views of the corners in TIMING_CORNERS (slow and fast unless a stage asks for typ too)
+# Read the timing views of the corners in TIMING_CORNERS
 proc timing_corners {} {
-    return [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : "slow fast"}]
+    return [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : "slow typ fast"}]
 }
 proc load_timing {} {
     define_corners {*}[timing_corners]
@@ -314,10 +314,10 @@ proc constrain_pins {} {
     set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_in* scan_out*}]
 }
 
-# Report setup and hold at both corners
+# Report setup and hold at every loaded corner
 proc report_timing_summary {stage} {
     set handle [open $::reports/${stage}_timing.txt w]
-    foreach corner {slow fast} {
+    foreach corner [timing_corners] {
         foreach {check side} {setup -max hold -min} {
             puts $handle [format "%-5s %-5s worst %8.3f  total %10.3f" $corner $check \
                 [sta::worst_slack -corner $corner $side] [sta::total_negative_slack -corner $corner $side]]

@@ -28,11 +28,13 @@ if {$sram_plan eq "early"} {
     }
 }
 
-# Build the tree. Liberty's fanout limit of 8 binds the leaves and every buffer.
+# Build the tree. Liberty's fanout limit of 8 binds the leaves and every buffer. The tree keeps the
+# LEF's spacing, because every router marker of the third and fifth passes sat beside a root net
+# with the tool's double-spacing rule in the middle channel.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
-    -repair_clock_nets -dont_use_dummy_load
+    -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -130,6 +132,13 @@ if {$sram_plan eq "early"} {
 set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
+
+# Build the tree below each gate whose few registers lie far apart, where the tree builder left one
+# leaf net, so that the far groups get a buffer of their own
+split_slow_clock_leaves 0.14 leaf_split
+detailed_placement
+estimate_parasitics -placement
+puts "clock pins over 0.14 ns (slow) after the split: [llength [slow_clock_pins 0.14]]"
 report_clock_arrivals cts_tree
 report_timing_summary cts_tree
 

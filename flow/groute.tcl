@@ -20,8 +20,9 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/groute_
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 
-# Buffer the far groups of clock leaves that read slow on global-route parasitics (0.14 ns at the slow
-# corner, under the ECO stage's 0.16 since these parasitics are estimates), legalize and route them
+# Buffer the far groups of any clock leaf that still reads slow on global-route parasitics (0.14 ns at
+# the slow corner, under the ECO stage's 0.16 since these parasitics are estimates). The tree stage
+# splits the leaves first, so this normally finds none.
 global_route -start_incremental
 split_slow_clock_leaves 0.14 leaf_split
 detailed_placement
