@@ -43,9 +43,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
-# Power from the saturation run
+# Power over the saturation window of the workload run, which is the peak load
 [power]
 workload = "test=workload"
+from_ns = "saturation_start_ns"
+to_ns = "saturation_end_ns"
 
 # Resets in scan shift
 [[crossing]]
