@@ -39,6 +39,15 @@ export MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(mac
 export MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 export MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
+# Timing views of the repair stages, those that sign-off times with: the flow platform's Liberty where
+# it has one (standard cells and the single-port SRAMs differ from the kit's), else the kit's
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+timing_views = $(PLATFORM_LIB)/sg13g2_stdcell_$(1).lib \
+	$(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LIB)/$(macro)_$(2).lib) $(KIT)/sg13g2_sram/lib/$(macro)_$(2).lib))
+export TIMING_SLOW_LIBS := $(call timing_views,slow_1p08V_125C,slow_1p08V_125C)
+export TIMING_TYP_LIBS := $(call timing_views,typ_1p20V_25C,typ_1p20V_25C)
+export TIMING_FAST_LIBS := $(call timing_views,fast_1p32V_m40C,fast_1p32V_m55C)
+
 # Cells kept out of mapping and repair: clock gates are instantiated by the RTL only,
 # and delay cells are left for hold repair
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
@@ -163,18 +172,6 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py
 	$(PYTHON_EXE) flow/stream.py $(ECO_BUILD)/final.def $@ $(TOP) > $(ECO_BUILD)/logs/final_stream.log \
 		|| { tail -n 20 $(ECO_BUILD)/logs/final_stream.log; exit 1; }
 	@tail -n 1 $(ECO_BUILD)/logs/final_stream.log
-
-# Hand-off views, with each timing model and SPEF written in a session of its own corner
-VIEWS := $(CURDIR)/build/views
-views: $(BUILD)/final.gds flow/views.tcl
-	@mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-		cd $(DESIGN_ROOT) && VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log \
-			$(FLOW_DIR)/views.tcl > /dev/null 2> $(LOGS)/views_$$corner.err \
-			|| { tail -n 20 $(LOGS)/views_$$corner.log; cat $(LOGS)/views_$$corner.err; exit 1; }; \
-	done
-	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
-	@ls -l $(VIEWS)
 
 # The layout picture doc/layout.png, drawn from a database of this build (the final one unless
 # PICTURE_ODB names another)

@@ -162,9 +162,7 @@ proc timing_corners {} {
 proc load_timing {} {
     define_corners {*}[timing_corners]
     foreach corner [timing_corners] {
-        set key [string toupper $corner]
-        read_liberty -corner $corner $::env(STDCELL_${key}_LIB)
-        foreach lib $::env(MACRO_${key}_LIBS) {
+        foreach lib $::env(TIMING_[string toupper $corner]_LIBS) {
             read_liberty -corner $corner $lib
         }
     }
@@ -208,20 +206,47 @@ proc set_cut_resistance_from_lef {} {
     }
 }
 
-# Set wire parasitics and routing layers
+# Wire capacitance of each corner against the extraction rules', as sign-off scales its SPEF
+proc capacitance_scale {corner} {
+    return [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+}
+
+# Set wire parasitics and routing layers. The platform's layer values are given to each corner with
+# that corner's capacitance scale.
 proc load_parasitics {} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach corner [timing_corners] {
+        set scale [capacitance_scale $corner]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+                continue
+            }
+            set index [lsearch -exact $arguments -capacitance]
+            if {$index >= 0} {
+                lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+            }
+            $command -corner $corner {*}$arguments
+        }
+    }
     set_cut_resistance_from_lef
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
-# Extract with the flow's rules and annotate every corner from one SPEF
+# Extract with the flow's rules and annotate each corner with its capacitance scale, as sign-off does
+# by the capacitance unit of each corner's SPEF
 proc extract_both_corners {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $spef
     foreach corner [timing_corners] {
-        read_spef -corner $corner $spef
+        set scaled [file rootname $spef]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT [capacitance_scale $corner] PF/" $spef > $scaled
+        if {[catch {exec grep -c "^\\*C_UNIT [capacitance_scale $corner] PF\$" $scaled}]} {
+            utl::error FLW 44 "no capacitance unit line to scale in $spef"
+        }
+        read_spef -corner $corner $scaled
     }
 }
 

@@ -134,11 +134,13 @@ load_constraints
 estimate_parasitics -placement
 
 # Build the tree below each gate whose few registers lie far apart, where the tree builder left one
-# leaf net, so that the far groups get a buffer of their own
-split_slow_clock_leaves 0.14 leaf_split
+# leaf net, so that the far groups get a buffer of their own. The limit is 0.12 ns at the slow corner,
+# under global route's 0.14, because placement parasitics read lower: a first try split at 0.14 here
+# and global route still found 98 pins over 0.14.
+split_slow_clock_leaves 0.12 leaf_split
 detailed_placement
 estimate_parasitics -placement
-puts "clock pins over 0.14 ns (slow) after the split: [llength [slow_clock_pins 0.14]]"
+puts "clock pins over 0.12 ns (slow) after the split: [llength [slow_clock_pins 0.12]]"
 report_clock_arrivals cts_tree
 report_timing_summary cts_tree
 

@@ -57,6 +57,28 @@ set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03
 set_dont_use $delay_cells
+
+# Count what the repairs added
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
+set hold_added [llength [lsearch -all -inline $added hold*]]
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set handle [open $reports/eco_cells.txt w]
+puts $handle "cells resized $resized"
+puts $handle "cells added [llength $added]"
+puts $handle "hold cells added $hold_added"
+close $handle
+puts [exec cat $reports/eco_cells.txt]
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -116,8 +138,18 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 set route_options [list \
     -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 10]
 detailed_route {*}$route_options
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1
+
+# Mend antennas, and route again while markers remain
+for {set round 1} {$round <= 3} {incr round} {
+    set markers [marker_count $reports/eco_drc.rpt]
+    set antennas [check_antennas]
+    puts "eco routing round $round: markers $markers, antenna nets $antennas"
+    if {$markers == 0 && $antennas == 0} {
+        break
+    }
+    if {$antennas} {
+        repair_antennas sg13g2_antennanp -iterations 1
+    }
     detailed_route {*}$route_options
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
