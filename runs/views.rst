@@ -1,0 +1,172 @@
+Hand-off views of the fifth pass
+================================
+
+The views for the chip owner were built from the fifth pass's final database and GDS (``build/be/pass5``,
+``final.odb`` and ``final.gds``) with the scripts of commit ``<commit>``, and read back with the project's own
+read-back. The fifth pass is not signed off (setup is -1.310 ns at the slow corner, see :doc:`fifth_pass`), so
+these views describe that layout and are not a release.
+
+Building the views
+------------------
+
+You build the views of a build with ``make views`` and read them back with ``make views-check``. ``VIEWS`` names
+the folder (``build/views`` unless you give another). To read an existing build without letting make remake its
+stages, name the database and GDS as old files::
+
+    make BUILD=build/be/pass5 VIEWS=/var/cache/marquee/views_dev -o build/be/pass5/final.gds \
+        -o build/be/pass5/final.odb THREADS=4 views views-check
+
+``flow/views_layout.tcl`` writes the abstract, the netlists and the SPEF in one session. ``flow/views.tcl`` then
+writes each corner's timing model in a session of its own, with only that corner's Liberty loaded, and
+``flow/views_sdc.tcl`` writes each mode's constraints. The whole build took 5.5 minutes on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``marquee_ios.gds``
+     - copy of ``final.gds``, the filled layout that sign-off read
+   * - ``marquee_ios.lef``
+     - abstract: outline, 1,080 signal pins and 5 VDD and 5 VSS taps as placed, obstructions
+   * - ``marquee_ios_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models with clocks, clock tree paths, setup, hold and clock-to-output arcs and pin capacitances
+   * - ``marquee_ios.v``, ``marquee_ios_power.v``
+     - netlist of the final database without and with supply pins, fill cells left out
+   * - ``marquee_ios_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of each corner
+   * - ``marquee_ios_func.sdc``, ``marquee_ios_shift.sdc``
+     - each mode's constraints, written flat by ``write_sdc`` after reading the mode's SDC
+
+Parasitics
+----------
+
+The views extract exactly as sign-off does: the kit's ``IHP_rcx_patterns.rules`` with the technology LEF's cut
+resistances (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm), and one extraction for all corners.
+Sign-off does scale that extraction, though, through the SPEF's ``*C_UNIT`` line: 1.12 pF at the slow corner,
+1 at typical and 0.88 at fast, with resistance unscaled. The views do the same, in place of the earlier
+``adjust_rc`` factors (1.11, 1.0 and 0.89 on resistance and capacitance alike). Apart from the date line, each
+corner's SPEF is byte for byte equal to the one in sign-off's run of the same database
+(``build/signoff/pass5/parasitics``).
+
+``set_cut_resistance_from_lef`` gives resistances to ``set_layer_rc`` in the units of the loaded Liberty. Without
+a library it set Cont to 0.022 ohm, so the session reads the slow library first and stops if any cut differs
+from the values above.
+
+Abstract
+--------
+
+The pins are those of the database, box for box: the host links on the west edge in Metal3, the target links on
+the east edge in Metal3, and every other signal on the south edge in Metal2. The supply pins are the five
+TopMetal2 taps of each rail on its north strap, 20 um wide.
+
+``write_abstract_lef -bloat_occupied_layers`` covers each layer with one rectangle that also covers the pins. The
+abstract instead covers Metal1 to Metal5 over the die, and TopMetal1 and TopMetal2 over the extent of the grid,
+with a hole around each pin: one routing pitch around a signal pin, and one spacing around a tap, so that the
+VDD strap next to a VSS tap stays covered. TopMetal2 is left free north of the VDD strap, so the VDD taps can be
+reached from the north edge. Read back the same way, the stock bloated abstract fails with
+``FAIL lef: Metal3 obstructions cover 1032 pins``.
+
+Read-back
+---------
+
+``scripts/views_check.py`` reads every view with a tool other than the one that wrote it, writes
+``check/report.txt`` in the views folder and fails on any missing view, read error or budget miss. On these
+views it took 2.5 minutes and passed 27 of 27 checks:
+
+- The GDS is equal to ``final.gds``.
+- The abstract is read in OpenROAD with the technology LEF and placed as the one instance of a 2,175 x 2,834 um
+  host. All 1,090 pins match the database, each on its edge and layer. The obstructions cover 99.98% or more of
+  each layer's area, and no obstruction touches a pin.
+- Yosys links ``marquee_ios.v`` against the kit's libraries (59,815 cells). OpenROAD links
+  ``marquee_ios_power.v`` against the kit's LEF, and every supply pin is on VDD or VSS.
+- OpenSTA reads each corner's SPEF onto the netlist without a warning. The 291 drivers left without parasitics
+  are unread input ports and unused SRAM outputs, which have no wire.
+- OpenSTA reads each SDC with the netlist without a name that matches nothing.
+
+Each model is instantiated as the one cell of a host netlist, with the specification's I/O delays on a virtual
+clock for the outside registers. The budgets count from the mean clock arrival at the block's registers, which
+the model gives only as its shortest and longest clock tree path. The read-back takes their midpoint (2.707 ns
+for ``clk`` at the slow corner, 1.774 typical, 1.253 fast) as the outside registers' latency. The block's share is
+the time that the block takes of the period after the budget and the 0.26 ns uncertainty. The models carry no
+OCV, because ``write_timing_model`` drops the derates.
+
+.. list-table:: Worst port against its budget, setup, ns
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Slow: share, slack
+     - Typical: share, slack
+     - Fast: share, slack
+   * - host inputs (``ho_ready``)
+     - 3.4
+     - 3.941, +0.909
+     - 2.470, +2.380
+     - 1.606, +3.244
+   * - host outputs (``ho_data[16]``)
+     - 3.4
+     - 3.151, +1.699
+     - 1.843, +3.007
+     - 1.089, +3.761
+   * - target inputs (``to_ready``)
+     - 4.3
+     - 3.169, +0.781
+     - 1.943, +2.007
+     - 1.253, +2.697
+   * - target outputs (``to_data[11]``)
+     - 4.3
+     - 2.866, +1.084
+     - 1.718, +2.232
+     - 1.052, +2.898
+   * - ring inputs
+     - 16
+     - 2.716, +21.024
+     - 1.638, +22.102
+     - 1.045, +22.695
+   * - ring outputs
+     - 16
+     - 1.438, +22.302
+     - 0.808, +22.932
+     - 0.465, +23.275
+
+Note that the chip must clock the block's ``clk`` pin ahead of its own registers by about the block's insertion
+delay. Timed with the chip's registers at the pin instead, the outputs miss at the slow corner (host -1.008 ns,
+target -1.623 ns), while the inputs gain the same amount.
+
+Timed flat with the views, the functional mode gives a worst setup slack of -1.396 ns at the slow corner
+(+1.539 typical, +2.409 fast) and a worst hold of +0.034 ns at fast. Sign-off gives -1.310 ns on the same
+parasitics. The difference is the standard cell Liberty: the flow and the views read the kit's revision 0.1.4,
+sign-off reads the platform's revision 0.1.3, and with that file the views give -1.310 ns as well. The view
+scripts and the flow's repair stages have read the platform's Liberty since, so the port times in the table above
+come from the kit's revision and are rebuilt with the final database.
+
+Bad inputs
+----------
+
+``make views-check-cases`` links the views into a folder of their own, damages one with a case from
+``tests/cases``, and expects the read-back to fail at the line that the case names. Both cases failed as
+expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Damage
+     - Read-back
+   * - ``views_lef_pin_removed``
+     - the ``hi_valid`` pin taken out of the abstract
+     - ``FAIL lef: pin hi_valid is missing``
+   * - ``views_lib_truncated``
+     - the slow model cut off halfway
+     - ``FAIL model slow: marquee_ios_slow.lib cannot be read``
+
+What was not checked
+--------------------
+
+- Hold budgets (0 ns minimum delays) were not timed on the models, which hold only the latest clock-to-output.
+- The mean clock arrival is taken from the model's clock tree paths, not measured at the registers.
+- No router ran pin access on the abstract, and the abstract carries no antenna figures for its pins.
+- The VSS taps lie south of the VDD north strap, on the same layer, so a chip wire from the north edge reaches
+  only the VDD taps. The abstract shows this as it is.
+- The GDS was compared with ``final.gds`` only, with no DRC or LVS of its own.
