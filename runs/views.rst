@@ -2,7 +2,7 @@ Hand-off views of the fifth pass
 ================================
 
 The views for the chip owner were built from the fifth pass's final database and GDS (``build/be/pass5``,
-``final.odb`` and ``final.gds``) with the scripts of commit ``<commit>``, and read back with the project's own
+``final.odb`` and ``final.gds``) with the scripts of commit ``a66ce40``, and read back with the project's own
 read-back. The fifth pass is not signed off (setup is -1.310 ns at the slow corner, see :doc:`fifth_pass`), so
 these views describe that layout and are not a release.
 
