@@ -163,9 +163,36 @@ proc load_timing {} {
     define_corners {*}[timing_corners]
     foreach corner [timing_corners] {
         foreach lib $::env(TIMING_[string toupper $corner]_LIBS) {
-            read_liberty -corner $corner $lib
+            read_liberty -corner $corner [timing_view $lib]
         }
     }
+}
+
+# The platform's single-port SRAM views give one pin's max_capacitance as a quoted value in farads
+# ("6.4e-14"), which the resizer takes as 0 pF and stops on (RSZ-0169). Read a copy with it in pF,
+# as sign-off reads them.
+proc timing_view {lib} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set quoted [regexp -all -inline {max_capacitance\s*:\s*"[^"]*"} $text]
+    if {![llength $quoted]} {
+        return $lib
+    }
+    foreach entry [lsort -unique $quoted] {
+        if {![regexp {"([0-9.]+[eE]-1[0-9])"} $entry -> farads]} {
+            utl::error FLW 45 "unexpected quoted capacitance in $lib: $entry"
+        }
+        set text [string map [list $entry "max_capacitance : [format %.6g [expr {$farads * 1e12}]]"] $text]
+    }
+    set folder [file join $::env(RESULTS) timing_views]
+    file mkdir $folder
+    set copy [file join $folder [file tail $lib]]
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "read [file tail $lib] with [llength $quoted] quoted max_capacitance values in pF"
+    return $copy
 }
 
 # Read the flow SDC and stop on any name that matches nothing
