@@ -7,14 +7,14 @@ load_stage $results/cts.odb
 estimate_parasitics -placement
 load_constraints
 
-# Leave the detailed router room on the crowded lower layers. Every net between two bands crosses a
-# macro row, where Metal2 to Metal4 are blocked, so it passes through the middle channel or beside the
-# rows. With the channel held to 20% cells, a placement trial routed with these adjustments and no
-# overflow. The tree and the signals stay on Metal2 to Metal5, with the grid alone above.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Keep most of the upright tracks. Every net between two bands crosses a macro row, where Metal2
+# to Metal4 are blocked, so it must pass through the middle channel or beside the rows. The tree and
+# the signals stay on Metal2 to Metal5, with the grid alone above. With 0.65 on Metal2 and 0.5 on
+# Metal3 the fifth pass's tree database still had overflow after 30 extra iterations.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt -verbose

@@ -37,23 +37,6 @@ puts "scan pins not stitched yet: [dict size $unstitched]"
 # Buffer every port that switches
 buffer_ports -inputs -outputs
 
-# Hold the middle channel beside the two inner macro rows to 20% cells. Every net between two bands
-# crosses there or beside the rows, and in the fifth pass the placer filled the channel to 71% and 80%,
-# so its Metal2 ran full and all router markers sat at its ends.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set macros [find_macros]
-set spans [band_spans]
-set channel_west [expr {[[[dict get $macros extent_bank_2] getBBox] xMax] / double($units) + $halo}]
-set channel_east [expr {[[[dict get $macros extent_bank_3] getBBox] xMin] / double($units) - $halo}]
-lassign [dict get $spans A] a_low a_high
-lassign [dict get $spans B] b_low b_high
-lassign [dict get $spans C] c_low c_high
-create_blockage -region [list $channel_west $b_high $channel_east $a_low] -max_density 20
-create_blockage -region [list $channel_west $c_high $channel_east $b_low] -max_density 20
-puts [format "channel blockages at 20%%: x %.1f to %.1f, y %.1f to %.1f and %.1f to %.1f" \
-    $channel_west $channel_east $b_high $a_low $c_high $b_low]
-
 # Spread the cells without the pins, then place the pins beside their logic
 set density 0.60
 global_placement -skip_io -density $density
