@@ -238,8 +238,7 @@ proc capacitance_scale {corner} {
     return [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 }
 
-# Set wire parasitics and routing layers. The platform's layer values are given to each corner with
-# that corner's capacitance scale.
+# Set wire parasitics and routing layers, with each corner's capacitance scale
 proc load_parasitics {} {
     set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
     set lines [split [read $handle] \n]
@@ -255,6 +254,16 @@ proc load_parasitics {} {
                 lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
             }
             $command -corner $corner {*}$arguments
+        }
+
+        # Give the routed layers this block's own values. The platform's values read the fifth pass's
+        # long Metal5 nets at about half their extracted load, so repair left them over the limits.
+        # Metal5 takes the 90th percentile of the extraction, mostly coupling to neighbours, and each
+        # layer the extraction's 0.44 ohm/um. Both go in one call, since -resistance alone puts the
+        # platform's capacitance back.
+        foreach {layer capacitance} {Metal2 1.72E-04 Metal3 1.83E-04 Metal4 1.93E-04 Metal5 2.28E-04} {
+            set_layer_rc -corner $corner -layer $layer -capacitance [expr {$capacitance * $scale}] \
+                -resistance 4.4E-04
         }
     }
     set_cut_resistance_from_lef
