@@ -150,17 +150,19 @@ $(BUILD)/%.gds: $(BUILD)/%.odb flow/stream.py
 		|| { tail -n 20 $(LOGS)/$*_stream.log; exit 1; }
 	@tail -n 1 $(LOGS)/$*_stream.log
 
-# Whole sign-off, both modes and both corners, on the final database and GDS of this build
-SIGNOFF_OUT ?= build/signoff/$(TOP)
-signoff: $(BUILD)/final.gds
-	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(patsubst $(CURDIR)/%,%,$(BUILD)) --out $(SIGNOFF_OUT)
-
-# Setup and hold fixes on the routed design, routed again where they touch it, written as the
-# final database of a build of its own (ECO_BUILD) that sign-off reads with -D build=ECO_BUILD.
-# It times on the parasitics of a sign-off run of the build it starts from (ECO_SPEF_DIR) where
-# they exist, else on its own extraction.
+# Setup, hold and electrical fixes on the routed design, routed again where they touch it, written as
+# the final database of a build of its own (ECO_BUILD). It times on its own extraction, which equals
+# sign-off's, unless ECO_SPEF_DIR names the parasitics of a sign-off run of the build it starts from.
 ECO_BUILD ?= $(BUILD)/eco
-export ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+export ECO_SPEF_DIR ?=
+
+# Whole sign-off, both modes and every corner, on the final database and GDS of the ECO build unless
+# SIGNOFF_BUILD names another
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_BUILD ?= $(ECO_BUILD)
+signoff: $(SIGNOFF_BUILD)/final.gds
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_BUILD)) --out $(SIGNOFF_OUT)
+
 eco: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/common.tcl
 	@mkdir -p $(ECO_BUILD)/logs

@@ -8,22 +8,18 @@ set ::clock_tree_built 1
 load_stage $::env(ECO_FROM)
 set block [ord::get_db_block]
 
-# Time on sign-off's parasitics where a run left them, else extract afresh
+# Time on a sign-off run's parasitics if ECO_SPEF_DIR names them, else on a fresh extraction
 set spef_dir $::env(ECO_SPEF_DIR)
-set spefs [dict create]
-foreach corner [timing_corners] {
-    set found [glob -nocomplain -directory $spef_dir *${corner}*.spef]
-    if {[llength $found] == 1} {
-        dict set spefs $corner [lindex $found 0]
-    }
-}
-if {[dict size $spefs] == [llength [timing_corners]]} {
-    dict for {corner path} $spefs {
-        puts "timing the $corner corner on $path"
-        read_spef -corner $corner $path
+if {$spef_dir ne ""} {
+    foreach corner [timing_corners] {
+        set found [glob -nocomplain -directory $spef_dir *${corner}*.spef]
+        if {[llength $found] != 1} {
+            utl::error FLW 46 "no single $corner SPEF in $spef_dir"
+        }
+        puts "timing the $corner corner on [lindex $found 0]"
+        read_spef -corner $corner [lindex $found 0]
     }
 } else {
-    puts "no sign-off parasitics in $spef_dir, extracting"
     extract_both_corners $results/eco_extracted.spef
 }
 load_constraints

@@ -64,8 +64,8 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis to placement with the floorplan check, its bad cases and the early sign-off |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid and placement into `build/flow/` |
 | `make stitch cts groute route final` | scan stitching, clock tree, global routing (with the split of slow clock leaves and the repairs), detailed routing (`route_detailed`, then the antenna rounds in `route`), fill and GDS |
-| `make eco` | on the routed database, as a build of its own: slow clock leaves split, slew, capacitance, setup and hold repaired on a sign-off run's parasitics (`ECO_SPEF_DIR`), and the router's marked nets routed again |
-| `make signoff` | the whole sign-off run on the routed database |
+| `make eco` | on the routed database, as a build of its own (`build/flow/eco`): slow clock leaves split, slew, capacitance, setup and hold repaired on its own extraction (or on a sign-off run's parasitics named by `ECO_SPEF_DIR`), changed and marked nets routed again |
+| `make signoff` | the whole sign-off run on the ECO build's database (`SIGNOFF_BUILD` names another) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
 | `make scan-sim four-state grid-maps` | the project's own checks: scan shift, four-state reset, electromigration and drop maps |
