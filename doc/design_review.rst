@@ -89,9 +89,9 @@ passing says so in its row.
      - The planned cell area could not hold about 8,500 scan flip-flops of 63.5 um2 with the rest of the cells, and
        SRAM data inputs need about 1 ns of hold at the slow corner.
      - medium
-     - The core is sized from the synthesized cell area by the floorplan script. The first clock tree run chose to
-       clock each SRAM about 1.0 ns ahead of its registers through its own buffer, which needs 87 hold cells at SRAM
-       inputs against 725 and an unrepaired miss with the SRAMs on the leaves.
+     - The core was sized from the synthesized cell area at the RTL freeze, and the outline is fixed since. The first
+       clock tree run chose to clock each SRAM about 1.0 ns ahead of its registers through its own buffer, which
+       needs 87 hold cells at SRAM inputs against 725 and an unrepaired miss with the SRAMs on the leaves.
      - ``runs/trial_synthesis.rst``; ``runs/cts_sram_clock.rst`` (hold +0.059 ns slow and +0.015 ns fast after the
        clock tree of the second pass)
    * - S1
