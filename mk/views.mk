@@ -3,7 +3,9 @@
 .PHONY: views views-check views-check-cases
 
 VIEWS ?= $(CURDIR)/build/views
-VIEW_ODB = $(BUILD)/final.odb
+# Views of the ECO build, the database that sign-off reads, unless VIEW_BUILD names another
+VIEW_BUILD ?= $(BUILD)/eco
+VIEW_ODB = $(VIEW_BUILD)/final.odb
 VIEW_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export VIEWS VIEW_ODB VIEW_RCX_RULES
 
@@ -17,12 +19,12 @@ endef
 
 # Abstract, netlists and SPEF first, then each corner's timing model and each mode's
 # constraints, every one in a session of its own
-views: $(BUILD)/final.gds flow/views.tcl flow/views_layout.tcl flow/views_sdc.tcl flow/common.tcl
+views: $(VIEW_BUILD)/final.gds flow/views.tcl flow/views_layout.tcl flow/views_sdc.tcl flow/common.tcl
 	@mkdir -p $(VIEWS)/logs
 	$(call view_session,layout,,views_layout.tcl)
 	$(foreach corner,slow typ fast,$(call view_session,model_$(corner),VIEW_CORNER=$(corner),views.tcl))
 	$(foreach mode,func shift,$(call view_session,sdc_$(mode),VIEW_MODE=$(mode),views_sdc.tcl))
-	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(VIEW_BUILD)/final.gds $(VIEWS)/$(TOP).gds
 	@ls -l $(VIEWS)
 
 # Read every view back, with the port budgets timed on each model
