@@ -109,6 +109,22 @@ proc report_clock_arrivals {stage} {
     dict for {corner value} $mean {
         puts $handle [format "mean register latency %-5s %7.3f ns" $corner $value]
     }
+
+    # Insertion delay and skew of the core clock's registers
+    set spread {}
+    foreach pin [register_clock_pins] {
+        dict for {corner value} [pin_latency $pin] {
+            dict lappend spread $corner $value
+        }
+    }
+    dict for {corner values} $spread {
+        set early [tcl::mathfunc::min {*}$values]
+        set late [tcl::mathfunc::max {*}$values]
+        puts $handle [format "register latency %-5s %7.3f to %7.3f ns, skew %6.3f ns over %d registers" \
+            $corner $early $late [expr {$late - $early}] [llength $values]]
+    }
+    set slow_pins [slow_clock_pins 0.150]
+    puts $handle [format "clock pins over 0.150 ns slew at the worst corner: %d" [llength $slow_pins]]
     foreach {edge pattern} {west {h[io]_*} east {t[io]_*}} {
         set pins [port_register_pins $pattern]
         foreach corner [dict keys $mean] {
@@ -139,5 +155,5 @@ proc report_clock_arrivals {stage} {
         }
     }
     close $handle
-    puts [exec head -n 8 $::reports/${stage}_clocks.txt]
+    puts [exec head -n 12 $::reports/${stage}_clocks.txt]
 }
