@@ -159,9 +159,12 @@ export ECO_SPEF_DIR ?=
 # Whole sign-off, both modes and every corner, on the final database and GDS of the ECO build unless
 # SIGNOFF_BUILD names another
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+# (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 SIGNOFF_BUILD ?= $(ECO_BUILD)
+SIGNOFF_FLAGS ?=
 signoff: $(SIGNOFF_BUILD)/final.gds
-	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_BUILD)) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_BUILD)) \
+		--out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 eco: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/common.tcl
