@@ -151,10 +151,10 @@ $(BUILD)/%.gds: $(BUILD)/%.odb flow/stream.py
 	@tail -n 1 $(LOGS)/$*_stream.log
 
 # Setup, hold and electrical fixes on the routed design, routed again where they touch it, written as
-# the final database of a build of its own (ECO_BUILD). It times on its own extraction, which equals
-# sign-off's, unless ECO_SPEF_DIR names the parasitics of a sign-off run of the build it starts from.
+# the final database of a build of its own (ECO_BUILD). It times on an extraction of the routed
+# database, which equals sign-off's, or on a sign-off run's parasitics if ECO_SPEF_DIR names them.
 ECO_BUILD ?= $(BUILD)/eco
-export ECO_SPEF_DIR ?=
+ECO_SPEF_DIR ?=
 
 # Whole sign-off, both modes and every corner, on the final database and GDS of the ECO build unless
 # SIGNOFF_BUILD names another
@@ -167,10 +167,17 @@ signoff: $(SIGNOFF_BUILD)/final.gds
 		--out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 eco: $(ECO_BUILD)/final.gds
-$(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/common.tcl
+$(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/extract.tcl flow/common.tcl
 	@mkdir -p $(ECO_BUILD)/logs
 	ln -sf $(BUILD)/synth.v $(ECO_BUILD)/synth.v
+	if [ -z "$(ECO_SPEF_DIR)" ]; then \
+		cd $(DESIGN_ROOT) && EXTRACT_ODB=$(BUILD)/final.odb EXTRACT_SPEF=$(ECO_BUILD)/parasitics/routed.spef \
+			RESULTS=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports $(OPENROAD) -log $(ECO_BUILD)/logs/extract.log \
+			$(FLOW_DIR)/extract.tcl > $(ECO_BUILD)/logs/extract.out 2>&1 \
+			|| { tail -n 20 $(ECO_BUILD)/logs/extract.log; exit 1; }; \
+	fi
 	cd $(DESIGN_ROOT) && ECO_FROM=$(BUILD)/final.odb RESULTS=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports \
+		ECO_SPEF_DIR=$(or $(ECO_SPEF_DIR),$(ECO_BUILD)/parasitics) \
 		$(OPENROAD) -log $(ECO_BUILD)/logs/eco.log $(FLOW_DIR)/eco.tcl > $(ECO_BUILD)/logs/eco.out 2> $(ECO_BUILD)/logs/eco.err \
 		|| { tail -n 20 $(ECO_BUILD)/logs/eco.log; tail -n 5 $(ECO_BUILD)/logs/eco.out; cat $(ECO_BUILD)/logs/eco.err; exit 1; }
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py

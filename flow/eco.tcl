@@ -8,19 +8,16 @@ set ::clock_tree_built 1
 load_stage $::env(ECO_FROM)
 set block [ord::get_db_block]
 
-# Time on a sign-off run's parasitics if ECO_SPEF_DIR names them, else on a fresh extraction
+# Time on the parasitics of the database it starts from, extracted in a session of their own (ECO_SPEF_DIR),
+# since an extraction in this session leaves wires that the router then refuses (DRT-1010)
 set spef_dir $::env(ECO_SPEF_DIR)
-if {$spef_dir ne ""} {
-    foreach corner [timing_corners] {
-        set found [glob -nocomplain -directory $spef_dir *${corner}*.spef]
-        if {[llength $found] != 1} {
-            utl::error FLW 46 "no single $corner SPEF in $spef_dir"
-        }
-        puts "timing the $corner corner on [lindex $found 0]"
-        read_spef -corner $corner [lindex $found 0]
+foreach corner [timing_corners] {
+    set found [glob -nocomplain -directory $spef_dir *${corner}*.spef]
+    if {[llength $found] != 1} {
+        utl::error FLW 46 "no single $corner SPEF in $spef_dir"
     }
-} else {
-    extract_both_corners $results/eco_extracted.spef
+    puts "timing the $corner corner on [lindex $found 0]"
+    read_spef -corner $corner [lindex $found 0]
 }
 load_constraints
 report_timing_summary eco_before
