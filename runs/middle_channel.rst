@@ -420,12 +420,28 @@ without a global route. For another build, replace ``pass5``::
         openroad -no_init -no_splash -threads 4 -exit scripts/channel_nets.tcl
     python3 scripts/channel_nets.py /tmp/channel_pass5.tsv --top 10
 
+Sixth pass
+----------
+
+The sixth pass (:doc:`sixth_pass`) took proposal 2 in its simplest form: the clock tree keeps the LEF's spacing on
+every net (``-apply_ndr none``). It also tried proposal 1, a 20% partial placement blockage over the channel beside
+both inner rows, and took it out again before global route. The placer then split the logic that had sat in the
+channel across row B-C, and placement read -5.507 ns at the slow corner against -0.112 ns without the blockage.
+Proposals 3 to 6 were not run, and the adjustments stay at 0.3, 0.3, 0.05 and 0.05.
+
+.. image:: congestion_pass6.png
+
+The channel is as full as before (Metal2 and Metal4 beside both rows), but no clock net carries a wider spacing.
+Detailed routing reached 0 markers after four iterations, and held 0 through three antenna rounds. The same
+scripts on the sixth pass's ``groute.odb`` count 562 signal and 61 clock crossings of row A-B (448 and 48 in the
+channel) and 509 signal and 73 clock crossings of row B-C, none with a non-default rule.
+
 Not done
 --------
 
-No proposal was run through the flow, so their effect on timing, on the clock tree and on detailed routing is
-not known. The trials had no clock tree, repair or detailed route, and their figures only compare placements.
-The estimate in proposal 3 comes from the unit pairs, not from a run. Split gated groups and register
+Only the clock rule was run through the flow, so the effect of the other proposals on timing, on the clock tree
+and on detailed routing is not known. The trials had no clock tree, repair or detailed route, and their figures
+only compare placements. The estimate in proposal 3 comes from the unit pairs, not from a run. Split gated groups and register
 positions were counted from instance names in scratch queries of ``groute.odb``, not by the scripts. The
 fourth pass's ``groute.odb`` (density 0.50, no tree rule) was measured with the same scripts. It gave 679
 signal crossings at row A-B, 394 of them touching the ring or the registers, and a channel Metal2 of 84% and
