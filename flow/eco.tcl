@@ -39,12 +39,60 @@ set before [snapshot]
 global_route -start_incremental
 split_slow_clock_leaves 0.16 eco_leaf
 
-# Add electrical, setup and hold fixes, holding every other cell where it is. Setup is repaired by
-# sizing and pin swaps unless ECO_SETUP_MOVES names more moves: on the third pass, sizing alone took
-# setup from -1.307 to +0.047 ns on sign-off's parasitics, while the 357 cells that buffering, a hold
-# margin of 0.1 ns and the leaf split added left 42 router markers. Hold keeps 0.03 ns in hand.
+# Size up the driver of every pin over its slew or capacitance limit, a drive step at a time. The
+# resizer's repair_design is not used here: it counts antenna diodes as fanout, which sign-off does
+# not, and on the sixth pass its fanout buffers (buf_1 on 0.41 pF once routed) took setup from
+# +0.049 to -2.377 ns, since new nets have no parasitics until they are routed.
+proc electrical_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set pins {}
+    foreach line [split [utl::teeStringEnd] \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            dict set pins $name 1
+        }
+    }
+    return [dict keys $pins]
+}
+proc size_up_drivers {} {
+    set sized 0
+    set drivers {}
+    foreach name [electrical_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] == 1} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    foreach instance [dict keys $drivers] {
+        set master [get_property [get_cells $instance] ref_name]
+        if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base drive]} {
+            continue
+        }
+        foreach larger {2 4 8 16} {
+            if {$larger > $drive && [llength [get_lib_cells -quiet */${base}_$larger]]
+                    && ${base}_$larger ni $::env(DONT_USE_CELLS)} {
+                replace_cell [get_cells $instance] [lindex [get_lib_cells */${base}_$larger] 0]
+                puts "sized $instance from $master to ${base}_$larger"
+                incr sized
+                break
+            }
+        }
+    }
+    return $sized
+}
+for {set step 1} {$step <= 3 && [size_up_drivers]} {incr step} {
+}
+puts "pins over their slew or capacitance limit after sizing: [llength [electrical_violators]]"
+
+# Repair setup and hold, holding every other cell where it is. Setup is repaired by sizing and pin
+# swaps unless ECO_SETUP_MOVES names more moves: on the third pass, sizing alone took setup from
+# -1.307 to +0.047 ns on sign-off's parasitics, while the 357 cells that buffering, a hold margin of
+# 0.1 ns and the leaf split added left 42 router markers. Hold keeps 0.03 ns in hand.
 set setup_moves [expr {[info exists ::env(ECO_SETUP_MOVES)] ? $::env(ECO_SETUP_MOVES) : "sizeup,swap"}]
-repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence $setup_moves
 set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */sg13g2_dlygate4sd3_1}]
 unset_dont_use $delay_cells
