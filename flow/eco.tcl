@@ -74,7 +74,7 @@ proc size_up_drivers {} {
         }
         foreach larger {2 4 8 16} {
             if {$larger > $drive && [llength [get_lib_cells -quiet */${base}_$larger]]
-                    && ${base}_$larger ni $::env(DONT_USE_CELLS)} {
+                    && "${base}_$larger" ni $::env(DONT_USE_CELLS)} {
                 replace_cell [get_cells $instance] [lindex [get_lib_cells */${base}_$larger] 0]
                 puts "sized $instance from $master to ${base}_$larger"
                 incr sized
