@@ -191,6 +191,20 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$antennas} {
         repair_antennas sg13g2_antennanp -iterations 1
     }
+
+    # Take up the wires of the nets that a marker names, which the router left in place through all of its
+    # iterations on the sixth pass, and route them afresh
+    if {$markers} {
+        global_route -start_incremental
+        foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $reports/eco_drc.rpt]] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                puts "routing [$net getName] again"
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
     detailed_route {*}$route_options
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
