@@ -120,12 +120,24 @@ puts $handle "cells added [llength $added]"
 puts $handle "hold cells added $hold_added"
 close $handle
 puts [exec cat $reports/eco_cells.txt]
+# Hold every unchanged cell, and let new and resized cells find a legal place with a site to spare on
+# each side. A resized cell held in place overlapped its neighbour on the sixth pass and left a Metal2
+# spacing marker that no routing round removed.
 set locked {}
+set moved {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend moved [get_cells [string map {\\ ""} $name]]
     }
+}
+if {[llength $moved]} {
+    set_placement_padding -instances $moved -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
