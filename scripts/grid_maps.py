@@ -322,7 +322,8 @@ def main():
         return 1
     try:
         limits, kinds, levels = read_limits(args.lef)
-        report.append("DC limits from the technology LEF, which states no temperature: taken as the limits at 125 C")
+        report.append("DC limits from the technology LEF. The kit's process specification gives the same values for "
+                      "11 years at 105 C; no derating to 125 C is applied")
         print(f"reading {args.shapes}", flush=True)
         shapes = read_shapes(args.shapes)
         for net in args.nets:
