@@ -193,3 +193,35 @@ file give the cause and the fix for the runs that decided something.
      - 6 Metal2 spacing (sign-off's check); LVS passes
      -
      - :doc:`fifth_pass`
+   * - sixth pass, first try (kit Liberty, split at 0.14 ns in the tree stage), stopped
+     - global route
+     - -1.092 before repair
+     -
+     -
+     -
+     -
+     - :doc:`sixth_pass`
+   * - sixth pass, 20% channel blockage in placement, stopped
+     - placement
+     - -5.507 (-1,760.8)
+     - -0.699 / -0.289 (ideal clocks)
+     -
+     -
+     -
+     - :doc:`sixth_pass`
+   * - sixth pass (release build from a clean clone, ``0f2f9b3``), global route
+     - global route
+     - -0.186 (-0.215)
+     - +0.279 / +0.076
+     - 0
+     -
+     - 2,760,754
+     - :doc:`sixth_pass`
+   * - sixth pass, detailed route, antenna rounds, fill (flow's extraction, equal to sign-off's)
+     - GDS
+     - +0.049 (0)
+     - +0.173 / +0.021
+     - 0
+     - 0 router markers
+     - 2,761,413
+     - :doc:`sixth_pass`

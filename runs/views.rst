@@ -1,5 +1,59 @@
-Hand-off views of the fifth pass
-================================
+Hand-off views
+==============
+
+Sixth pass
+----------
+
+The views of the release build were built by ``make views VIEW_BUILD=build/flow`` from the sixth pass's final
+database (``make final`` at ``0f2f9b3``, the database that its whole sign-off run read) with the view scripts at
+``5d17d4e``, and read back by ``make views-check``. Every view was read, and the timing models put every port group
+inside its budget at every corner (setup, ns; *block* is the block's share of the period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Slow: block, slack
+     - Typical
+     - Fast
+   * - host in (``ho_ready``)
+     - 3.4
+     - 3.771, +1.079
+     - 2.326, +2.524
+     - 1.506, +3.344
+   * - host out (``ho_data[34]``)
+     - 3.4
+     - 2.348, +2.502
+     - 1.383, +3.467
+     - 0.813, +4.037
+   * - target in (``to_ready``)
+     - 4.3
+     - 3.121, +0.829
+     - 1.939, +2.011
+     - 1.264, +2.686
+   * - target out (``to_data[0]``, fast ``to_data[17]``)
+     - 4.3
+     - 2.620, +1.330
+     - 1.531, +2.419
+     - 0.914, +3.036
+   * - ring in (``ring_in_data[7]``)
+     - 16
+     - 3.599, +20.141
+     - 2.133, +21.607
+     - 1.323, +22.417
+   * - ring out (``ring_out_data[5]``)
+     - 16
+     - 3.225, +20.515
+     - 1.883, +21.857
+     - 1.126, +22.614
+
+The GDS equals ``final.gds``, the abstract places in a host with every pin as placed, the netlist with supplies has
+every supply pin on VDD or VSS, Yosys links the plain netlist (59,328 cells), and each SPEF and SDC reads with the
+netlist in both modes. The two damaged-view cases fail the read-back as below.
+
+Fifth pass
+----------
 
 The views for the chip owner were built from the fifth pass's final database and GDS (``build/be/pass5``,
 ``final.odb`` and ``final.gds``) with the scripts of commit ``a66ce40``, and read back with the project's own
@@ -7,7 +61,7 @@ read-back. The fifth pass is not signed off (setup is -1.310 ns at the slow corn
 these views describe that layout and are not a release.
 
 Building the views
-------------------
+~~~~~~~~~~~~~~~~~~
 
 You build the views of a build with ``make views`` and read them back with ``make views-check``. ``VIEWS`` names
 the folder (``build/views`` unless you give another). To read an existing build without letting make remake its
@@ -39,7 +93,7 @@ writes each corner's timing model in a session of its own, with only that corner
      - each mode's constraints, written flat by ``write_sdc`` after reading the mode's SDC
 
 Parasitics
-----------
+~~~~~~~~~~
 
 The views extract exactly as sign-off does: the kit's ``IHP_rcx_patterns.rules`` with the technology LEF's cut
 resistances (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm), and one extraction for all corners.
@@ -54,7 +108,7 @@ a library it set Cont to 0.022 ohm, so the session reads the slow library first 
 from the values above.
 
 Abstract
---------
+~~~~~~~~
 
 The pins are those of the database, box for box: the host links on the west edge in Metal3, the target links on
 the east edge in Metal3, and every other signal on the south edge in Metal2. The supply pins are the five
@@ -68,7 +122,7 @@ reached from the north edge. Read back the same way, the stock bloated abstract 
 ``FAIL lef: Metal3 obstructions cover 1032 pins``.
 
 Read-back
----------
+~~~~~~~~~
 
 ``scripts/views_check.py`` reads every view with a tool other than the one that wrote it, writes
 ``check/report.txt`` in the views folder and fails on any missing view, read error or budget miss. On these
@@ -142,7 +196,7 @@ scripts and the flow's repair stages have read the platform's Liberty since, so 
 come from the kit's revision and are rebuilt with the final database.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 ``make views-check-cases`` links the views into a folder of their own, damages one with a case from
 ``tests/cases``, and expects the read-back to fail at the line that the case names. Both cases failed as
@@ -162,7 +216,7 @@ expected:
      - ``FAIL model slow: marquee_ios_slow.lib cannot be read``
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - Hold budgets (0 ns minimum delays) were not timed on the models, which hold only the latest clock-to-output.
 - The mean clock arrival is taken from the model's clock tree paths, not measured at the registers.

@@ -8,50 +8,54 @@ response. It holds about 54,000 standard cells after synthesis and twelve SRAM m
 
 ![Layout](doc/layout.png)
 
-The block is not signed off. The RTL, bench, protocol models, constraints and the flow through placement are complete
-and checked in CI. The third back-end pass (`runs/third_pass.rst`) has taken the frozen netlist through scan stitching,
-the clock tree, global and detailed routing, antenna repair, fill and GDS, and through a whole `signoff run` in both
-modes at every corner: 23 checks pass, DRC and LVS with the kit's decks, routing, power, static IR drop and the gate-level
-runs of the routed netlist among them. Setup at the slow corner (-1.224 ns), slew and capacitance limits, and the clock
-pins' slew at the typical corner are still open (see `signoff/pending`). A fifth pass from the same clock tree
-(`runs/fifth_pass.rst`), with the technology LEF's via resistance in the flow and the far register groups of slow
-clock leaves buffered at global route, took the clock pins over 150 ps from 105 to 1 and the slew and capacitance
-misses down by a third in a sign-off run without DRC, with setup at -1.310 ns and 6 Metal2 spacing violations;
-the ECO stage on sign-off's parasitics, now limited to sizing and hold cells, is the next step. The picture shows the third pass's final
-database, routed and filled, the one that sign-off read (`make picture BUILD=build/be/pass3`, `flow/picture.py`).
+The block is not signed off. Its release build (the sixth pass, `runs/sixth_pass.rst`), made from a clean clone
+with `make final` at `0f2f9b3` and judged by one whole `signoff run` with `--record` at `5d17d4e`, passes every check
+but one: setup and hold at every corner, clock pin slew, DRC with the kit's deck, LVS, routing with 0 markers,
+antenna, equivalence, the gate-level runs of the routed netlist, power, static IR drop, mutants and coverage. Open is
+the slew of 3 SRAM inputs at the slow corner (0.635 ns against the Liberty limit of 0.595 ns at
+`u_completion_table/u_sram/B_DIN[11]`), which three ECO attempts did not close without a new miss
+(`signoff/pending`, `runs/sixth_pass.rst`). The temperature at which the kit's electromigration limits hold
+(105 C) is below the 125 C of the grid target, which stays open as well. The picture shows the release build's
+final database, routed and filled, the one that sign-off read (`make picture`, `flow/picture.py`).
 
 ## Targets and results
 
-| Target | Specification | Result | Run and commit | State |
+Figures come from the release build's whole sign-off run (`build/signoff/final`, config at `5d17d4e`, on the
+database of `make final` at `0f2f9b3`) unless the row names another run.
+
+| Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Command throughput | at most 4.0 cycles per command | 4.00 | bench `test=throughput`, `signoff run --only bench,gatesim` at `024531b` | met on RTL and synthesized netlist |
-| Command latency, no contention | first child within 10 cycles | at most 8 | bench, every run, same run | met |
-| Return latency, no contention | within 8 cycles | at most 6 | bench, every run, same run | met |
-| Bench | every run passes | 10 of 10 on RTL, 10 of 10 on the synthesized netlist from 4 starts | `signoff run --only lock,design,bench,coverage,mutants` at `a601ef0`; `--only gatesim` on the third pass's netlist | met; routed netlist not yet run |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` at `a601ef0` | met |
-| Coverage | 90% lines and branches | 98.4% lines, 96.9% branches | `signoff run --only coverage` at `a601ef0` | met |
-| Cells | about 31,000 planned, 62,000 locked ceiling | 41,792 logic cells (54,222 with ABC buffers) | `make place` and `signoff run --only size` on the third pass at `a601ef0` | within the ceiling, 35% over the plan (`runs/trial_synthesis.rst`) |
-| Outline | 3:4 at 50% utilization | 1,975.68 x 2,634.24 um, 49.9% | `make test` at `1f4a116` | met |
-| Edges, halos, layers, taps | as specified | 13 of 13 floorplan checks pass once stitched | `make check-floorplan` on the stitched depth-1 database, scripts at `52756bd` | met |
-| Setup, slow corner, 8.51 ns | WNS at least 0 | -1.224 ns (TNS -31.95 ns, 191 endpoints) with extracted parasitics; fifth pass -1.310 ns | whole `signoff run` of the third pass at `b6c6d3b`; fifth pass's run without DRC at `a41624e` | open |
-| Hold, every corner | WNS at least 0 | +0.066 ns | same run | met |
-| Clock pin slew, typical corner | at most 150 ps | 386 ps, 105 of 9,860 pins over; fifth pass 150.17 ps, 1 pin over | same two runs | open |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 125 pins over slew and 107 over 300 fF at the slow corner; fifth pass 82 and 77 | same two runs | open |
-| Port register skew | 3% of the period or 500 ps of the mean | 0.287 ns (clk, slow corner) | same run | met |
-| Scan | 16 chains, full scan | 16 chains stitched within clock gate groups (15 of 647 to 648 flops, ring_clk flops on chain 15); shift simulation passes on the stitched and on the final routed netlist | `make scan-sim` on the third pass's `final.odb` at `477567f` | met |
-| Memory BIST | all twelve SRAMs | passes on RTL, synthesized and routed netlist (`test=bist`) | same sign-off run | met |
-| Power | from the workload run | 31.08 mW at the typical corner | same sign-off run | reported |
-| Static IR drop | 1.6% at the workload's power | VDD 0.246%, VSS 0.272% | same sign-off run | met |
-| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC | worst drop 0.34%, worst 35.7% of DC (Metal1 rail) | `make grid-maps` on that run's ir results (`runs/grid_maps_pass3.txt`) | met; the LEF's limits state no temperature, 125 C assumed (open) |
-| Routing, antenna, DRC, LVS | clean | 0 opens, 0 shorts, 0 rule violations, 0 antenna nets; DRC (kit deck) and LVS pass; fifth pass: 6 Metal2 spacing violations, LVS passes, DRC not run | third pass's whole run; fifth pass's run without DRC | met in the third pass |
+| Command throughput | at most 4.0 cycles per command | 4.00 | bench `test=throughput` | met |
+| Command latency, no contention | first child within 10 cycles | at most 8 | bench, every run | met |
+| Return latency, no contention | within 8 cycles | at most 6 | bench, every run | met |
+| Bench | every run passes | 14 of 14 bench items on RTL; 20 of 20 gate-level items on the synthesized and routed netlists from 4 starts | sign-off run | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off run | met |
+| Coverage | 90% lines and branches | 98.5% lines, 96.9% branches | sign-off run | met |
+| Cells | about 31,000 planned, 62,000 locked ceiling | 41,946 logic cells, 59,316 placed with tree, repair, hold, antenna and tie cells | sign-off run | within the ceiling, 35% over the plan (`runs/trial_synthesis.rst`) |
+| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2, 55.1% utilization | sign-off run | met |
+| Edges, halos, layers, taps | as specified | 10 of 10 floorplan checks on the placed database | `make test` at `99103ee` | met |
+| Setup, every corner, 8.51 ns | WNS at least 0 | +0.049 ns slow, +1.562 typical, +2.423 fast | sign-off run | met |
+| Hold, every corner | WNS at least 0 | +0.021 ns fast, +0.080 typical, +0.173 slow | sign-off run | met |
+| Clock pin slew, typical corner | at most 150 ps | 85.8 ps worst | sign-off run | met |
+| Port register skew | 3% of the period or 500 ps of the mean | 0.449 ns (clk, slow corner) | sign-off run | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 3 SRAM inputs over slew at slow (0.635 ns against 0.595) | sign-off run | open |
+| Scan | 16 chains, full scan | 16 chains (15 of 651 to 652 flops on clk, 143 on ring_clk); shift simulation of the final netlist passes 16 of 16 | `make scan-sim` on the release build's `final.odb` | met |
+| Memory BIST | all twelve SRAMs | passes on RTL, synthesized and routed netlist (`test=bist`) | sign-off run | met |
+| Power | at peak load | 73.55 mW at the typical corner over the saturation window (55,736 to 89,776 ns of `test=workload`) | sign-off run | reported |
+| Static IR drop | 1.6% at peak power | 0.524% | sign-off run | met |
+| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | worst drop 0.66% (VDD), worst 29.8% of DC (Metal1, VSS) | `make grid-maps` on the sign-off run's ir results (`runs/grid_maps_pass6.txt`) | drop and share met; the kit's limits hold at 105 C, so 125 C stays open |
+| Routing, antenna, DRC, LVS | clean | 0 router markers, 0 opens and shorts, antenna clean, DRC (kit deck) 0, LVS 13 of 13 | sign-off run | met |
+
+The saturation window's link load is in `runs/saturation_load.rst`: the target links carry a descriptor in 99.7%
+(out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every command is a mirrored
+write and no read data return to the host.
 
 ## RTL freeze
 
-The RTL is frozen at commit `a601ef0`. Its last change gave the parent table's read port to write steering and
-the release step by the link's valid flag and a registered wait count, for the worst path of the second pass
-(`runs/third_pass.rst`). With it, the third pass came within 8 ps of setup at global route, and the paths that
-remained were repaired by the flow. A later RTL change needs a reason from a report, a review or a failing test,
-and is listed with it in `runs/`.
+The RTL was frozen at commit `a601ef0`. One change followed, for the worst setup path of the third and fifth passes:
+the ring bridge takes the request's opcode, address and write data into core registers as the request is taken
+(`2131213`, `runs/ring_bridge.rst`), so the ring crossing ends at a register and the access logic runs on `clk`
+alone. A later RTL change needs a reason from a report, a review or a failing test, and is listed with it in `runs/`.
 
 ## Building
 
