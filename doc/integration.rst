@@ -7,10 +7,9 @@ west edge. You place it whole, land the chip grid on its north edge, and connect
 interface, the blade's processor (over the register ring) and the test controller. What the block does at its ports is
 specified in :doc:`interface`. This page gives what you need to place it, connect it and bring it up.
 
-The figures below come from the back-end passes recorded in ``runs/``. The third pass (``build/be/pass3``, RTL
-``a601ef0``) is the database of the one whole sign-off run (``build/signoff/pass3`` at ``b6c6d3b``). The fifth pass
-(``build/be/pass5``) was routed from the third pass's clock tree and has the same outline, pins, taps and scan chains.
-Each figure names its run.
+The figures below come from the release build, the sixth pass of ``runs/sixth_pass.rst``: its final database
+(``make final`` at ``0f2f9b3``) and the whole sign-off run on it (``build/signoff/final``, config at ``5d17d4e``).
+A figure from an earlier pass names its run.
 
 Outline and placement
 ---------------------
@@ -33,15 +32,14 @@ face west, the target links face east, and the supply taps face north toward the
      - 12, each with a 10 um halo inside the core
 
 The block's cells, SRAMs and grid lie inside the core, and only the pin wires cross the margin. The block was checked
-on its own by the kit's DRC deck (third pass, whole sign-off run), so your shapes outside the outline need only the
+on its own by the kit's DRC deck (release build's sign-off run), so your shapes outside the outline need only the
 kit's spacing rules to it.
 
 Pins
 ~~~~
 
 Every signal pin is a rectangle on the outline, 0.20 um wide and 0.72 um deep, on a 0.84 um grid. Positions are pin
-centres from the lower left corner of the outline, read from the pins of ``build/be/pass5/final.odb`` (the third
-pass's are the same). The exact position of each bit is in the DEF of the build you receive. The north edge has no
+centres from the lower left corner of the outline, read from the pins of the release build's ``final.odb``. The exact position of each bit is in the DEF of the build you receive. The north edge has no
 signal pins.
 
 .. list-table:: West edge (x = 0), Metal3
@@ -78,16 +76,16 @@ signal pins.
      - Span in x (um)
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
-     - 76.80 to 1,561.92 (each chain's pair in the table under Scan)
+     - 113.28 to 1,627.20 (each chain's pair in the table under Scan)
    * - ``clk``
      - 1
      - 898.08
    * - ``ring_clk``
      - 1
-     - 912.48
+     - 908.64
    * - ``ring_rst_n``
      - 1
-     - 968.16
+     - 964.32
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - 3
      - 1,075.68 to 1,077.60
@@ -110,7 +108,7 @@ The block uses every routing layer of the kit, so route nothing of the chip over
    * - Use
      - Layers
    * - Signal wires
-     - Metal2 to Metal5 (third pass: 1.54, 1.96, 1.05 and 0.99 m), none on Metal1, TopMetal1 or TopMetal2
+     - Metal2 to Metal5 (release build: 1.58, 1.98, 1.04 and 0.92 m), none on Metal1, TopMetal1 or TopMetal2
    * - Supply grid
      - Metal1 rails in the cell rows, Metal5 straps over the SRAMs, TopMetal1 straps 10 um wide at a 25 um pitch
        (alternating VDD and VSS) over the whole core, TopMetal2 straps 10 um wide at a 100 um pitch across it, and the
@@ -121,7 +119,8 @@ Supply taps
 
 VDD and VSS each enter the block at five TopMetal2 taps along the north edge. Each tap is a pin 20 um wide and 10 um
 tall on its rail's north strap. The taps are one fifth of the core width apart (387.07 um) and are made by
-``flow/pdn.tcl``. The positions below are the pins of ``build/be/pass5/final.odb``, which are those of the third pass.
+``flow/pdn.tcl``. The positions below are the pins of the release build's ``final.odb``, the same as in every
+pass since the third.
 
 .. list-table::
    :header-rows: 1
@@ -152,49 +151,45 @@ tall on its rail's north strap. The taps are one fifth of the core width apart (
      - same
 
 Land the chip grid on all ten taps. Note that the VSS strap runs 5 um south of the VDD strap on the same layer, so in
-the third and fifth passes a TopMetal2 wire from the north edge to a VSS tap would have to cross the VDD strap. The
+every pass so far a TopMetal2 wire from the north edge to a VSS tap would have to cross the VDD strap. The
 VSS taps cannot be reached that way as the grid stands, and this is open in the block (see the last section). Only
 the two ends of the VSS strap (x from 27.66 to 52.66 um and from 1,912.66 to 1,937.66 um) lie clear of the VDD strap,
 and they are not pins, so the block's ir results do not cover a feed there.
 
-The current of each tap below is taken from the ir results of the third pass's whole sign-off run
-(``build/signoff/pass3/ir``, 31.08 mW on ``test=workload`` at the typical corner). That run writes the current of every
-resistor of each rail's grid, and a tap's current is the sum over the resistors that leave its pin. The five taps of
-each rail add up to 25.90 mA, which is 31.08 mW at 1.2 V. Static current scales linearly with power, so the table
-gives 1.25 times those currents.
+The current of each tap below is taken from the ir results of the release build's sign-off run
+(``build/signoff/final/ir``, 73.55 mW at the typical corner over the saturation window of ``test=workload``, which
+is the peak load). That run writes the current of every resistor of each rail's grid, and a tap's current is the sum
+over the resistors that leave its pin. The five taps of each rail add up to 61.29 mA, which is 73.55 mW at 1.2 V.
+Static current scales linearly with power, so the table gives 1.25 times those currents.
 
-.. list-table:: Tap currents at 1.25 times the workload's power (third pass)
+.. list-table:: Tap currents at 1.25 times peak power
    :header-rows: 1
 
    * - Tap
      - VDD (mA)
      - VSS (mA)
    * - 1
-     - 6.83
-     - 6.84
+     - 16.25
+     - 16.25
    * - 2
-     - 6.91
-     - 6.55
+     - 16.41
+     - 15.52
    * - 3
-     - 5.87
-     - 6.07
+     - 13.81
+     - 14.27
    * - 4
-     - 6.26
-     - 6.39
+     - 14.77
+     - 15.12
    * - 5
-     - 6.51
-     - 6.52
+     - 15.37
+     - 15.46
    * - total
-     - 32.38
-     - 32.38
+     - 76.62
+     - 76.62
 
-The fifth pass's run (31.53 mW, ``build/signoff/pass5/ir``) gives each tap 1.4 to 1.5% more. Note that the workload's
-power is averaged over the whole bench run, of which the saturation window is a quarter (``runs/saturation_load.rst``),
-so these currents are not yet those of the saturation window alone.
-
-The block's own static drop at 1.25 times the same power is 3.68 mV on VDD and 4.09 mV on VSS (0.31% and 0.34% of
-1.2 V, ``runs/grid_maps_pass3.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps adds
-to it, so budget your share of the drop on top of the block's 2%.
+The block's own static drop at 1.25 times peak power is 7.87 mV on VDD and 7.70 mV on VSS (0.66% and 0.64% of
+1.2 V, ``runs/grid_maps_pass6.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
+adds to it, so budget your share of the drop on top of the block's 2%.
 
 Timing model
 ------------
@@ -229,9 +224,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 The block is constrained with the external delays below, which are your share of each port path. Each counts from
-the mean arrival of the port's clock at the block's port registers, not from the clock pin. In the third pass's whole
-sign-off run that arrival was 3.29 ns after ``clk`` at the slow corner (2.12 ns typical, 1.48 ns fast) and 1.84 ns
-after ``ring_clk`` (1.21 ns, 0.85 ns), with every port register within 0.286 ns of the mean. Clock your port logic
+the mean arrival of the port's clock at the block's port registers, not from the clock pin. In the release build's
+sign-off run that arrival was 3.38 ns after ``clk`` at the slow corner (2.16 ns typical, 1.49 ns fast) and 1.63 ns
+after ``ring_clk`` (1.04 ns, 0.71 ns), with every port register within 0.449 ns of the mean. Clock your port logic
 at the same time as the block's port registers, or take the difference out of your budget.
 
 .. list-table::
@@ -266,9 +261,8 @@ The constraints assume that every input is driven by an ``sg13g2_buf_4`` and tha
 20 fF on the ``to_`` and ``ti_`` ports. Drive the inputs at least as strongly and keep the loads on the outputs
 within these, or the budgets no longer hold.
 
-The port paths are not all met yet. In the third pass's whole sign-off run the path from ``to_ready`` to the output
-link's clock gate missed setup by 0.055 ns at the slow corner, and the one from ``ho_ready`` met it by 0.003 ns. The
-fifth pass met both (+0.037 and +0.153 ns).
+Every port path meets its budget in the release build's sign-off run. Read back from the timing models, the
+tightest are ``to_ready`` (+0.829 ns at the slow corner) and ``ho_ready`` (+1.079 ns), see ``runs/views.rst``.
 
 Clocks and resets
 -----------------
@@ -373,10 +367,11 @@ The BIST runs a March C- test on all twelve SRAMs through their BIST ports. You 
 CONTROL with BIST_START (bit 1) set. The block then clears ENABLE, lets the input links go not ready, finishes the
 descriptors already accepted and runs the test. Open exchanges are lost. Poll STATUS for BIST_DONE (bit 2), then read
 BIST_PASS (bit 3) and the fail mask (bits 15:4, one bit for each SRAM in the order given in :doc:`interface`). In the
-bench run ``test=bist`` (third pass's whole sign-off run) a test on an idle block took about 5,400 ``clk`` cycles
+bench run ``test=bist`` a test on an idle block took about 5,400 ``clk`` cycles
 (46 us) from the write of BIST_START to the read that showed it done, polling included. After the test the core
 initializes as after a reset, and you program the tables again. Keep ``test_mode`` low while the test runs, since it
-holds every SRAM enable off and the test then fails. The same sign-off run passed ``test=bist`` on the routed netlist.
+holds every SRAM enable off and the test then fails. The release build's sign-off run passed ``test=bist`` on the
+routed netlist.
 
 Scan
 ----
@@ -387,94 +382,121 @@ straight from its pin, so a reset asserted during the shift would clear the chai
 and chain 15, which holds the ``ring_clk`` registers, shifts on ``ring_clk``. Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``.
 
-The chains below are those stitched in the third pass (``build/be/pass3/scan_chains.tsv``, RTL ``a601ef0``). The fifth
-pass was built from that pass's clock tree and keeps them. A build from the RTL at ``2131213`` and later, whose ring
-bridge holds the request in 81 more core registers, will have other chain lengths.
+The chains below are those of the release build (``build/flow/scan_chains.tsv``, stitched at ``0f2f9b3``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flops each
+     - Flops
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
-   * - 0, 1, 2, 3
+   * - 0
      - ``clk``
-     - 648
-     - 76.80, 269.76, 347.04, 536.64
-     - 128.64, 336.00, 458.40, 580.80
+     - 652
+     - 113.28
+     - 133.44
+   * - 1
+     - ``clk``
+     - 651
+     - 243.36
+     - 314.88
+   * - 2
+     - ``clk``
+     - 651
+     - 348.00
+     - 431.04
+   * - 3
+     - ``clk``
+     - 651
+     - 476.64
+     - 581.28
    * - 4
      - ``clk``
-     - 647
-     - 624.48
-     - 632.16
-   * - 5, 6, 7, 8
+     - 651
+     - 591.36
+     - 640.32
+   * - 5
      - ``clk``
-     - 648
-     - 689.76, 768.00, 818.88, 905.76
-     - 719.04, 788.16, 889.44, 939.84
+     - 652
+     - 689.28
+     - 710.88
+   * - 6
+     - ``clk``
+     - 651
+     - 770.88
+     - 799.20
+   * - 7
+     - ``clk``
+     - 651
+     - 833.76
+     - 861.60
+   * - 8
+     - ``clk``
+     - 651
+     - 888.48
+     - 923.04
    * - 9
      - ``clk``
-     - 647
-     - 962.40
-     - 984.00
-   * - 10, 11, 12, 13
+     - 651
+     - 942.72
+     - 969.12
+   * - 10
      - ``clk``
-     - 648
-     - 984.96, 1,039.68, 1,203.84, 1,406.40
-     - 1,023.84, 1,056.48, 1,225.92, 1,424.64
+     - 652
+     - 984.00
+     - 1,026.72
+   * - 11
+     - ``clk``
+     - 651
+     - 1,045.44
+     - 1,069.92
+   * - 12
+     - ``clk``
+     - 651
+     - 1,115.52
+     - 1,193.28
+   * - 13
+     - ``clk``
+     - 651
+     - 1,355.52
+     - 1,376.16
    * - 14
      - ``clk``
-     - 647
-     - 1,553.28
-     - 1,561.92
+     - 651
+     - 1,518.24
+     - 1,627.20
    * - 15
      - ``ring_clk``
      - 143
-     - 455.04
-     - 1,481.28
+     - 1,011.84
+     - 1,015.20
 
-The 16 chains hold 9,860 flops. ``make scan-sim`` shifted a pattern through every chain of the third pass's final
+The 16 chains hold 9,911 flops. ``make scan-sim`` shifted a pattern through every chain of the release build's final
 netlist and passed (16 of 16). Only shift is a timed mode of the block. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by the block's constraints.
 
 What is not signed off
 ----------------------
 
-The block is not signed off. The misses below stand in ``signoff/pending`` with the figures of the third pass's whole
-sign-off run, and those of the fifth pass's run without DRC. This section is brought up to date after the closing
-sign-off run.
+The block is not signed off. Its release build passes every sign-off check but one, which stands in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Third pass
-     - Fifth pass
+     - Release build
      - Cause
-   * - Setup, mode ``func``, slow corner
-     - -1.224 ns, 191 endpoints
-     - -1.310 ns, 216 endpoints
-     - the ring bridge's bounded paths, which the RTL at ``2131213`` ends at core registers
-   * - Slew and capacitance, slow corner
-     - 125 pins over slew, 107 over 300 fF
-     - 82 and 77
-     - long nets repaired on estimated parasitics
-   * - Clock pin slew, typical corner
-     - 105 pins over 150 ps
-     - 1 pin (150.17 ps)
-     - leaf nets of gated clocks whose registers lie far apart
-   * - Routing
-     - clean
-     - 6 Metal2 spacing violations
-     - a clock net with a double-spacing rule in the middle channel
+   * - Slew, slow corner
+     - 3 SRAM inputs over the Liberty limit of 0.595 ns (0.635 ns at ``u_completion_table/u_sram/B_DIN[11]``,
+       0.627 ns at the ``B_MEN`` pins of the parent list and the upper parent table)
+     - weak drivers on long nets to the SRAMs' pin edges; three ECO attempts did not close them without a new miss
+       (``runs/sixth_pass.rst``)
    * - Electromigration temperature
-     - worst grid segment 35.7% of its DC limit (a Metal1 rail)
-     - not run
+     - worst grid segment 29.8% of its DC limit (a Metal1 rail) at 1.25 times peak power
      - the kit's SG13G2 Process Specification (Rev. 1.2, section 2.15) gives the limits for 11 years at 105 C, and
        the margin at 125 C has not been shown
 
-Two more points are open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps),
-and the workload's power is averaged over the whole bench run rather than its saturation window, so the tap currents
-above may be low.
+One more point is open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps).
