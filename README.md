@@ -57,6 +57,17 @@ the ring bridge takes the request's opcode, address and write data into core reg
 (`2131213`, `runs/ring_bridge.rst`), so the ring crossing ends at a register and the access logic runs on `clk`
 alone. A later RTL change needs a reason from a report, a review or a failing test, and is listed with it in `runs/`.
 
+## Release 1.0
+
+Release 1.0 is the annotated tag `v1.0`. Its build is the sixth pass (`runs/sixth_pass.rst`): a clone of the
+repository into an empty folder, `make final` at `0f2f9b3`, and one whole `make signoff SIGNOFF_FLAGS=--record` at
+`5d17d4e`, whose figures are in `runs/signoff.csv` and in the targets table above. The verdict is not SIGNOFF PASS,
+so `signoff run --release` was not run. The release goes ahead from this routed database, which is the best of the
+project, with the block not signed off: the slew of 3 SRAM inputs at the slow corner (worst 0.635 ns against
+0.595 ns) is open after three ECO attempts, and the electromigration limits are given by the kit for 105 C, not
+125 C. The hand-off views (`make views VIEW_BUILD=build/flow`) read back within every port budget
+(`runs/views.rst`).
+
 ## Building
 
 You need the tools installed on this machine: `signoff` (the project's sign-off), Yosys, OpenROAD, KLayout, Verilator,
@@ -68,11 +79,11 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis to placement with the floorplan check, its bad cases and the early sign-off |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid and placement into `build/flow/` |
 | `make stitch cts groute route final` | scan stitching, clock tree, global routing (with the split of slow clock leaves and the repairs), detailed routing (`route_detailed`, then the antenna rounds in `route`), fill and GDS |
-| `make eco` | on the routed database, as a build of its own (`build/flow/eco`): slow clock leaves split, slew, capacitance, setup and hold repaired on its own extraction (or on a sign-off run's parasitics named by `ECO_SPEF_DIR`), changed and marked nets routed again |
-| `make signoff` | the whole sign-off run on the ECO build's database (`SIGNOFF_BUILD` names another) |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner |
+| `make eco` | on the routed database, as a build of its own (`build/flow/eco`): slow clock leaves split, the drivers of slew and capacitance misses sized up, setup sized and hold repaired on an extraction of the routed database (or on a sign-off run's parasitics named by `ECO_SPEF_DIR`), changed and marked nets routed again with antenna rounds |
+| `make signoff` | the whole sign-off run on the ECO build's database (`SIGNOFF_BUILD=build/flow` signs off the final database without the ECO, as release 1.0 does) |
+| `make views views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner from the signed-off database (`VIEW_BUILD`), and their read-back against the port budgets |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
-| `make scan-sim four-state grid-maps` | the project's own checks: scan shift, four-state reset, electromigration and drop maps |
+| `make scan-sim four-state grid-maps` | the project's own checks: scan shift (`SCAN_NETLIST`), four-state reset, electromigration and drop maps at 1.25 times (`SIGNOFF_IR`, `GRID_ODB`), each with a `-cases` target whose bad inputs must fail |
 
 `.ci/run` installs what CI needs and calls `make test`.
 
