@@ -225,3 +225,35 @@ file give the cause and the fix for the runs that decided something.
      - 0 router markers
      - 2,761,413
      - :doc:`sixth_pass`
+   * - sixth pass, ECO with ``repair_design`` (``c30c0a0``), not used
+     - GDS (ECO)
+     - -2.377 (-119.7)
+     - +0.198 / +0.032
+     -
+     - 0 router markers
+     -
+     - :doc:`sixth_pass`
+   * - sixth pass, ECO sizing drivers, resized cells held (``87a0b32``), stopped
+     - detailed route (ECO)
+     -
+     -
+     -
+     - 1 to 2 Metal2 spacing markers
+     -
+     - :doc:`sixth_pass`
+   * - sixth pass, ECO sizing drivers, resized cells moved (``5d17d4e``), not used
+     - GDS (ECO)
+     - +0.049 (0)
+     - +0.170 / +0.020
+     -
+     - 0 router markers; 2 SRAM inputs over slew
+     -
+     - :doc:`sixth_pass`
+   * - sixth pass, whole sign-off with ``--record`` (``5d17d4e``), release 1.0
+     - sign-off, SIGNOFF OPEN, 28 checks pass
+     - +0.049 (0)
+     - +0.173 / +0.021
+     - 0
+     - DRC 0, LVS 13 of 13, 0 router markers; 3 SRAM inputs over slew
+     - 2,761,413
+     - :doc:`sixth_pass`

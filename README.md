@@ -8,15 +8,15 @@ response. It holds about 54,000 standard cells after synthesis and twelve SRAM m
 
 ![Layout](doc/layout.png)
 
-The block is not signed off. Its release build (the sixth pass, `runs/sixth_pass.rst`), made from a clean clone
-with `make final` at `0f2f9b3` and judged by one whole `signoff run` with `--record` at `5d17d4e`, passes every check
-but one: setup and hold at every corner, clock pin slew, DRC with the kit's deck, LVS, routing with 0 markers,
-antenna, equivalence, the gate-level runs of the routed netlist, power, static IR drop, mutants and coverage. Open is
-the slew of 3 SRAM inputs at the slow corner (0.635 ns against the Liberty limit of 0.595 ns at
-`u_completion_table/u_sram/B_DIN[11]`), which three ECO attempts did not close without a new miss
-(`signoff/pending`, `runs/sixth_pass.rst`). The temperature at which the kit's electromigration limits hold
-(105 C) is below the 125 C of the grid target, which stays open as well. The picture shows the release build's
-final database, routed and filled, the one that sign-off read (`make picture`, `flow/picture.py`).
+The block is not signed off. Its release build (the sixth pass, `runs/sixth_pass.rst`), made from a clean clone with
+`make final` at `0f2f9b3` and judged by one whole `signoff run` with `--record` at `5d17d4e`, reads SIGNOFF OPEN: 28
+checks pass and one is open. Passing are setup and hold at every corner, clock pin slew, DRC with the kit's deck,
+LVS, routing with 0 markers, antenna, equivalence, the gate-level runs of the routed netlist, power, static IR drop,
+mutants and coverage. Open is the slew of 3 SRAM inputs at the slow corner (0.635 ns against the Liberty limit of
+0.595 ns at `u_completion_table/u_sram/B_DIN[11]`), which three ECO attempts did not close without a new miss
+(`signoff/pending`, `runs/sixth_pass.rst`). The temperature at which the kit's electromigration limits hold (105 C)
+is below the 125 C of the grid target, which stays open as well. The picture shows the release build's final
+database, routed and filled, the one that sign-off read (`make picture`, `flow/picture.py`).
 
 ## Targets and results
 
