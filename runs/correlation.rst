@@ -463,3 +463,12 @@ Not explained or not checked
   mode and the endpoints beyond sign-off's 20 worst were not.
 - The 1.12 and 0.88 scales are taken from sign-off's SPEF headers as they stand, not derived from the kit's
   corner rules.
+
+Result in the sixth pass
+------------------------
+
+Fixes 1 to 3 went into the flow (``54e9fe6`` and ``0f2f9b3``), fix 2 through a separate set of timing views for the
+repair stages (``TIMING_*_LIBS``), so that synthesis still reads the kit's Liberty. Fix 4 was not made. On the sixth
+pass's final database the flow's own extraction reads +0.049 ns at the slow corner and +0.021 ns of hold at the
+fast corner, and sign-off reads the same figures to the picosecond (:doc:`sixth_pass`). Global route read -0.186 ns
+after its repairs, 0.235 ns pessimistic against the routed result.
