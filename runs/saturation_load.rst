@@ -119,11 +119,11 @@ Bad input
 
 The script stops with ``link load: FAIL`` on a VCD whose header or values it cannot read, that lacks a port, or that
 starts after the window begins or ends before it ends. ``tests/cases/link_load_truncated`` holds a dump of the first
-12 cycles of the window cut inside a value line, with the window in its ``run.log``::
+12 cycles of the window cut inside a value line, with the window in its bench output (``bench_output.txt``)::
 
-    $ python3 scripts/link_load.py tests/cases/link_load_truncated/links.vcd --log tests/cases/link_load_truncated/run.log
-    link load: reading tests/cases/link_load_truncated/links.vcd, window 55736 to 55838 ns
-    link load: FAIL tests/cases/link_load_truncated/links.vcd line 122: unreadable value 'b111001110110111001100001010101101111110'
+    $ python3 scripts/link_load.py tests/cases/link_load_truncated/links_vcd.txt --log tests/cases/link_load_truncated/bench_output.txt
+    link load: reading tests/cases/link_load_truncated/links_vcd.txt, window 55736 to 55838 ns
+    link load: FAIL tests/cases/link_load_truncated/links_vcd.txt line 122: unreadable value 'b111001110110111001100001010101101111110'
 
 It exits with status 1, and its ``expected.txt`` holds the words that the failure must print.
 
