@@ -153,8 +153,11 @@ figures. Excerpt of the verdict lines is in ``signoff_pass6_excerpt.txt``.
      - 0.246 / 0.272
      - 0.524
 
-Own checks on the final database: the scan shift simulation of its netlist passes 16 of 16 chains and its bad case
-fails on its chain alone; the four-state reset run passes (1,539 cycles) and its bad case fails; the grid maps at
+Own checks: the floorplan and scan check (``scripts/check_floorplan.tcl``) passes 13 of 13 items on the stitched
+database, and its broken-chain cases fail at the items they name. On the final database it passes 12 of 13: its
+``routing_layers`` item, written for a placed database, reads the router's Metal1 pin-access wires as signal
+routing, while sign-off's routing check finds no signal outside Metal1 to Metal5. The scan shift simulation of
+the final netlist passes 16 of 16 chains and its bad case fails on its chain alone; the four-state reset run passes (1,539 cycles) and its bad case fails; the grid maps at
 1.25 times give a worst drop of 0.66% and a worst strap at 29.8% of its DC limit (``grid_maps_pass6.txt``).
 
 Not done
