@@ -34,20 +34,23 @@ proc register_clock_pins {} {
     return $pins
 }
 
-# Mean latency of the core clock's registers at each corner
-proc mean_register_latency {} {
-    set sums {}
-    set count 0
+# Latencies of the core clock's registers, a list for each corner
+proc register_latencies {} {
+    set latencies {}
     foreach pin [register_clock_pins] {
         dict for {corner value} [pin_latency $pin] {
-            if {![dict exists $sums $corner]} {
-                dict set sums $corner 0.0
-            }
-            dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+            dict lappend latencies $corner $value
         }
-        incr count
     }
-    return [dict map {corner sum} $sums {expr {$sum / $count}}]
+    return $latencies
+}
+
+# Mean latency of the core clock's registers at each corner
+proc mean_register_latency {{latencies ""}} {
+    if {$latencies eq ""} {
+        set latencies [register_latencies]
+    }
+    return [dict map {corner values} $latencies {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
 # Registers on each interface's port paths, found by walking the netlist from the ports through logic
@@ -105,19 +108,14 @@ proc port_register_pins {pattern} {
 proc report_clock_arrivals {stage} {
     sta::worst_slack_cmd max
     set handle [open $::reports/${stage}_clocks.txt w]
-    set mean [mean_register_latency]
+    set latencies [register_latencies]
+    set mean [mean_register_latency $latencies]
     dict for {corner value} $mean {
         puts $handle [format "mean register latency %-5s %7.3f ns" $corner $value]
     }
 
     # Insertion delay and skew of the core clock's registers
-    set spread {}
-    foreach pin [register_clock_pins] {
-        dict for {corner value} [pin_latency $pin] {
-            dict lappend spread $corner $value
-        }
-    }
-    dict for {corner values} $spread {
+    dict for {corner values} $latencies {
         set early [tcl::mathfunc::min {*}$values]
         set late [tcl::mathfunc::max {*}$values]
         puts $handle [format "register latency %-5s %7.3f to %7.3f ns, skew %6.3f ns over %d registers" \

@@ -147,6 +147,15 @@ proc pin_xy {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
+# Nets that the markers of a detailed router report name
+proc marker_nets {report} {
+    set names {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $report]] {
+        dict set names $name 1
+    }
+    return [dict keys $names]
+}
+
 # Markers in a detailed router report
 proc marker_count {report} {
     if {![file exists $report]} {

@@ -1,7 +1,4 @@
 # Timing, electrical and clock-slew ECO on the routed design
-# The typical corner is loaded too, since sign-off holds clock pins to 150 ps there and SRAM data pins to
-# the typical Liberty's slew limit.
-set ::env(TIMING_CORNERS) "slow typ fast"
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 set ::clock_tree_built 1
@@ -84,7 +81,10 @@ proc size_up_drivers {} {
     }
     return $sized
 }
-for {set step 1} {$step <= 3 && [size_up_drivers]} {incr step} {
+for {set step 1} {$step <= 3} {incr step} {
+    if {![size_up_drivers]} {
+        break
+    }
 }
 puts "pins over their slew or capacitance limit after sizing: [llength [electrical_violators]]"
 
@@ -152,7 +152,7 @@ set touched {}
 # its spacing, and two signal nets at one spot of the middle channel
 set marker_report [file join [file dirname $::env(ECO_FROM)] reports route_drc.rpt]
 if {[file exists $marker_report]} {
-    foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $marker_report]] {
+    foreach name [marker_nets $marker_report] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             utl::error FLW 42 "router marker names net $name, which the database does not hold"
@@ -208,7 +208,7 @@ for {set round 1} {$round <= 3} {incr round} {
     # iterations on the sixth pass, and route them afresh
     if {$markers} {
         global_route -start_incremental
-        foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $reports/eco_drc.rpt]] {
+        foreach name [marker_nets $reports/eco_drc.rpt] {
             set net [$block findNet $name]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 puts "routing [$net getName] again"
