@@ -2,9 +2,9 @@ Sixth pass: the release build
 =============================
 
 The sixth pass is the whole build from a clean clone of the repository, with ``build/`` linked to an empty folder
-under ``/var/cache/marquee/release``. It ran ``make final`` at ``0f2f9b3``, then ``make eco`` and ``make signoff``
-with the later ECO and report scripts (see *Runs and commits* below). It carries every change that the third and
-fifth passes called for:
+under ``/var/cache/marquee/release``. It ran ``make final`` at ``0f2f9b3``, then the ECO attempts at the commits
+named under *ECO*, and the whole sign-off run at ``5d17d4e`` (under *Sign-off*). It carries every change that the
+third and fifth passes called for:
 
 .. list-table::
    :header-rows: 1
