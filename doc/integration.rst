@@ -108,7 +108,8 @@ The block uses every routing layer of the kit, so route nothing of the chip over
    * - Use
      - Layers
    * - Signal wires
-     - Metal2 to Metal5 (release build: 1.58, 1.98, 1.04 and 0.92 m), none on Metal1, TopMetal1 or TopMetal2
+     - Metal2 to Metal5 (release build: 1.58, 1.98, 1.04 and 0.92 m), and Metal1 for pin access only, none on
+       TopMetal1 or TopMetal2
    * - Supply grid
      - Metal1 rails in the cell rows, Metal5 straps over the SRAMs, TopMetal1 straps 5 um wide at a 12.5 um pitch
        (alternating VDD and VSS) over the whole core, TopMetal2 straps 10 um wide at a 100 um pitch across it, and the

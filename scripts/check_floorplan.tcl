@@ -321,6 +321,9 @@ set high [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 if {$low ne [lindex $signal_layers 0] || $high ne [lindex $signal_layers end]} {
     lappend bad "routing layers set to $low to $high"
 }
+
+# Accept Metal1 in drawn wires, because the detailed router reaches cell pins on it
+set wire_layers [linsert $signal_layers 0 Metal1]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
@@ -329,14 +332,14 @@ foreach net [$block getNets] {
     $decoder begin [$net getWire]
     for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
         set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $signal_layers} {
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $wire_layers} {
             lappend bad "[$net getName] routed on [$layer getName]"
             break
         }
     }
 }
 result [expr {[llength $bad] ? "FAIL" : "PASS"}] routing_layers \
-    [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "signals limited to $low to $high"}]
+    [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "signals routed on $low to $high, wires on [lindex $wire_layers 0] to [lindex $wire_layers end]"}]
 
 # Scan flops and chains
 set flops {}
