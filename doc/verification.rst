@@ -335,8 +335,26 @@ the failed test reads as passed. Every run passes with each of the three survivo
      - BIST can then start while that write is under way, but the test writes every entry and the block initializes
        after it, so the entry does not outlive BIST.
 
-The control survivor (``stage4_child_live`` in the completion merge without its reset) was not studied, because the
-control set is well above its bar.
+The control survivor (mutant 93) takes the asynchronous reset off ``stage4_child_live`` in the completion merge. The
+mutated register keeps its value when the core reset is asserted, and it is still loaded from ``stage3_child_live``
+on every clock edge at which ``hold`` is low. No output can show the change. The register is read only in
+``stage4_writes`` and ``accepted``, and both AND it with ``stage4_valid``. That flag keeps its reset and is loaded in
+the same branch, on the same edges, as ``stage4_child_live``. Whenever ``stage4_valid`` is high, the mutated register
+therefore holds the value that the RTL's would. A core reset with a completion in the last stage of the merge,
+followed by a completion in the first cycle after the reset, does not show it either, because the new completion
+passes through stage 3 and enters stage 4 on the edge that also loads ``stage4_child_live``. In functional mode the
+two registers even agree from the first clock edge in reset, since ``hold`` is low and ``stage3_child_live`` is
+cleared during the reset, and the reset synchronizer holds the core in reset for at least two clock edges.
+
+The equivalence proof of ``--only mutants`` found no difference in eight steps but did not complete, so the mutant
+stays a survivor. You can repeat the model check of ``completion_merge`` alone with ``tests/cases/mutant93/run.sh``,
+which takes about 45 s with SymbiYosys installed. It writes the mutated copies of the RTL to a temporary folder and
+checks them with PDR for any inputs and any order of clock and reset edges, with the clock gates modelled as latches.
+Started from zeros, every output of the mutant equals the RTL's in every step (PASS in 32 s), and the same check
+catches the reset taken off ``stage4_valid`` (FAIL in 12 s). A third proof starts in reset from any register values
+and shows that the mutated register holds the RTL's value whenever ``stage4_valid`` is high (PASS in 1 s). The script
+fails unless all three outcomes are as stated. The reset of ``stage4_child_live`` is redundant, so you cannot write a
+test that catches this mutant.
 
 The bench was also run with faults injected into the outputs it observes (a flipped SEQ_ID in read data, a child LBA
 bit, a response status bit, and one east descriptor in 97 lost), and each fault stopped every run that it touched.
