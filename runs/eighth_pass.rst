@@ -1,0 +1,119 @@
+Eighth pass: setup at the slow corner and release 1.1
+=====================================================
+
+The seventh pass (:doc:`seventh_pass`) met every sign-off check but setup, which missed by 0.053 ns at the slow
+corner at two endpoints from the ``to_ready`` port, and its grid maps left the Metal1 VDD rails at 84.2% of the
+125 C limit. This record gives the cause of the setup miss, the fix in the global-route stage, the trials that
+failed on the way, and the build from a clean clone that was signed off as release 1.1.
+
+Setup at the slow corner
+------------------------
+
+Both failing paths start at ``to_ready``, whose input delay of 4.3 ns leaves about 1.5 ns inside the block. On the
+seventh pass's tree database (the same database that ``make cts`` gives at this commit, -0.329 ns at slow), global
+route read -0.390 ns and sign-off -0.053 ns. The global-route reports of this pass show two separate causes:
+
+- The write pointer path of the target-out queue carried 20 ``rebuffer`` cells in a row (about 0.12 ns each), which
+  the setup repair had strung on it and then left. The path has 1.7 ns to spare without them.
+- The enable of the entry 0 clock gate (``u_link_to/g_entry[0].u_entry_gate``) came from ``_78378_``, a
+  ``nor3_2``, the largest ``nor3`` of the kit, over 0.105 pF of wire. Its slew at the gate was 1.04 ns, and the
+  gate's setup time at the slow corner rises with the enable's slew (0.17 ns at 0.17 ns, 0.41 ns at 1.04 ns). The
+  setup repair neither buffered nor moved it.
+
+.. code-block:: text
+
+   Startpoint: to_ready (input port clocked by clk)
+   Endpoint: u_link_to/g_entry[0].u_entry_gate/u_cell (rising clock gating-check end-point clocked by clk)
+   Fanout      Cap     Slew    Delay     Time   Description
+        2    0.014    0.064    0.099    9.140 v _42951_/Y (sg13g2_inv_2)
+        1    0.105    1.042    0.844    9.984 ^ _78378_/Y (sg13g2_nor3_2)
+                      1.043    0.022   10.006 ^ u_link_to/g_entry[0].u_entry_gate/u_cell/GATE (sg13g2_slgcp_1)
+                               -0.410    9.733   library setup time
+                                        -0.273   slack (VIOLATED)
+
+The fix is in ``flow/groute.tcl``, after the second repair. It walks every path with negative slack, takes out
+each run of three or more ``rebuffer`` buffers in a row with ``remove_buffers``, routes every net again and
+repairs once more without the buffering moves, so that no new chain is strung. It then buffers each clock gate
+enable that is slower than 0.3 ns and has under 0.1 ns of setup slack with a ``buf_4`` beside its driver.
+
+Each step was judged at global route, from the same tree database.
+
+.. list-table:: Global route, slow corner, from the tree database at -0.329 ns
+   :header-rows: 1
+
+   * - Trial
+     - What it did
+     - Result
+   * - A
+     - took out the 20 chained cells inside the incremental global route
+     - the merged net of ``_42950_/Y`` read 4,860.8 pF and setup -26,796 ns. The incremental router had left that
+       net a wrong route, so the trial was stopped and its code changed.
+   * - B
+     - took the chain out, routed every net again (1 min 35 s), then repaired without buffering moves
+     - -0.354 ns after the new route, -0.230 after the repair, -0.238 written (1 endpoint, the entry gate). The
+       write pointer path went from failing to +1.729 ns.
+   * - C
+     - ``set_max_transition 0.3`` on the clock gates' enable pins before ``repair_design``
+     - stopped with STA-0100 (unsupported object type Pin), since OpenSTA takes no pins in this command
+   * - D
+     - B, then the enable buffers, run on B's written database
+     - 6 enables buffered, +0.015 ns at slow (hold +0.257 ns). The entry gate path reads +0.386 ns (enable slew
+       0.17 ns, setup time 0.165 ns).
+
+``remove_buffers`` reported ``Removed 21 buffers`` for the 20 names it was given, with no warning that any of them
+could not be removed. The cause of the extra count was not found.
+
+Smaller items
+-------------
+
+- The floorplan and scan check's ``routing_layers`` item read the Metal1 pin-access wires of a routed database as
+  routing. It now accepts Metal1 wires on signal nets and fails any signal wire above Metal5, while the routing
+  layers set for the router must still be Metal2 to Metal5. The new case ``floorplan_signal_on_topmetal1`` draws
+  20 um of TopMetal1 on one net and fails that item alone. A placed database with 2 um of Metal1 on one net passes
+  it, and the check before this change failed it.
+- The control mutant 93 is studied in ``doc/verification.rst``. ``tests/cases/mutant93/run.sh`` shows that no
+  output can observe it (PASS in 28 s), and the same check fails when the reset is taken off ``stage4_valid``.
+
+Metal1 rail current
+-------------------
+
+The seventh pass's grid maps put the VDD rails at 84.2% of the 125 C limit, at short rail segments beside gated
+clock buffers. The sign-off ir run writes one current for each resistor of its network, but leaves out the
+connections between each cell's supply terminal and the rail nodes under it. ``scripts/rail_current_study.tcl``
+runs the same solver on a stage database with its network written out, and ``scripts/rail_current_study.py``
+reads it. The study gives every net a toggle rate of 0.2, about four times the workload's power (278 mW at the
+typical corner), since it compares placements, not workloads. Run on this pass's tree database:
+
+.. code-block:: text
+
+   standard cell terminals: 56198, 47804 tied to more than one rail node
+   standard cells draw 175.9 mA and pass 287.6 mA from one rail node to another through their terminals
+   largest standard cell currents:
+     clkbuf_4_10_0_u_completion_merge/stage4_clk/VDD   57.4 uA at 903.6000 1213.8870
+     clkbuf_4_10_0_u_link_ho/port_clk/VDD              54.8 uA at 903.6000 849.9920
+
+The solver ties each terminal to every rail node under the cell's pin through a fixed 1 mohm connection, so the
+rail under a cell is shorted and the current along a row runs through the cells. The short rail pieces between two
+cells' terminals carry all of it, which is why the peaks sit on segments of 0.01 to 0.3 um. The current itself comes
+mostly from the clock tree's buffers, which draw the most of any cell and take it along one rail from the nearest
+via stack. Moving every clock tree buffer over the nearest VDD strap of TopMetal1 and legalizing
+(``STUDY_MOVE=1``) changed the Metal1 segments over the bar (61.6 uA, which is 70% of the 125 C limit of a 0.44 um
+rail at 1.25 times) as follows:
+
+.. list-table:: Study at four times the workload's power, tree database
+   :header-rows: 1
+
+   * - Placement
+     - VDD segments over the bar, worst
+     - VSS segments over the bar, worst
+     - Setup slow / hold fast (placement parasitics)
+   * - as built
+     - 35, 97.5 uA
+     - 11, 89.5 uA
+     - -0.290 / +0.081 ns
+   * - clock buffers over VDD straps
+     - 3, 86.9 uA
+     - 18, 71.6 uA
+     - -0.265 / +0.077 ns
+
+The move relieves VDD but loads VSS, whose straps lie 12.5 um from each VDD strap. It is not in the flow.
