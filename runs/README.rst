@@ -297,3 +297,43 @@ file give the cause and the fix for the runs that decided something.
      - DRC 0, LVS 13 of 13, 0 router markers; slew met; stale electrical pending row
      - 2,761,950
      - :doc:`seventh_pass`
+   * - eighth pass, trial A: rebuffer chain taken out inside the incremental global route (seventh pass's tree)
+     - global route, stopped after the repair
+     - -26,796 (merged net read 4,860.8 pF)
+     -
+     -
+     -
+     - 2,761,260
+     - :doc:`eighth_pass`
+   * - eighth pass, trial B: chain taken out, every net routed again, repair without buffering moves
+     - global route
+     - -0.238 (-0.238)
+     - +0.257 / +0.100
+     - 0
+     -
+     - 2,763,218
+     - :doc:`eighth_pass`
+   * - eighth pass, trial C: ``set_max_transition`` on the clock gate enable pins
+     - global route, stopped at its first repair (STA-0100)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eighth_pass`
+   * - eighth pass, trial D: clock gate enables over 0.3 ns buffered, on trial B's database
+     - global route
+     - +0.015 (0)
+     - +0.257 / +0.100
+     -
+     -
+     -
+     - :doc:`eighth_pass`
+   * - eighth pass (clean clone, ``7cf3d49``), global route
+     - global route
+     - +0.004 (0)
+     - +0.248 / +0.098
+     - 0
+     -
+     - 2,763,338
+     - :doc:`eighth_pass`

@@ -17,7 +17,8 @@ route read -0.390 ns and sign-off -0.053 ns. The global-route reports of this pa
   the setup repair had strung on it and then left. The path has 1.7 ns to spare without them.
 - The enable of the entry 0 clock gate (``u_link_to/g_entry[0].u_entry_gate``) came from ``_78378_``, a
   ``nor3_2``, the largest ``nor3`` of the kit, over 0.105 pF of wire. Its slew at the gate was 1.04 ns, and the
-  gate's setup time at the slow corner rises with the enable's slew (0.17 ns at 0.17 ns, 0.41 ns at 1.04 ns). The
+  gate's setup time at the slow corner rises with the enable's slew (0.165 ns at a slew of 0.17 ns, 0.41 ns at
+  1.04 ns). The
   setup repair neither buffered nor moved it.
 
 .. code-block:: text
@@ -97,7 +98,7 @@ rail under a cell is shorted and the current along a row runs through the cells.
 cells' terminals carry all of it, which is why the peaks sit on segments of 0.01 to 0.3 um. The current itself comes
 mostly from the clock tree's buffers, which draw the most of any cell and take it along one rail from the nearest
 via stack. Moving every clock tree buffer over the nearest VDD strap of TopMetal1 and legalizing
-(``STUDY_MOVE=1``) changed the Metal1 segments over the bar (61.6 uA, which is 70% of the 125 C limit of a 0.44 um
+changed the Metal1 segments over the bar (61.6 uA, which is 70% of the 125 C limit of a 0.44 um
 rail at 1.25 times) as follows:
 
 .. list-table:: Study at four times the workload's power, tree database
@@ -111,9 +112,15 @@ rail at 1.25 times) as follows:
      - 35, 97.5 uA
      - 11, 89.5 uA
      - -0.290 / +0.081 ns
-   * - clock buffers over VDD straps
+   * - clock buffers over VDD straps (``STUDY_MOVE=1``)
      - 3, 86.9 uA
      - 18, 71.6 uA
      - -0.265 / +0.077 ns
+   * - clock buffers over the nearest strap of either rail (``STUDY_MOVE=2``)
+     - 15, 72.2 uA
+     - 17, 80.0 uA
+     - -0.265 / +0.074 ns
 
-The move relieves VDD but loads VSS, whose straps lie 12.5 um from each VDD strap. It is not in the flow.
+Over VDD straps the move relieves VDD but loads VSS, whose straps lie 12.5 um from each VDD strap, and over either
+rail's straps it helps neither enough. Neither move is in the flow. How much of a peak is the buffers' own current and
+how much is current that the solver passes through the cells' terminal links was not separated.

@@ -9,10 +9,12 @@ set_power_activity -input -activity 0.2
 set_power_activity -global -activity 0.2
 set block [ord::get_db_block]
 
-# Move each clock tree buffer over the nearest VDD strap of TopMetal1, then legalize
-if {$::env(STUDY_MOVE) eq "1"} {
+# Move each clock tree buffer over the nearest strap of TopMetal1, of VDD alone (1) or of either rail (2),
+# then legalize
+if {$::env(STUDY_MOVE) ne "0"} {
     set columns {}
-    foreach swire [[$block findNet VDD] getSWires] {
+    set nets [expr {$::env(STUDY_MOVE) eq "1" ? {VDD} : {VDD VSS}}]
+    foreach swire [concat {*}[lmap net $nets {[$block findNet $net] getSWires}]] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
                 lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -36,7 +38,7 @@ if {$::env(STUDY_MOVE) eq "1"} {
         $inst setLocation [expr {[$box xMin] + $nearest - $centre}] [$box yMin]
         incr moved
     }
-    puts "moved $moved clock buffers over [llength $columns] VDD straps"
+    puts "moved $moved clock buffers over [llength $columns] straps of $nets"
     detailed_placement
     estimate_parasitics -placement
 }
