@@ -81,6 +81,22 @@ split_slow_clock_leaves 0.16 eco_leaf
 # nets have no parasitics until they are routed.
 size_electrical_drivers 0.0
 
+# Buffer the loads of each driver output still over its limit, which has no larger drive. On the eighth
+# pass u_splitter/parent_set_id[8]_reg (sdfrbpq_2, the largest scan flop with a reset) drove 14 loads
+# over its capacitance limit.
+foreach name [electrical_pins 0.0] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    set buffer load_buffer_[incr load_buffers]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -load_pins $loads \
+        -location [pin_xy $pin] -buffer_name $buffer -net_name ${buffer}_net
+    puts "buffered [llength $loads] loads of $name with $buffer"
+}
+puts "pins over their slew or capacitance limit after the load buffers: [llength [electrical_pins 0.0]]"
+
 # Repair setup and hold, holding every other cell where it is. Setup is repaired by sizing and pin
 # swaps unless ECO_SETUP_MOVES names more moves: on the third pass, sizing alone took setup from
 # -1.307 to +0.047 ns on sign-off's parasitics, while the 357 cells that buffering, a hold margin of
