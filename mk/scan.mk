@@ -106,3 +106,25 @@ grid-maps-cases:
 		grep -F "$$(cat $$case/expected.txt)" $(GRID_MAPS)/cases/$$name.log \
 			|| { echo "case $$name: no $$(cat $$case/expected.txt)"; cat $(GRID_MAPS)/cases/$$name.log; exit 1; }; \
 	done
+
+# Current of each Metal1 rail span between two via stacks, solved from the cells' power and the rail's own
+# resistance, against the 125 C limit at 1.25 times
+SIGNOFF_POWER ?= $(CURDIR)/build/signoff/$(TOP)/power/instances.tsv
+.PHONY: rail-bound rail-bound-cases
+
+rail-bound:
+	$(PYTHON) scripts/rail_bound.py --ir $(SIGNOFF_IR) --power $(SIGNOFF_POWER) --lef $(TECH_LEF) --supply $(GRID_SUPPLY)
+
+# Each folder of results in tests/cases must fail the check with the line that it expects
+rail-bound-cases:
+	@mkdir -p $(GRID_MAPS)/cases
+	@for case in tests/cases/rail_bound_*/; do \
+		name=$$(basename $$case); \
+		echo "case $$name"; \
+		if $(PYTHON) scripts/rail_bound.py --ir $$case --power $$case/instances.tsv --lef $(TECH_LEF) --nets VDD \
+				--supply $(GRID_SUPPLY) > $(GRID_MAPS)/cases/$$name.log 2>&1; then \
+			echo "case $$name: the check passed a bad input"; exit 1; \
+		fi; \
+		grep -F "$$(cat $$case/expected.txt)" $(GRID_MAPS)/cases/$$name.log \
+			|| { echo "case $$name: no $$(cat $$case/expected.txt)"; cat $(GRID_MAPS)/cases/$$name.log; exit 1; }; \
+	done
