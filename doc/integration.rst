@@ -7,9 +7,9 @@ west edge. You place it whole, land the chip grid on its north edge, and connect
 interface, the blade's processor (over the register ring) and the test controller. What the block does at its ports is
 specified in :doc:`interface`. This page gives what you need to place it, connect it and bring it up.
 
-The figures below come from the release build, the sixth pass of ``runs/sixth_pass.rst``: its final database
-(``make final`` at ``0f2f9b3``) and the whole sign-off run on it (``build/signoff/final``, config at ``5d17d4e``).
-A figure from an earlier pass names its run.
+The figures below come from the release build of release 1.1, the eighth pass of ``runs/eighth_pass.rst``: its
+ECO database (``build/flow/eco``, ECO stage at ``1d40825``) and the whole sign-off run on it
+(``build/signoff/marquee_ios``, config at ``1d40825``). A figure from an earlier pass names its run.
 
 Outline and placement
 ---------------------
@@ -108,7 +108,7 @@ The block uses every routing layer of the kit, so route nothing of the chip over
    * - Use
      - Layers
    * - Signal wires
-     - Metal2 to Metal5 (release build: 1.58, 1.98, 1.04 and 0.92 m), and Metal1 for pin access only, none on
+     - Metal2 to Metal5 (release build: 1.59, 2.00, 1.04 and 0.91 m), and Metal1 for pin access only, none on
        TopMetal1 or TopMetal2
    * - Supply grid
      - Metal1 rails in the cell rows, Metal5 straps over the SRAMs, TopMetal1 straps 5 um wide at a 12.5 um pitch
@@ -158,9 +158,10 @@ the two ends of the VSS strap (x from 27.66 to 52.66 um and from 1,912.66 to 1,9
 and they are not pins, so the block's ir results do not cover a feed there.
 
 The current of each tap below is taken from the ir results of the release build's sign-off run
-(``build/signoff/final/ir``, 73.55 mW at the typical corner over the saturation window of ``test=workload``, which
-is the peak load). That run writes the current of every resistor of each rail's grid, and a tap's current is the sum
-over the resistors that leave its pin. The five taps of each rail add up to 61.29 mA, which is 73.55 mW at 1.2 V.
+(``build/signoff/marquee_ios/ir``, 74.01 mW at the typical corner over the saturation window of ``test=workload``,
+which is the peak load) by ``scripts/tap_currents.py``. That run writes the current of every resistor of each rail's
+grid, and a tap's current is the sum over the resistors that leave its pin. The five taps of each rail add up to
+61.68 mA, which is 74.01 mW at 1.2 V.
 Static current scales linearly with power, so the table gives 1.25 times those currents.
 
 .. list-table:: Tap currents at 1.25 times peak power
@@ -170,26 +171,26 @@ Static current scales linearly with power, so the table gives 1.25 times those c
      - VDD (mA)
      - VSS (mA)
    * - 1
-     - 16.25
-     - 16.25
+     - 16.78
+     - 16.66
    * - 2
-     - 16.41
-     - 15.52
+     - 16.11
+     - 16.78
    * - 3
-     - 13.81
-     - 14.27
+     - 13.55
+     - 12.67
    * - 4
-     - 14.77
-     - 15.12
+     - 15.47
+     - 15.47
    * - 5
-     - 15.37
-     - 15.46
+     - 15.20
+     - 15.51
    * - total
-     - 76.62
-     - 76.62
+     - 77.10
+     - 77.09
 
-The block's own static drop at 1.25 times peak power is 7.87 mV on VDD and 7.70 mV on VSS (0.66% and 0.64% of
-1.2 V, ``runs/grid_maps_pass6.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
+The block's own static drop at 1.25 times peak power is 7.77 mV on VDD and 7.11 mV on VSS (0.65% and 0.59% of
+1.2 V, ``runs/grid_maps_pass8.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
 adds to it, so budget your share of the drop on top of the block's 2%.
 
 Timing model
@@ -226,8 +227,8 @@ Port budgets
 
 The block is constrained with the external delays below, which are your share of each port path. Each counts from
 the mean arrival of the port's clock at the block's port registers, not from the clock pin. In the release build's
-sign-off run that arrival was 3.38 ns after ``clk`` at the slow corner (2.16 ns typical, 1.49 ns fast) and 1.63 ns
-after ``ring_clk`` (1.04 ns, 0.71 ns), with every port register within 0.449 ns of the mean. Clock your port logic
+sign-off run that arrival was 3.50 ns after ``clk`` at the slow corner (2.23 ns typical, 1.53 ns fast) and 1.57 ns
+after ``ring_clk`` (1.01 ns, 0.70 ns), with every port register within 0.473 ns of the mean. Clock your port logic
 at the same time as the block's port registers, or take the difference out of your budget.
 
 .. list-table::
@@ -263,7 +264,8 @@ The constraints assume that every input is driven by an ``sg13g2_buf_4`` and tha
 within these, or the budgets no longer hold.
 
 Every port path meets its budget in the release build's sign-off run. Read back from the timing models, the
-tightest are ``to_ready`` (+0.829 ns at the slow corner) and ``ho_ready`` (+1.079 ns), see ``runs/views.rst``.
+tightest are ``target out`` (``to_data[6]``, +1.213 ns at the slow corner) and ``to_ready`` (+1.384 ns), see
+``runs/views.rst``.
 
 Clocks and resets
 -----------------
@@ -475,33 +477,26 @@ The chains below are those of the release build (``build/flow/scan_chains.tsv``,
      - 1,015.20
 
 The 16 chains hold 9,911 flops. ``make scan-sim`` shifted a pattern through every chain of the release build's final
-netlist and passed (16 of 16). Only shift is a timed mode of the block. Capture cycles (``test_mode`` high,
+netlist and passed (16 of 16), as it did on the ECO database of release 1.1. Only shift is a timed mode of the block. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by the block's constraints.
 
 What is not signed off
 ----------------------
 
-The block is not signed off. Release 1.0 (the sixth pass) missed the slow corner's slew limit at 3 SRAM inputs, and
-its grid had not been judged at 125 C. The seventh pass (``runs/seventh_pass.rst``) closed the slew at its cause and
-changed the TopMetal1 straps to a 25 um pitch for each rail, which the supply grid row above describes. Its whole
-sign-off passes every check but setup, and two items stand in ``signoff/pending``:
+Release 1.1 passes the whole sign-off run (SIGNOFF PASS, setup +0.140 ns at the slow corner, hold +0.039 ns at the
+fast corner). One target of the project's own is missed and stands in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Seventh pass
+     - Eighth pass
      - Cause
-   * - Setup, slow corner
-     - -0.053 ns at 2 endpoints from ``to_ready`` into the target-out queue
-     - a ``nor3_2`` driving the entry clock gate over 0.08 pF, and a chain of 20 repair buffers on the write
-       pointer's path
    * - Electromigration at 125 C
-     - Metal1 VDD rails at 84.2% of the 125 C limit at 1.25 times peak power, VSS rails at 68.2%
-     - the worst segment lies beside three ``buf_16`` clock buffers of gated clocks in a middle-channel row, which
-       is the likely cause and has not been confirmed
-
-The views and figures of this document marked as the release build's are those of release 1.0, whose grid had the
-TopMetal1 straps at a 50 um pitch for each rail.
+     - Metal1 VDD rails at 86.9% of the 125 C limit at 1.25 times peak power in the grid maps, VSS rails at 68.9%;
+       worst rail span 93.9% (VDD) and 118.6% (VSS) in the project's own solve of each span
+     - each rail is fed from TopMetal1 stacks 25 um apart, and the spans beside the busiest cells (the gated clock
+       buffers of the middle channel) and spans with a voltage difference between their two stacks carry more than
+       70% of the limit of a 0.44 um rail
 
 One more point is open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps).

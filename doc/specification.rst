@@ -433,9 +433,10 @@ At 1.25 times 125 mA, a north tap carries 31 mA, or 15.6 mA each way in the 10 u
 125 C), a TopMetal1 strap about 2 mA (11%), a TopVia2 cut about 0.16 mA (6%) and a cut of the via stacks about 4 uA
 (4%). The Metal1 rails set the TopMetal1 pitch. A rail carries the current of the cells between two stacks, and where
 they were 50 um apart the worst rail segment of the measured power map came to 119% of its limit at 125 C, so the
-stacks are 25 um apart. At that pitch the seventh pass (``runs/seventh_pass.rst``) read 68% on the VSS rails and
-84% on the VDD rails, whose worst segment lies beside a group of large clock buffers, so the VDD rails are still
-open. The grid is sized again from each measured power.
+stacks are 25 um apart. At that pitch the eighth pass (``runs/eighth_pass.rst``) read 69% on the VSS rails and
+87% on the VDD rails in the grid maps. Solved span by span between stacks from the cells' power (``make
+rail-bound``), the worst spans read 94% (VDD) and 119% (VSS), so the rails are still open and need more stacks or
+wider rails. The grid is sized again from each measured power.
 
 Test
 ----

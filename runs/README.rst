@@ -337,3 +337,35 @@ file give the cause and the fix for the runs that decided something.
      -
      - 2,763,338
      - :doc:`eighth_pass`
+   * - eighth pass, detailed route, antenna rounds, fill
+     - GDS
+     - +0.140 (0)
+     - +0.228 / +0.037
+     - 0
+     - 0 router markers; 1 net over the antenna ratio
+     -
+     - :doc:`eighth_pass`
+   * - eighth pass, whole sign-off of the ECO build at ``7cf3d49``, stopped in DRC
+     - sign-off, electrical and stale slack row failing, LVS 13 of 13
+     - +0.140
+     - +0.228 / +0.037
+     - 0
+     - 0 router markers; 1 pin over its capacitance limit (631.7 fF against 600)
+     -
+     - :doc:`eighth_pass`
+   * - eighth pass, ECO with the load buffer (``1d40825``)
+     - GDS (ECO)
+     - +0.140 (0)
+     - +0.228 / +0.037
+     -
+     - 0 router markers, 0 antenna nets
+     -
+     - :doc:`eighth_pass`
+   * - eighth pass, whole sign-off with ``--record`` (``1d40825``, ECO build), release 1.1
+     - sign-off, SIGNOFF PASS, 29 checks pass
+     - +0.140 (0)
+     - +0.229 / +0.039
+     - 0
+     - DRC 0, LVS 13 of 13, 0 router markers
+     - 2,764,363
+     - :doc:`eighth_pass`

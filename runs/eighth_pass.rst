@@ -124,3 +124,146 @@ rail at 1.25 times) as follows:
 Over VDD straps the move relieves VDD but loads VSS, whose straps lie 12.5 um from each VDD strap, and over either
 rail's straps it helps neither enough. Neither move is in the flow. How much of a peak is the buffers' own current and
 how much is current that the solver passes through the cells' terminal links was not separated.
+
+Build
+-----
+
+The build is a clone of ``7cf3d49`` into an empty folder under ``/var/cache/marquee/r12``, placed beside the lock so
+that sign-off compares it, with ``build/`` linked to an empty folder, and ``make signoff SIGNOFF_FLAGS=--record`` with
+no other overrides. Every stage up to the tree database read the same as the seventh pass's, since none of their
+inputs changed.
+
+.. list-table:: Stage figures of the build, slow corner setup and fast corner hold in ns
+   :header-rows: 1
+
+   * - Stage
+     - Seventh pass
+     - Eighth pass
+   * - clock tree
+     - -0.329
+     - -0.329
+   * - global route, written
+     - -0.390, hold +0.059
+     - +0.004, hold +0.098
+   * - detailed route and antenna rounds
+     - 0 markers, 1 net over the antenna ratio
+     - 0 markers, 1 net over the antenna ratio
+   * - final, on the flow's extraction
+     - -0.080, hold -0.005
+     - +0.140, hold +0.037
+
+The first whole sign-off of this build, on the ECO stage of ``7cf3d49`` (5 clock pins split, 1 antenna net), read
+every timing item passing, so the pending setup row had nothing under it, and one capacitance miss:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 199 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_splitter/parent_set_id[8]_reg/Q 631.7 fF (at most 600)
+   FAIL  slack        39 of 40 items passed, 206 s
+           fail pending/*: nothing fails under the pending row marquee_ios:slack: remove the row
+
+The flop is an ``sdfrbpq_2``, the largest scan flop with a reset, driving 14 loads. The ECO stage sizes the driver
+of a pin over its limit, and where none is larger it buffered only load pins, so it left this output as it was. It
+now puts a ``buf_8`` beside such a driver for all of its loads (``1d40825``). A trial of the new ECO stage on the
+same final database converged in four routing rounds, each of which buffered one new antenna pin, and ended with
+0 markers, 0 antenna nets, no pin over its limit and the same slack (+0.140 ns slow, hold +0.037 ns fast). The first
+sign-off was stopped during its DRC, after LVS had passed (13 of 13), and the build's ECO stage and sign-off were run
+again at ``1d40825``, which changes only the ECO stage and the pending rows.
+
+Sign-off
+--------
+
+At ``1d40825`` the build's ECO stage buffered the 14 loads of ``u_splitter/parent_set_id[8]_reg/Q``, split the
+one slow clock leaf (4 buffers), buffered two antenna pins over four routing rounds, and ended with 0 markers and
+0 antenna nets. One whole ``make signoff SIGNOFF_FLAGS=--record`` then ran on the ECO build, the Makefile's default,
+with no other overrides (``runs/signoff_pass8_excerpt.txt``, figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 147 s
+   PASS  slack        39 of 39 items passed, 149 s
+   PASS  ir           2 of 2 items passed, 660 s
+   PASS  lvs          13 of 13 items passed, 1005 s
+   PASS  drc          3 of 3 items passed, 2386 s
+   SIGNOFF PASS marquee_ios: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Seventh pass against eighth pass, whole sign-off runs
+   :header-rows: 1
+
+   * - Figure
+     - Seventh pass
+     - Eighth pass
+   * - setup, slow corner
+     - -0.053 ns (2 endpoints)
+     - +0.140 ns
+   * - hold, fast corner
+     - +0.009 ns
+     - +0.039 ns
+   * - electrical
+     - every pin within its limits
+     - every pin within its limits
+   * - power, typical corner, saturation window
+     - 73.94 mW
+     - 74.01 mW
+   * - static drop
+     - 0.513%
+     - 0.518%
+   * - clock pin slew at typical, port register skew
+     - 101.8 ps, 0.468 ns
+     - 89.8 ps, 0.473 ns
+   * - cell area, wire length
+     - 1,243,010 um2, 5.533 m
+     - 1,245,419 um2, 5.536 m
+   * - router markers, DRC, LVS
+     - 0, 0, 13 of 13
+     - 0, 0, 13 of 13
+
+Own checks
+----------
+
+On the ECO database of the release clone:
+
+- The floorplan and scan check reads 13 passed, 0 failed, 0 open, ``routing_layers`` included.
+- The scan shift simulation of its netlist passes 16 of 16 chains, and its bad case (``scan_sim_cut_link``) fails on
+  chain 7 alone.
+- The four-state reset run passes (1,539 cycles, no control output X or Z), and its bad case fails.
+- ``make views views-check`` reads 27 passed, 0 failed (:doc:`views`).
+- ``make grid-maps`` at 1.25 times the saturation window's power fails on the Metal1 VDD rails
+  (``runs/grid_maps_pass8.txt``):
+
+.. code-block:: text
+
+   Metal1     wire   404424   1.00 mA/um   0.250 mA/um   0.1722 mA/um   68.9%  1248.1 1678.3 ok     (VSS)
+   FAIL em VDD Metal1: 6 over 70% of the DC limit at 125 C, worst 86.9% at 918.3 737.1
+
+Every other layer and via is under 22%, and the static drop at 1.25 times is 0.65% (VDD) and 0.59% (VSS) against 2%.
+The ir run's current file puts the VDD peak on a piece of 0.26 um between two cells' terminals at (918.3, 737.1),
+carrying 76.35 uA, while the rail on either side of it carries 0.19 and 0.35 uA and no cell there draws more than
+11 uA (``clkbuf_0_u_completion_merge/stage3_clk``, 13.2 uW). These pieces are the solver's terminal links at work
+(see *Metal1 rail current*), not the current of the rail. ``make rail-bound`` solves each rail span between two via
+stacks as a line with the cells' currents drawn along it and the solve's voltages at its ends
+(``runs/rail_bound_pass8.txt``):
+
+.. code-block:: text
+
+   VDD: worst span 988.77 to 1013.91 um at y 1855.98: cells 46.56 uA, end to end 56.01 uA, peak 103.13 uA at 1.25 times, 0.2344 mA/um, 93.9% of the 125 C limit
+   VSS: worst span 1126.28 to 1151.30 um at y 1421.28: cells 59.91 uA, end to end 78.80 uA, peak 130.31 uA at 1.25 times, 0.2962 mA/um, 118.6% of the 125 C limit
+   FAIL rail VDD: 4 spans over 70% of the 125 C limit, worst 93.9% at 988.77 to 1013.91 um, y 1855.98
+   FAIL rail VSS: 1 spans over 70% of the 125 C limit, worst 118.6% at 1126.28 to 1151.30 um, y 1421.28
+
+Without the current from stack to stack, the worst spans read 79.3% (VDD) and 83.7% (VSS). The end-to-end term
+takes the rail voltage at each stack from the nearest cell terminal, so it is an estimate. Both readings put some
+rail spans over 70% of the 125 C limit, so the grid misses the target, and ``em_temperature`` stays open in
+``signoff/pending``.
+
+Not done
+--------
+
+- The Metal1 rails at 125 C: the grid change that the target asks for (more Metal1 to TopMetal1 stacks, or wider
+  rails) was not made, since a whole build and sign-off take about three hours. The clock buffer moves of the study
+  traded VDD against VSS and are not in the flow.
+- The flow stages of the release build were made at ``7cf3d49`` and its ECO stage and sign-off at ``1d40825``. The
+  two commits differ in ``flow/eco.tcl`` alone among the flow's inputs, so the stage databases are those that
+  ``1d40825`` makes, but the build was not run from one commit from end to end.
+- The cause of ``Removed 21 buffers`` for 20 names was not found.
+- The damaged-view cases were not run again on the release views.

@@ -1,6 +1,58 @@
 Hand-off views
 ==============
 
+Eighth pass (release 1.1)
+-------------------------
+
+The views of release 1.1 were built by ``make views`` from the ECO build of the eighth pass (``build/flow/eco``,
+the database that its whole sign-off run passed, at ``1d40825``) in the release clone, and read back by
+``make views-check``: 27 passed, 0 failed. Each corner's timing model was written in a session of its own, with
+that corner's Liberty alone loaded. The models put every port group inside its budget at every corner (setup, ns;
+*block* is the block's share of the period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Slow: block, slack
+     - Typical
+     - Fast
+   * - host in (``ho_ready``)
+     - 3.4
+     - 3.351, +1.499
+     - 2.091, +2.759
+     - 1.337, +3.513
+   * - host out (``ho_data[34]``)
+     - 3.4
+     - 2.437, +2.413
+     - 1.434, +3.416
+     - 0.867, +3.983
+   * - target in (``to_ready``)
+     - 4.3
+     - 2.566, +1.384
+     - 1.639, +2.311
+     - 1.097, +2.853
+   * - target out (``to_data[6]``)
+     - 4.3
+     - 2.737, +1.213
+     - 1.641, +2.309
+     - 1.010, +2.940
+   * - ring in (``ring_in_data[7]``)
+     - 16
+     - 3.516, +20.224
+     - 2.106, +21.634
+     - 1.336, +22.404
+   * - ring out (``ring_out_data[3]``)
+     - 16
+     - 3.056, +20.684
+     - 1.780, +21.960
+     - 1.061, +22.679
+
+The GDS equals the ECO build's ``final.gds``, the LEF reads, every supply pin of the power netlist is on VDD or VSS,
+Yosys links the plain netlist (59,504 cells), and each SPEF and SDC reads with the netlist in both modes. The
+damaged-view cases were not run again on these views.
+
 Sixth pass
 ----------
 
