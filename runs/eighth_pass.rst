@@ -218,6 +218,14 @@ with no other overrides (``runs/signoff_pass8_excerpt.txt``, figures in ``runs/s
      - 0, 0, 13 of 13
      - 0, 0, 13 of 13
 
+On that verdict, ``signoff run signoff/marquee_ios.toml --release`` ran on the same ECO build with its own output
+folder (``runs/signoff_release_1_1_excerpt.txt``):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS marquee_ios: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Own checks
 ----------
 
@@ -267,3 +275,5 @@ Not done
   ``1d40825`` makes, but the build was not run from one commit from end to end.
 - The cause of ``Removed 21 buffers`` for 20 names was not found.
 - The damaged-view cases were not run again on the release views.
+- ``make test`` passed (4 of 4 steps) in the working checkout at ``6b1361b``; the commits after it change records,
+  documents and the pending rows only.
