@@ -125,6 +125,31 @@ Over VDD straps the move relieves VDD but loads VSS, whose straps lie 12.5 um fr
 rail's straps it helps neither enough. Neither move is in the flow. How much of a peak is the buffers' own current and
 how much is current that the solver passes through the cells' terminal links was not separated.
 
+A grid with twice the stacks was tried in the same study: TopMetal1 straps of 2.5 um at 12.5 um for each rail, the
+same share of TopMetal1, built from the scan database to the tree in a folder of its own (``pdn.tcl`` changed
+there only, not committed):
+
+.. list-table:: Study at four times the workload's power, tree database of each grid
+   :header-rows: 1
+
+   * - Grid
+     - VDD segments over the bar, worst
+     - VSS segments over the bar, worst
+     - Tree stage setup slow / hold slow
+   * - 5 um at 25 um for each rail (release 1.1)
+     - 35, 97.5 uA
+     - 11, 89.5 uA
+     - -0.329 / +0.107 ns
+   * - 2.5 um at 12.5 um for each rail
+     - 4, 86.4 uA
+     - 0, 60.9 uA
+     - -0.519 / +0.072 ns
+
+The denser grid takes most rail segments under the bar, at a cost of 0.19 ns of setup at the tree stage, and its
+power grid stage left 96 places on VDD at x 190.79 to 192.00 um without a Metal1 to TopMetal1 via (PDN-0110),
+which a flow change would have to mend. It was not taken further than the tree, so it is not judged by the grid
+maps or the rail solve, and it is not in the flow.
+
 Build
 -----
 
@@ -268,7 +293,8 @@ Not done
 --------
 
 - The Metal1 rails at 125 C: the grid change that the target asks for (more Metal1 to TopMetal1 stacks, or wider
-  rails) was not made, since a whole build and sign-off take about three hours. The clock buffer moves of the study
+  rails) was not made, since a whole build and sign-off take about three hours. The study of straps at 12.5 um for
+  each rail points that way. The clock buffer moves of the study
   traded VDD against VSS and are not in the flow.
 - The flow stages of the release build were made at ``7cf3d49`` and its ECO stage and sign-off at ``1d40825``. The
   two commits differ in ``flow/eco.tcl`` alone among the flow's inputs, so the stage databases are those that
