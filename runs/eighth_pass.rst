@@ -83,7 +83,7 @@ clock buffers. The sign-off ir run writes one current for each resistor of its n
 connections between each cell's supply terminal and the rail nodes under it. ``scripts/rail_current_study.tcl``
 runs the same solver on a stage database with its network written out, and ``scripts/rail_current_study.py``
 reads it. The study gives every net a toggle rate of 0.2, about four times the workload's power (278 mW at the
-typical corner), since it compares placements, not workloads. Run on this pass's tree database:
+typical corner), since it compares placements, not workloads. Run with the scripts of ``eb987bb`` on this pass's tree database (``make cts`` at ``7cf3d49``):
 
 .. code-block:: text
 
