@@ -7,9 +7,9 @@ west edge. You place it whole, land the chip grid on its north edge, and connect
 interface, the blade's processor (over the register ring) and the test controller. What the block does at its ports is
 specified in :doc:`interface`. This page gives what you need to place it, connect it and bring it up.
 
-The figures below come from the release build of release 1.1, the eighth pass of ``runs/eighth_pass.rst``: its
-ECO database (``build/flow/eco``, ECO stage at ``1d40825``) and the whole sign-off run on it
-(``build/signoff/marquee_ios``, config at ``1d40825``). A figure from an earlier pass names its run.
+The figures below come from the release build of release 1.1, the ninth pass of ``runs/ninth_pass.rst``: its
+ECO database (``build/flow/eco``) and the whole sign-off run on it (``build/signoff/marquee_ios``), both made at
+``78a0863``. A figure from an earlier pass names its run.
 
 Outline and placement
 ---------------------
@@ -108,10 +108,10 @@ The block uses every routing layer of the kit, so route nothing of the chip over
    * - Use
      - Layers
    * - Signal wires
-     - Metal2 to Metal5 (release build: 1.59, 2.00, 1.04 and 0.91 m), and Metal1 for pin access only, none on
+     - Metal2 to Metal5 (release build: 1.53, 1.99, 1.09 and 0.93 m), and Metal1 for pin access only, none on
        TopMetal1 or TopMetal2
    * - Supply grid
-     - Metal1 rails in the cell rows, Metal5 straps over the SRAMs, TopMetal1 straps 5 um wide at a 12.5 um pitch
+     - Metal1 rails in the cell rows, Metal5 straps over the SRAMs, TopMetal1 straps 2.5 um wide at a 6.25 um pitch
        (alternating VDD and VSS) over the whole core, TopMetal2 straps 10 um wide at a 100 um pitch across it, and the
        two north TopMetal2 straps that carry the taps
 
@@ -158,10 +158,10 @@ the two ends of the VSS strap (x from 27.66 to 52.66 um and from 1,912.66 to 1,9
 and they are not pins, so the block's ir results do not cover a feed there.
 
 The current of each tap below is taken from the ir results of the release build's sign-off run
-(``build/signoff/marquee_ios/ir``, 74.01 mW at the typical corner over the saturation window of ``test=workload``,
+(``build/signoff/marquee_ios/ir``, 73.62 mW at the typical corner over the saturation window of ``test=workload``,
 which is the peak load) by ``scripts/tap_currents.py``. That run writes the current of every resistor of each rail's
 grid, and a tap's current is the sum over the resistors that leave its pin. The five taps of each rail add up to
-61.68 mA, which is 74.01 mW at 1.2 V.
+61.35 mA, which is 73.62 mW at 1.2 V.
 Static current scales linearly with power, so the table gives 1.25 times those currents.
 
 .. list-table:: Tap currents at 1.25 times peak power
@@ -171,26 +171,26 @@ Static current scales linearly with power, so the table gives 1.25 times those c
      - VDD (mA)
      - VSS (mA)
    * - 1
-     - 16.78
-     - 16.66
+     - 15.97
+     - 16.55
    * - 2
-     - 16.11
-     - 16.78
+     - 15.95
+     - 15.90
    * - 3
-     - 13.55
-     - 12.67
+     - 14.13
+     - 13.99
    * - 4
-     - 15.47
-     - 15.47
+     - 14.99
+     - 14.93
    * - 5
-     - 15.20
-     - 15.51
+     - 15.65
+     - 15.31
    * - total
-     - 77.10
-     - 77.09
+     - 76.68
+     - 76.69
 
-The block's own static drop at 1.25 times peak power is 7.77 mV on VDD and 7.11 mV on VSS (0.65% and 0.59% of
-1.2 V, ``runs/grid_maps_pass8.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
+The block's own static drop at 1.25 times peak power is 7.49 mV on VDD and 7.27 mV on VSS (0.62% and 0.61% of
+1.2 V, ``runs/grid_maps_pass9.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
 adds to it, so budget your share of the drop on top of the block's 2%.
 
 Timing model
@@ -227,8 +227,8 @@ Port budgets
 
 The block is constrained with the external delays below, which are your share of each port path. Each counts from
 the mean arrival of the port's clock at the block's port registers, not from the clock pin. In the release build's
-sign-off run that arrival was 3.50 ns after ``clk`` at the slow corner (2.23 ns typical, 1.53 ns fast) and 1.57 ns
-after ``ring_clk`` (1.01 ns, 0.70 ns), with every port register within 0.473 ns of the mean. Clock your port logic
+sign-off run that arrival was 3.66 ns after ``clk`` at the slow corner (2.34 ns typical, 1.61 ns fast) and 1.61 ns
+after ``ring_clk`` (1.03 ns, 0.70 ns), with every port register within 0.450 ns of the mean. Clock your port logic
 at the same time as the block's port registers, or take the difference out of your budget.
 
 .. list-table::
@@ -264,7 +264,7 @@ The constraints assume that every input is driven by an ``sg13g2_buf_4`` and tha
 within these, or the budgets no longer hold.
 
 Every port path meets its budget in the release build's sign-off run. Read back from the timing models, the
-tightest are ``target out`` (``to_data[6]``, +1.213 ns at the slow corner) and ``to_ready`` (+1.384 ns), see
+tightest are ``to_ready`` (+1.273 ns at the slow corner) and ``target out`` (``to_data[1]``, +1.288 ns), see
 ``runs/views.rst``.
 
 Clocks and resets
@@ -483,20 +483,21 @@ netlist and passed (16 of 16), as it did on the ECO database of release 1.1. Onl
 What is not signed off
 ----------------------
 
-Release 1.1 passes the whole sign-off run (SIGNOFF PASS, setup +0.140 ns at the slow corner, hold +0.039 ns at the
-fast corner). One target of the project's own is missed and stands in ``signoff/pending``:
+Release 1.1 passes the whole sign-off run (SIGNOFF PASS, setup +0.109 ns at the slow corner, hold +0.033 ns at the
+fast corner), and the grid maps put every strap, rail segment and via under 70% of its 125 C limit at 1.25 times peak
+power. One check of the project's own fails and stands in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Eighth pass
+     - Ninth pass
      - Cause
-   * - Electromigration at 125 C
-     - Metal1 VDD rails at 86.9% of the 125 C limit at 1.25 times peak power in the grid maps, VSS rails at 68.9%;
-       worst rail span 93.9% (VDD) and 118.6% (VSS) in the project's own solve of each span
-     - each rail is fed from TopMetal1 stacks 25 um apart, and the spans beside the busiest cells (the gated clock
-       buffers of the middle channel) and spans with a voltage difference between their two stacks carry more than
-       70% of the limit of a 0.44 um rail
+   * - Metal1 rail spans at 125 C, own solve
+     - 3 VDD spans over 70% of the 125 C limit at 1.25 times peak power, worst 120.0%; 1 VSS span, 85.1%
+       (``runs/rail_bound_pass9.txt``)
+     - by reasoning, not shown by a better solve: the solve reads each stack's voltage at the nearest cell terminal,
+       which at a span without cells lies in another span, and draws each cell at one point, while a cell's supply
+       pin spans its width; the grid maps of the same run read 61.9% (VDD) and 56.5% (VSS) on the rails
 
 One more point is open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps).

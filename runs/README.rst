@@ -369,3 +369,43 @@ file give the cause and the fix for the runs that decided something.
      - DRC 0, LVS 13 of 13, 0 router markers
      - 2,764,363
      - :doc:`eighth_pass`
+   * - ninth pass (clean clone, ``78a0863``, TopMetal1 at 12.5 um for each rail), clock tree
+     - clock tree
+     - -0.519 (-0.612)
+     - +0.072 / +0.072
+     -
+     -
+     - 2,746,097
+     - :doc:`ninth_pass`
+   * - ninth pass, global route
+     - global route
+     - +0.025 (0)
+     - +0.273 / +0.078
+     - 0
+     -
+     - 2,762,576
+     - :doc:`ninth_pass`
+   * - ninth pass, detailed route, antenna rounds, fill
+     - GDS
+     - +0.109 (0)
+     - +0.195 / +0.033
+     - 0
+     - 0 router markers; 0 nets over the antenna ratio after 2 rounds
+     - 2,763,425
+     - :doc:`ninth_pass`
+   * - ninth pass, ECO stage (nothing to fix, database copied unchanged)
+     - GDS (ECO)
+     - +0.109 (0)
+     - +0.195 / +0.033
+     -
+     - 0 router markers, 0 antenna nets
+     - 2,763,425
+     - :doc:`ninth_pass`
+   * - ninth pass, whole sign-off with ``--record`` (``78a0863``, ECO build), release 1.1; then ``--release``
+     - sign-off, SIGNOFF PASS, 29 checks pass; ``--release`` 30 checks pass
+     - +0.109 (0)
+     - +0.195 / +0.033
+     - 0
+     - DRC 0, LVS 13 of 13, 0 router markers
+     - 2,763,425
+     - :doc:`ninth_pass`

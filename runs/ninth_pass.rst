@@ -72,6 +72,12 @@ power grid stage prints ``rail ends given a stack: 96``.
      - 14 loads buffered, 1 clock leaf split, 2 antenna pins buffered
      - ``nothing to fix: final.odb copied unchanged``
 
+The build folder under ``/var/cache`` did not survive the session, so the build was repeated from a new clean clone of
+``78a0863`` in the same place, with the same command and 8 threads. Every stage report of the table below, the
+sign-off verdict of every check and every figure that ``--record`` writes to ``runs/signoff.csv`` read the same in
+both builds, and the layout picture is equal byte for byte. The views, tap currents and probe figures of this record
+come from the repeat; the other figures read the same in both.
+
 The tree stage's setup is 0.19 ns worse than the eighth pass's, as the study had shown on the eighth pass's tree with
 this grid; the cause was not traced. The global route stage, with the repairs of the eighth pass's flow, ends at
 +0.025 ns: it found no rebuffer chain to take out (0) and buffered 2 slow clock gate enables. The least SRAM input slew margin in the final stage's report is 0.04 ns at the
@@ -197,9 +203,12 @@ spreads each cell over its width was not built, so the reading stands as a miss 
 
 A probe of this pass (``scripts/rail_kirchhoff.py``) summed the current along each rail piece from the ir solve's
 own currents through the Metal1 to Metal2 cuts, with each cell's power from the power run spread over its width. It
-read 84.0% on VDD (942.02 um, y 737.10) and 65.5% on VSS, but its inputs do not balance: on the rail at y 737.10 the
-cuts give 692.7 uA and the cells draw 719.1 uA, and the ir run takes each cell's power from its own list in its
-script rather than from the power run's instance table, so the probe's readings are not used.
+read 84.0% on VDD (942.02 um, y 737.10) and 65.5% on VSS, but its inputs do not agree with the solve. On the rail at
+y 737.10 the cuts give 719.7 uA and the cells draw 719.1 uA in all, yet west of x 942.02 the cells draw 73 uA more
+than the cuts give, while the solve's Metal1 segments that cross x 930.7, 936.0 and 948.0 um on that rail carry under
+0.01 uA each. So some of the rail's feed or load is not where the probe puts it. The ir run takes each cell's power
+from the power run's instance table (the ir script's list gives ``clkbuf_4_15_0_clk_regs`` the table's 73.85 uW), so
+the power is not the cause; the cause was not found, and the probe's readings are not used.
 
 ``em_temperature`` is closed: the grid maps, which judge every strap, rail segment and cut of the ir solve at
 1.25 times peak power against the LEF's limits scaled to 125 C, put every layer and via under 70%.
