@@ -73,15 +73,15 @@ power grid stage prints ``rail ends given a stack: 96``.
      - ``nothing to fix: final.odb copied unchanged``
 
 The build folder under ``/var/cache`` did not survive the session, so the build was repeated from a new clean clone of
-``78a0863`` in the same place, with the same command and 8 threads. Every stage report of the table below, the
-sign-off verdict of every check and every figure that ``--record`` writes to ``runs/signoff.csv`` read the same in
-both builds, and the layout picture is equal byte for byte. The views, tap currents and probe figures of this record
+``78a0863`` in the same place, with the same command and 8 threads. Every stage figure of the table above, the
+sign-off verdict of every check, every figure that ``--record`` writes to ``runs/signoff.csv`` and the ``--release``
+verdict read the same in both builds, and the layout picture is equal byte for byte. The views, tap currents and probe figures of this record
 come from the repeat; the other figures read the same in both.
 
 The tree stage's setup is 0.19 ns worse than the eighth pass's, as the study had shown on the eighth pass's tree with
 this grid; the cause was not traced. The global route stage, with the repairs of the eighth pass's flow, ends at
-+0.025 ns: it found no rebuffer chain to take out (0) and buffered 2 slow clock gate enables. The least SRAM input slew margin in the final stage's report is 0.04 ns at the
-slow corner (``u_parent_list/u_sram/B_ADDR[3]``).
++0.025 ns: it found no rebuffer chain to take out (0) and buffered 2 slow clock gate enables. The least SRAM input
+slew margin in the final stage's report is 0.04 ns at the slow corner (``u_parent_list/u_sram/B_ADDR[3]``).
 
 Sign-off
 --------
@@ -165,8 +165,10 @@ On the ECO database of the release clone, each with exit status 0:
 Every via layer is under 12%, Metal5 and TopMetal1 under 12%, and the static drop at 1.25 times is 0.62% (VDD) and
 0.61% (VSS) against 2%. Against the eighth pass, the Metal1 rails fall from 86.9% to 61.9% (VDD) and from 68.9% to
 56.5% (VSS), the cuts of the stacks from 17.5% and 18.8% to 11.4% and 10.4% (each carries about half the current),
-and TopMetal1 from 11.5% to 11.1% (VDD). Its
-bad cases (``make grid-maps-cases``) fail as they must.
+and TopMetal1 from 11.5% to 11.1% (VDD). The
+maps leave unjudged the short Metal1 pieces of the solve that lie in cells' own supply pins, off the rail shapes
+(29,597 on VDD, 16,010 on VSS); the largest carries 0.0462 mA at 1.25 times on VDD and 0.0541 mA on VSS. Its bad cases (``make
+grid-maps-cases``) fail as they must.
 
 Rail span bound
 ---------------
@@ -216,6 +218,11 @@ the power is not the cause; the cause was not found, and the probe's readings ar
 Not done
 --------
 
-- ``rail_span_bound``: the better rail solve above was not built; the miss stands in ``signoff/pending``.
+- ``rail_span_bound``: the better rail solve above was not built; the miss stands in ``signoff/pending``. The
+  bound's worst VDD span reads higher than in the eighth pass (120.0% against 93.9%), and only the reasoning above
+  says why.
+- The cause of the probe's disagreement with the solve on the rail at y 737.10 was not found.
+- The cause of the tree stage's 0.19 ns setup loss against the eighth pass was not traced; the global route stage
+  recovers it.
 - The eighth pass's question of ``Removed 21 buffers`` for 20 names did not arise: the global route stage found no
   rebuffer chain in this build.
