@@ -72,7 +72,7 @@ power grid stage prints ``rail ends given a stack: 96``.
      - 14 loads buffered, 1 clock leaf split, 2 antenna pins buffered
      - ``nothing to fix: final.odb copied unchanged``
 
-The build folder under ``/var/cache`` did not survive the session, so the build was repeated from a new clean clone of
+The first build's folder under ``/var/cache`` was lost, so the build was repeated from a new clean clone of
 ``78a0863`` in the same place, with the same command and 8 threads. Every stage figure of the table above, the
 sign-off verdict of every check, every figure that ``--record`` writes to ``runs/signoff.csv`` and the ``--release``
 verdict read the same in both builds, and the layout picture is equal byte for byte. The views, tap currents and probe figures of this record
@@ -169,6 +169,10 @@ and TopMetal1 from 11.5% to 11.1% (VDD). The
 maps leave unjudged the short Metal1 pieces of the solve that lie in cells' own supply pins, off the rail shapes
 (29,597 on VDD, 16,010 on VSS); the largest carries 0.0462 mA at 1.25 times on VDD and 0.0541 mA on VSS. Its bad cases (``make
 grid-maps-cases``) fail as they must.
+
+``.ci/run``, which calls ``make test``, passed 4 of 4 steps in a clean clone of ``85e5ac4`` placed away from the lock
+(lock N/A there); the commits after it change records and documents only. ``make model`` passed both protocol models
+in the release clone.
 
 Rail span bound
 ---------------
