@@ -174,6 +174,11 @@ def main():
     parser.add_argument("--cell-prefix", default="sg13g2_", help="standard cells, whose terminals sit on the rails")
     args = parser.parse_args()
 
+    return judge_rails(args, "rail bound", lambda net, limit, power, report: check_net(net, args, limit, power, report))
+
+
+def judge_rails(args, title, check):
+    """Read the Metal1 limit and the cells' power, run check(net, limit, power, report) on each net, and print."""
     report = []
     failures = []
     try:
@@ -187,16 +192,15 @@ def main():
         power = read_power(args.power)
         for net in args.nets:
             print(f"{net}: reading {args.ir}", flush=True)
-            failures += check_net(net, args, limit, power, report)
+            failures += check(net, limit, power, report)
     except CheckError as error:
         failures.append(f"FAIL input: {error}")
     print("\n".join(report + failures))
     if failures:
-        print(f"rail bound: FAIL ({len(failures)} failures)")
+        print(f"{title}: FAIL ({len(failures)} failures)")
         return 1
-    print("rail bound: PASS")
+    print(f"{title}: PASS")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -13,13 +13,12 @@ runs/ninth_pass.rst gives its reading and why that reading is not used.
 """
 import argparse
 import collections
-import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from grid_maps import CURRENT_COLUMNS, LIMIT_FACTOR_125C, VOLTAGE_COLUMNS, CheckError, read_limits, read_table  # noqa: E402
-from rail_bound import read_power  # noqa: E402
+from grid_maps import CURRENT_COLUMNS, VOLTAGE_COLUMNS, CheckError, read_table  # noqa: E402
+from rail_bound import judge_rails  # noqa: E402
 
 RAIL_LAYER = "Metal1"
 CUT_LAYER = "Metal2"
@@ -189,30 +188,14 @@ def main():
     parser.add_argument("--cell-prefix", default="sg13g2_", help="standard cells, whose terminals sit on the rails")
     args = parser.parse_args()
 
-    report = []
-    failures = []
-    try:
-        limits, kinds, levels = read_limits(args.lef)
-        if RAIL_LAYER not in limits:
-            raise CheckError(f"the LEF gives no DCCURRENTDENSITY for {RAIL_LAYER}")
-        limit = limits[RAIL_LAYER] * LIMIT_FACTOR_125C
-        report.append(f"{RAIL_LAYER} limit at 125 C: {limit:.4f} mA/um, bar {100 * args.fraction:.0f}%")
-        if not args.power.exists():
-            raise CheckError(f"{args.power} is missing")
-        power = read_power(args.power)
-        widths = cell_widths(args.cell_lef)
-        for net in args.nets:
-            print(f"{net}: reading {args.ir}", flush=True)
-            failures += check_net(net, args, limit, power, widths, report)
-    except CheckError as error:
-        failures.append(f"FAIL input: {error}")
-    print("\n".join(report + failures))
-    if failures:
-        print(f"rail kirchhoff: FAIL ({len(failures)} failures)")
-        return 1
-    print("rail kirchhoff: PASS")
-    return 0
+    widths = {}
 
+    def check(net, limit, power, report):
+        if not widths:
+            widths.update(cell_widths(args.cell_lef))
+        return check_net(net, args, limit, power, widths, report)
+
+    return judge_rails(args, "rail kirchhoff", check)
 
 if __name__ == "__main__":
     sys.exit(main())
