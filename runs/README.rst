@@ -361,7 +361,7 @@ file give the cause and the fix for the runs that decided something.
      - 0 router markers, 0 antenna nets
      -
      - :doc:`eighth_pass`
-   * - eighth pass, whole sign-off with ``--record`` (``1d40825``, ECO build), release 1.1
+   * - eighth pass, whole sign-off with ``--record`` (``1d40825``, ECO build), first build of release 1.1, superseded by the ninth pass
      - sign-off, SIGNOFF PASS, 29 checks pass
      - +0.140 (0)
      - +0.229 / +0.039
