@@ -39,6 +39,27 @@ def read_power(path):
     return power
 
 
+def cell_terminals(args, net, power):
+    """The standard cells' supply terminals on Metal1 in the solve's voltage file, each as (instance, cell, x, y,
+    volts, watts), with the count of macro terminals and the instances that have no power."""
+    cells = []
+    missing = []
+    macros = 0
+    for line, row in read_table(args.ir / f"{net}.voltage.csv", VOLTAGE_COLUMNS):
+        if row[2] != RAIL_LAYER:
+            continue
+        name = row[0].replace("\\", "")
+        if name not in power:
+            missing.append(name)
+            continue
+        cell, watts = power[name]
+        if not cell.startswith(args.cell_prefix):
+            macros += 1
+            continue
+        cells.append((name, cell, float(row[3]), float(row[4]), float(row[5]), watts))
+    return cells, macros, missing
+
+
 def check_net(net, args, limit, power, report):
     """Bound the current of every span of every rail between two via stacks, and judge it."""
     ohms = sheet_resistance(args.ir / f"{net}.tcl")
@@ -81,20 +102,8 @@ def check_net(net, args, limit, power, report):
 
     # Put each cell's supply terminal on its rail, with its current and the rail's voltage there
     terminals = collections.defaultdict(list)
-    missing = []
-    macros = 0
-    for line, row in read_table(args.ir / f"{net}.voltage.csv", VOLTAGE_COLUMNS):
-        if row[2] != RAIL_LAYER:
-            continue
-        name = row[0].replace("\\", "")
-        if name not in power:
-            missing.append(name)
-            continue
-        cell, watts = power[name]
-        if not cell.startswith(args.cell_prefix):
-            macros += 1
-            continue
-        x, y, volts = float(row[3]), float(row[4]), float(row[5])
+    cells, macros, missing = cell_terminals(args, net, power)
+    for name, cell, x, y, volts, watts in cells:
         rail = nearest(y, args.row_height / 2)
         if rail is None:
             raise CheckError(f"{net}: the terminal of {name} at {x} {y} lies on no rail")

@@ -17,8 +17,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from grid_maps import CURRENT_COLUMNS, VOLTAGE_COLUMNS, CheckError, read_table  # noqa: E402
-from rail_bound import judge_rails  # noqa: E402
+from grid_maps import CURRENT_COLUMNS, CheckError, read_table  # noqa: E402
+from rail_bound import cell_terminals, judge_rails  # noqa: E402
 
 RAIL_LAYER = "Metal1"
 CUT_LAYER = "Metal2"
@@ -95,23 +95,13 @@ def check_net(net, args, limit, power, widths, report):
             lost_cuts += amps
             continue
         events[key].append((x, x, amps))
-    missing = []
     unknown = set()
     cells = 0
-    for line, row in read_table(args.ir / f"{net}.voltage.csv", VOLTAGE_COLUMNS):
-        if row[2] != RAIL_LAYER:
-            continue
-        name = row[0].replace("\\", "")
-        if name not in power:
-            missing.append(name)
-            continue
-        master, watts = power[name]
-        if not master.startswith(args.cell_prefix):
-            continue
+    terminals, _, missing = cell_terminals(args, net, power)
+    for name, master, x, y, _, watts in terminals:
         if master not in widths:
             unknown.add(master)
             continue
-        x, y = float(row[3]), float(row[4])
         key = piece_of(x, y, args.row_height / 2)
         if key is None:
             raise CheckError(f"{net}: the terminal of {name} at {x} {y} lies on no rail")
