@@ -153,7 +153,8 @@ The block knows four FCP frame kinds, all with TYPE 08h.
      - 07h
      - SCSI status byte (199:192), other bits zero
 
-Any other frame is unsupported. Bits that the tables leave out are ignored on input and zero on output, except that
+``hi_`` takes FCP_CMND and FCP_DATA, and ``ti_`` takes FCP_DATA, FCP_XFER_RDY and FCP_RSP. Any other frame on a link is
+unsupported and is dropped and counted as such (ABTS on ``hi_`` has a counter of its own). Bits that the tables leave out are ignored on input and zero on output, except that
 read data passed to the host keep bits 255:192 as received. Header fields that this page does not give for a frame
 that the block forms (CS_CTL, DF_CTL, SEQ_ID, SEQ_CNT, Parameter) are zero.
 
@@ -284,8 +285,8 @@ that segment's primary child and is copied to its mirror child, in the order pri
 A part for a child that has already ended is dropped and counted.
 
 A target data frame carries R_CTL 01h, D_ID from the target table, S_ID = OWN_PORT_ID, OX_ID = {epoch, child ID},
-RX_ID FFFFh, the host's SEQ_ID and SEQ_CNT, and Parameter = the host's offset plus the part's payload offset minus the
-segment's start (B x 512 for segment 1). Its F_CTL is the host's with bit 23 cleared, and the part that ends exactly at
+RX_ID FFFFh, the host's SEQ_ID and SEQ_CNT, and Parameter = the host's offset plus the part's offset within the host frame's
+payload (0 for a whole frame or a first part) minus the segment's start (B x 512 for segment 1). Its F_CTL is the host's with bit 23 cleared, and the part that ends exactly at
 B x 512 for a segment 0 child also has bits 19 and 16 set, so that the target sees the end of its burst. Both parts of a
 cut frame carry the host's SEQ_CNT, so the target port logic must number each target sequence itself.
 
@@ -394,9 +395,10 @@ Addresses are 16-bit word addresses of 64-bit registers. Bits not listed read as
      - bit 0 ENABLE, bit 1 BIST_START (write 1 to start, reads 0)
    * - 1001h
      - STATUS
-     - read
+     - read (a write gets status 00h, echoes its data and changes nothing)
      - bit 0 INIT_DONE, bit 1 BIST_BUSY, bit 2 BIST_DONE, bit 3 BIST_PASS, bits 15:4 BIST fail mask (one bit for each
-       SRAM, see BIST), bits 22:16 epoch, bits 41:32 free parent IDs, bits 51:42 free child IDs
+       SRAM, see BIST), bits 22:16 epoch, bits 41:32 free parent IDs, bits 51:42 free child IDs (each counts every ID that no exchange holds, those
+       already fetched from the list included, so 512 when idle)
    * - 1002h
      - OWN_PORT_ID
      - read, write
@@ -419,7 +421,8 @@ Addresses are 16-bit word addresses of 64-bit registers. Bits not listed read as
      - event counter *n* (31:0); any write clears it
 
 Any other address gets status 02h. A write response echoes the write data. A read that is refused returns zero data. While the core is in reset every access gets status 01h. While the core initializes
-or runs BIST, CONTROL and STATUS can be used, and every other access gets status 01h with no effect. INIT_DONE reads 0 from
+or runs BIST, CONTROL and STATUS can be used, and every other access, an access to an unknown address too, gets status
+01h with no effect. INIT_DONE reads 0 from
 BIST_START until the initialization after BIST ends. A BIST_START during BIST is ignored, and one during initialization
 waits for it to end.
 
@@ -458,7 +461,8 @@ Table entries
 
 The valid bits of the host table are cleared while both resets are asserted together, like the epoch, which reads 1
 after power-up. The host table maps a host's S_ID to a 4-bit host index that the child table keeps in place of the S_ID. The lowest
-matching valid entry wins.
+matching valid entry wins. A frame to the host takes its D_ID from that entry as it stands when the frame is formed, so
+rewrite an entry only while its host has no open exchange.
 
 Control, enable and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,7 +537,7 @@ answered with 01h during initialization or BIST.
    * - 21
      - host response sent for a parent
    * - 22
-     - host response sent with a status other than GOOD
+     - host response sent with a status other than GOOD (rejects are not counted here)
    * - 23
      - parent released after its response
    * - 24
@@ -599,8 +603,8 @@ Resets
 Each reset is asserted asynchronously and released through a synchronizer in its own clock domain. ``rst_n`` must
 stay low for at least four ``ring_clk`` periods (160 ns), so that the ring side always sees it.
 
-A core reset alone drops every exchange, clears the live maps and the counters, clears ENABLE, refills the ID lists,
-clears the completion table and advances the epoch. The volume table, extent banks and the target and host tables keep
+A core reset alone drops every exchange, clears the live maps and the counters, clears ENABLE, BIST_DONE, BIST_PASS
+and the fail mask, refills the ID lists, clears the completion table and advances the epoch. The volume table, extent banks and the target and host tables keep
 their contents. ``hi_ready`` and ``ti_ready`` are low during the reset and until INIT_DONE and ENABLE are both set.
 ``ho_valid`` and ``to_valid`` are low during the reset. The ring keeps running. A ring access to the core during the
 reset gets status 01h, and one that was under way when the reset came is finished with status 01h. No access is carried
