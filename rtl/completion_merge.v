@@ -49,6 +49,7 @@ module completion_merge (
     input  wire         release_ready,
     output reg  [8:0]   release_parent,
     output reg          release_ring,
+    output wire         host_formed,
 
     output reg          event_target_xfer_rdy,
     output reg          event_target_protocol_error,
@@ -309,6 +310,9 @@ module completion_merge (
 
     assign parent_clear_valid = stage4_clears_parent && advance;
     assign parent_clear_id = stage4_parent;
+
+    // Count host descriptors for the release step
+    assign host_formed = send_host && advance;
 
     // Keep the last two merges for forwarding
     always @(posedge clk or negedge rst_n) begin

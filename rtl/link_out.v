@@ -10,11 +10,13 @@ module link_out #(
     input  wire [SOURCES-1:0]   in_valid,
     output wire [SOURCES-1:0]   in_ready,
     input  wire [SOURCES*256-1:0] in_data,
+    input  wire [SOURCES-1:0]   in_mark,
     output reg                  port_valid,
     input  wire                 port_ready,
     output reg  [255:0]         port_data,
     output wire                 idle,
-    output reg                  event_stall
+    output reg                  event_stall,
+    output reg                  mark_taken
 );
 
     localparam POINTER_WIDTH = 2;
@@ -24,6 +26,7 @@ module link_out #(
     localparam [POINTER_WIDTH-1:0] LAST_ENTRY = LAST_ENTRY_WIDE[POINTER_WIDTH-1:0];
 
     wire [QUEUE_DEPTH*256-1:0] entry_data;
+    wire [QUEUE_DEPTH-1:0]     entry_mark;
     reg [POINTER_WIDTH-1:0] read_pointer;
     reg [POINTER_WIDTH-1:0] write_pointer;
     reg [POINTER_WIDTH:0]   count;
@@ -59,6 +62,8 @@ module link_out #(
         end
     end
 
+    wire selected_mark = |(grant & in_mark);
+
     // Accept while the queue has room, so that ready never waits on the port
     wire queue_empty = (count == 0);
     wire room = (count < ENTRY_COUNT);
@@ -85,6 +90,7 @@ module link_out #(
             count <= {(POINTER_WIDTH + 1){1'b0}};
             port_valid <= 1'b0;
             event_stall <= 1'b0;
+            mark_taken <= 1'b0;
         end else begin
             if (take) begin
                 last_grant <= grant;
@@ -100,24 +106,29 @@ module link_out #(
                 port_valid <= load_port;
             end
             event_stall <= port_valid & ~port_ready;
+            mark_taken <= port_valid & port_ready & port_mark;
         end
     end
 
     // Read the queue head
     reg [255:0] head_data;
+    reg         head_mark;
     integer     index;
 
     always @(*) begin
         head_data = entry_data[255:0];
+        head_mark = entry_mark[0];
         for (index = 1; index < QUEUE_DEPTH; index = index + 1) begin
             if (read_pointer == index[POINTER_WIDTH-1:0]) begin
                 head_data = entry_data[index*256 +: 256];
+                head_mark = entry_mark[index];
             end
         end
     end
 
     // Port register
     wire port_clk;
+    reg  port_mark;
 
     clock_gate u_port_gate (
         .clk         (clk),
@@ -128,6 +139,7 @@ module link_out #(
 
     always @(posedge port_clk) begin
         port_data <= queue_empty ? selected_data : head_data;
+        port_mark <= queue_empty ? selected_mark : head_mark;
     end
 
     // Queue entries, each behind its own clock gate
@@ -136,6 +148,7 @@ module link_out #(
         for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin : g_entry
             wire        entry_clk;
             reg [255:0] entry;
+            reg         mark;
 
             clock_gate u_entry_gate (
                 .clk         (clk),
@@ -146,9 +159,11 @@ module link_out #(
 
             always @(posedge entry_clk) begin
                 entry <= selected_data;
+                mark <= selected_mark;
             end
 
             assign entry_data[i*256 +: 256] = entry;
+            assign entry_mark[i] = mark;
         end
     endgenerate
 

@@ -436,6 +436,9 @@ module marquee_ios #(
     wire         burst_end_valid;
     wire         burst_end_ready;
     wire [8:0]   burst_end_child;
+    wire         release_valid;
+    wire [8:0]   release_parent;
+    wire         stale_part;
     wire         write_steering_idle;
 
     write_steering u_write_steering (
@@ -465,6 +468,9 @@ module marquee_ios #(
         .burst_end_valid          (burst_end_valid),
         .burst_end_ready          (burst_end_ready),
         .burst_end_child          (burst_end_child),
+        .flush_valid              (release_valid),
+        .flush_parent             (release_parent),
+        .stale_part               (stale_part),
         .event_host_data_accepted (events[6]),
         .event_target_data_sent   (events[7]),
         .event_host_data_cut      (events[8]),
@@ -543,10 +549,9 @@ module marquee_ios #(
     wire         host_out_valid;
     wire         host_out_ready;
     wire [255:0] host_out_data;
-    wire         release_valid;
     wire         release_ready;
-    wire [8:0]   release_parent;
     wire         release_ring;
+    wire         host_formed;
     wire         completion_merge_idle;
 
     completion_merge u_completion_merge (
@@ -592,6 +597,7 @@ module marquee_ios #(
         .release_ready               (release_ready),
         .release_parent              (release_parent),
         .release_ring                (release_ring),
+        .host_formed                 (host_formed),
         .event_target_xfer_rdy       (events[13]),
         .event_target_protocol_error (events[14]),
         .event_target_read_data      (events[15]),
@@ -633,6 +639,7 @@ module marquee_ios #(
     );
 
     // Release step
+    wire         host_taken;
     wire         release_step_idle;
 
     release_step u_release_step (
@@ -643,6 +650,9 @@ module marquee_ios #(
         .release_ready           (release_ready),
         .release_parent          (release_parent),
         .release_ring            (release_ring),
+        .host_formed             (host_formed),
+        .host_taken              (host_taken),
+        .stale_part              (stale_part),
         .read_request            (release_read_request),
         .read_parent             (release_read_parent),
         .read_grant              (release_read_grant),
@@ -663,6 +673,7 @@ module marquee_ios #(
     wire         target_out_idle;
     wire         host_out_idle;
     wire         unused_host_out_stall;
+    wire         unused_target_out_taken;
 
     link_out #(
         .QUEUE_DEPTH (QUEUE_DEPTH),
@@ -674,11 +685,13 @@ module marquee_ios #(
         .in_valid    ({target_data_valid, child_command_valid}),
         .in_ready    ({target_data_ready, child_command_ready}),
         .in_data     ({target_data_data, child_command_data}),
+        .in_mark     (2'b00),
         .port_valid  (to_valid),
         .port_ready  (to_ready),
         .port_data   (to_data),
         .idle        (target_out_idle),
-        .event_stall (events[31])
+        .event_stall (events[31]),
+        .mark_taken  (unused_target_out_taken)
     );
 
     link_out #(
@@ -691,11 +704,13 @@ module marquee_ios #(
         .in_valid    ({reject_valid, host_out_valid}),
         .in_ready    ({reject_ready, host_out_ready}),
         .in_data     ({reject_data, host_out_data}),
+        .in_mark     (2'b01),
         .port_valid  (ho_valid),
         .port_ready  (ho_ready),
         .port_data   (ho_data),
         .idle        (host_out_idle),
-        .event_stall (unused_host_out_stall)
+        .event_stall (unused_host_out_stall),
+        .mark_taken  (host_taken)
     );
 
     // Register ring

@@ -10,6 +10,10 @@ module release_step (
     input  wire [8:0]  release_parent,
     input  wire        release_ring,
 
+    input  wire        host_formed,
+    input  wire        host_taken,
+    input  wire        stale_part,
+
     output wire        read_request,
     output wire [8:0]  read_parent,
     input  wire        read_grant,
@@ -39,6 +43,22 @@ module release_step (
     wire push = release_valid && release_ready;
     wire pop = read_grant;
 
+    // Count host descriptors formed but not yet taken on ho_
+    reg  [2:0] host_pending;
+    wire [2:0] host_ahead = host_pending - {2'd0, host_taken};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_pending <= 3'd0;
+        end else begin
+            host_pending <= host_ahead + {2'd0, host_formed};
+        end
+    end
+
+    // A parent's IDs stay out until every host descriptor formed before it was queued,
+    // its response among them, has been taken on ho_
+    wire [3:0] slot_clear;
+
     genvar index;
     generate
         for (index = 0; index < 4; index = index + 1) begin : queue_slot
@@ -58,6 +78,20 @@ module release_step (
             end
 
             assign queue_entries[index*10 +: 10] = entry;
+
+            reg [2:0] host_left;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    host_left <= 3'd0;
+                end else if (push && (write_pointer == index)) begin
+                    host_left <= host_ahead;
+                end else if (host_taken && (host_left != 3'd0)) begin
+                    host_left <= host_left - 3'd1;
+                end
+            end
+
+            assign slot_clear[index] = host_left == 3'd0;
         end
     endgenerate
 
@@ -97,7 +131,8 @@ module release_step (
     reg       pending_ring;
     reg [8:0] pending_parent;
 
-    assign read_request = (queue_count != 3'd0) && !read_pending && at_most_two;
+    // Wait also while write steering's output register holds a part of a flushed parent
+    assign read_request = (queue_count != 3'd0) && !read_pending && at_most_two && slot_clear[read_pointer] && !stale_part;
     assign read_parent = head[8:0];
 
     always @(posedge clk or negedge rst_n) begin

@@ -34,6 +34,10 @@ module write_steering (
     input  wire         burst_end_ready,
     output reg  [8:0]   burst_end_child,
 
+    input  wire         flush_valid,
+    input  wire [8:0]   flush_parent,
+    output wire         stale_part,
+
     output reg          event_host_data_accepted,
     output reg          event_target_data_sent,
     output reg          event_host_data_cut,
@@ -129,6 +133,10 @@ module write_steering (
     reg [103:0] slot1_fields;
     reg [63:0]  slot0_entry;
     reg [63:0]  slot1_entry;
+    reg [8:0]   slot0_parent;
+    reg [8:0]   slot1_parent;
+    reg         slot0_flushed;
+    reg         slot1_flushed;
 
     wire slot0_clk;
     wire slot1_clk;
@@ -153,11 +161,13 @@ module write_steering (
     always @(posedge slot0_clk) begin
         slot0_fields <= stage1_fields;
         slot0_entry <= {parent_read_data_hi, parent_read_data_lo};
+        slot0_parent <= stage1_parent;
     end
 
     always @(posedge slot1_clk) begin
         slot1_fields <= stage1_fields;
         slot1_entry <= {parent_read_data_hi, parent_read_data_lo};
+        slot1_parent <= stage1_parent;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -172,9 +182,26 @@ module write_steering (
         end
     end
 
+    // Drop the frames of a parent once it goes to the release step, because its
+    // child IDs can then be handed out again while the frames still wait here
+    wire slot0_hit = flush_valid && (slot0_parent == flush_parent);
+    wire slot1_hit = flush_valid && (slot1_parent == flush_parent);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot0_flushed <= 1'b0;
+            slot1_flushed <= 1'b0;
+        end else begin
+            slot0_flushed <= (push && !write_pointer) ? 1'b0 : (slot0_flushed || slot0_hit);
+            slot1_flushed <= (push && write_pointer) ? 1'b0 : (slot1_flushed || slot1_hit);
+        end
+    end
+
     // Cut the head frame at the boundary
     wire [103:0] head_fields = read_pointer ? slot1_fields : slot0_fields;
     wire [63:0]  head_entry = read_pointer ? slot1_entry : slot0_entry;
+    wire [8:0]   head_parent = read_pointer ? slot1_parent : slot0_parent;
+    wire         head_flushed = read_pointer ? (slot1_flushed || slot1_hit) : (slot0_flushed || slot0_hit);
 
     wire [23:0] head_f_ctl = head_fields[103:80];
     wire [7:0]  head_seq_id = head_fields[79:72];
@@ -213,6 +240,8 @@ module write_steering (
     reg [15:0]  copy_seq_cnt;
     reg [35:0]  copy_children;
     reg [15:0]  copy_targets;
+    reg [8:0]   copy_parent;
+    reg         copy_flushed;
 
     wire        copy_second = copy_step[1];
     wire        copy_mirror = copy_step[0];
@@ -246,15 +275,28 @@ module write_steering (
     assign child_live_id = copy_child;
 
     // Each copy takes a cycle, sent or dropped, so the end of a frame does
-    // not wait on the live check.
+    // not wait on the live check. A flushed frame sends nothing and ends no burst.
+    wire copy_hit = flush_valid && (copy_parent == flush_parent);
+    wire copy_live = child_live && !copy_flushed;
+    wire copy_ends_burst = copy_host_ends && !copy_flushed && !copy_hit;
     wire output_free = !target_valid || target_ready;
-    wire burst_blocked = copy_last && copy_host_ends && burst_end_valid;
+    wire burst_blocked = copy_last && copy_host_ends && !copy_flushed && burst_end_valid;
     wire step_go = copy_valid && output_free && !burst_blocked;
     wire copy_finish = step_go && copy_last;
-    wire copy_send = step_go && child_live;
-    wire copy_drop = step_go && !child_live;
+    wire copy_send = step_go && copy_live;
+    wire copy_drop = step_go && !copy_live;
 
     assign head_load = (queue_count != 2'd0) && (!copy_valid || copy_finish);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            copy_flushed <= 1'b0;
+        end else if (head_load) begin
+            copy_flushed <= head_flushed;
+        end else begin
+            copy_flushed <= copy_flushed || copy_hit;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -294,6 +336,7 @@ module write_steering (
         copy_seq_cnt <= head_seq_cnt;
         copy_children <= head_entry[35:0];
         copy_targets <= head_entry[51:36];
+        copy_parent <= head_parent;
     end
 
     // Output register toward the target link
@@ -305,6 +348,8 @@ module write_steering (
     reg [31:0] out_parameter;
     reg [11:0] out_payload_offset;
     reg [11:0] out_payload_length;
+    reg [8:0]  out_parent;
+    reg        out_stale;
 
     // Place the second part after the first in the frame buffer
     wire [11:0] copy_second_offset = copy_first_offset + copy_first_length;
@@ -338,7 +383,24 @@ module write_steering (
         out_parameter <= copy_second ? 32'd0 : copy_first_parameter;
         out_payload_offset <= copy_second ? copy_second_offset : copy_first_offset;
         out_payload_length <= copy_second ? copy_second_length : copy_first_length;
+        out_parent <= copy_parent;
     end
+
+    // Mark a part of a flushed parent that has already been sent, so that the
+    // release step keeps its IDs until the east output has taken it
+    wire out_hit = flush_valid && (out_parent == flush_parent);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_stale <= 1'b0;
+        end else if (output_free) begin
+            out_stale <= copy_send && copy_hit;
+        end else begin
+            out_stale <= out_stale || out_hit;
+        end
+    end
+
+    assign stale_part = target_valid && out_stale;
 
     assign target_data = {
         40'd0,
@@ -360,19 +422,23 @@ module write_steering (
     };
 
     // Tell the completion merge that the host burst has ended
+    reg [8:0] burst_end_parent;
+    wire      burst_hit = flush_valid && (burst_end_parent == flush_parent);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             burst_end_valid <= 1'b0;
-        end else if (copy_finish && copy_host_ends) begin
+        end else if (copy_finish && copy_ends_burst) begin
             burst_end_valid <= 1'b1;
-        end else if (burst_end_ready) begin
+        end else if (burst_end_ready || burst_hit) begin
             burst_end_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (copy_finish && copy_host_ends) begin
+        if (copy_finish && copy_ends_burst) begin
             burst_end_child <= copy_children[8:0];
+            burst_end_parent <= copy_parent;
         end
     end
 

@@ -268,6 +268,12 @@ package marquee_ref_pkg;
     longint release_deadline = -1;
   endclass
 
+  // Data part queued for a child that ended or was released, which may leave or be dropped
+  class stale_part;
+    descriptor_t data;
+    child_info owner;
+  endclass
+
   class reject_info;
     bit [47:0] key;
     descriptor_t expected;
@@ -307,6 +313,9 @@ package marquee_ref_pkg;
     child_info child_owner[int];
     parent_info releasing_list[$];
     reject_info rejects[$];
+    stale_part stale_parts[$];
+    bit stale_frame[longint];
+    child_info last_command[bit [39:0]];
     int parents_held;
     int children_held;
     int parents_releasing;
@@ -389,6 +398,22 @@ package marquee_ref_pkg;
       return parents_releasing == 0;
     endfunction
 
+    // IDs of a completed parent go back only once its response has been taken on ho_
+    function bit returning(parent_info parent);
+      return parent.response == STEP_SEEN || parent.ring_released;
+    endfunction
+
+    function void returning_counts(output int parents, output int children);
+      parents = 0;
+      children = 0;
+      foreach (releasing_list[n]) begin
+        if (returning(releasing_list[n])) begin
+          parents++;
+          children += releasing_list[n].children.size();
+        end
+      end
+    endfunction
+
     function void start_release(parent_info parent);
       if (parent.releasing) return;
       parent.releasing = 1;
@@ -452,6 +477,8 @@ package marquee_ref_pkg;
       if (parent_owner.exists(id)) begin
         parent_info other = parent_owner[id];
         if (!other.releasing) return $sformatf("parent ID %0d handed out while it is held by host OX_ID %04h", id, other.ox_id);
+        if (!returning(other))
+          return $sformatf("parent ID %0d handed out again before the host response of its owner (host OX_ID %04h) was taken on ho_", id, other.ox_id);
         free_identifiers(other);
       end
       parent.id = id;
@@ -470,6 +497,9 @@ package marquee_ref_pkg;
       if (child_owner.exists(id)) begin
         child_info other = child_owner[id];
         if (!other.parent.releasing) return $sformatf("child ID %0d handed out while it is held by host OX_ID %04h slot %0d", id, other.parent.ox_id, other.slot);
+        if (!returning(other.parent))
+          return $sformatf("child ID %0d handed out again before the host response of its owner (host OX_ID %04h slot %0d) was taken on ho_",
+                           id, other.parent.ox_id, other.slot);
         free_identifiers(other.parent);
       end
       child.id = id;
@@ -556,6 +586,8 @@ package marquee_ref_pkg;
       int needed;
       bit fits_now;
       bit fits_later;
+      int parents_returning;
+      int children_returning;
       parent_info parent;
       bit [47:0] key;
 
@@ -618,7 +650,8 @@ package marquee_ref_pkg;
       mirrored = entry[27] && direction == 2'b01;
       needed = (boundary > 0 ? 2 : 1) * (mirrored ? 2 : 1);
       fits_now = free_parents() >= 1 && free_children() >= needed;
-      fits_later = (free_parents() + parents_releasing) >= 1 && (free_children() + children_releasing) >= needed;
+      returning_counts(parents_returning, children_returning);
+      fits_later = (free_parents() + parents_returning) >= 1 && (free_children() + children_returning) >= needed;
       if (!fits_now && fits_later)
         return $sformatf("bench: command OX_ID %04h arrives while identifiers are still being released, so its outcome is undecided", ox_id);
       if (!fits_now) begin
@@ -783,6 +816,23 @@ package marquee_ref_pkg;
       return "";
     endfunction
 
+    // Parts still queued for a child that ends or is released either leave before its ID is given out again or are dropped
+    function void make_stale(child_info child);
+      foreach (child.data_expected[n]) begin
+        stale_part item;
+        item = new;
+        item.data = child.data_expected[n];
+        item.owner = child;
+        stale_parts.push_back(item);
+        stale_frame[child.data_frame[n]] = 1;
+        count_low[EVENT_TARGET_DATA_SENT]--;
+        count_maybe(EVENT_PART_DROPPED);
+      end
+      child.data_expected.delete();
+      child.data_frame.delete();
+      child.data_part.delete();
+    endfunction
+
     // Advance a parent after a child's request or status, or the host's last data frame
     function void progress(parent_info parent, longint origin);
       bit all_ended;
@@ -881,10 +931,25 @@ package marquee_ref_pkg;
           rank = status_rank(d[199:192]);
           if (rank > parent.merged_rank) parent.merged_rank = rank;
           child.ended = 1;
+          make_stale(child);
           progress(parent, now);
         end
       endcase
       return "";
+    endfunction
+
+    // A target names an exchange by its OX_ID, so data must belong to the child last commanded there with that OX_ID
+    function string exchange_at_target(child_info child, descriptor_t d);
+      bit [39:0] key;
+      child_info commanded;
+      key = {field_d_id(d), field_ox_id(d)};
+      commanded = last_command.exists(key) ? last_command[key] : null;
+      if (commanded == child) return "";
+      if (commanded == null)
+        return $sformatf("FCP_DATA of host OX_ID %04h slot %0d reached D_ID %06h with OX_ID %04h, which no child command opened there",
+                         child.parent.ox_id, child.slot, field_d_id(d), field_ox_id(d));
+      return $sformatf("FCP_DATA of host OX_ID %04h slot %0d (parameter %08h) reached D_ID %06h after the child command of host OX_ID %04h slot %0d took its OX_ID %04h there",
+                       child.parent.ox_id, child.slot, field_parameter(d), field_d_id(d), commanded.parent.ox_id, commanded.slot, field_ox_id(d));
     endfunction
 
     // Descriptor leaving on to_
@@ -908,6 +973,14 @@ package marquee_ref_pkg;
             break;
           end
         end
+        if (found == null && field_ox_id(d)[15:9] == epoch && child_owner.exists(int'(d[152:144]))) begin
+          child_info owner = child_owner[int'(d[152:144])];
+          if (owner.parent.releasing && !returning(owner.parent)) begin
+            result.error = $sformatf("child ID %0d handed out again (child command to D_ID %06h) before the host response of its owner (host OX_ID %04h slot %0d) was taken on ho_",
+                                     d[152:144], field_d_id(d), owner.parent.ox_id, owner.slot);
+            return result;
+          end
+        end
         if (found == null) begin
           result.error = {"child command that no accepted command explains: ", describe(d)};
           foreach (active[n]) begin
@@ -923,6 +996,7 @@ package marquee_ref_pkg;
         result.error = bind_child(found, field_ox_id(d));
         if (result.error != "") return result;
         found.seen = 1;
+        last_command[{field_d_id(d), field_ox_id(d)}] = found;
         found.parent.next_child++;
         count(EVENT_CHILD_SENT);
         if (found.parent.next_child == 1) begin
@@ -938,6 +1012,17 @@ package marquee_ref_pkg;
         longint serial;
         int part;
         ox_id = field_ox_id(d);
+        foreach (stale_parts[n]) begin
+          if (stale_parts[n].data == d) begin
+            child = stale_parts[n].owner;
+            result.error = exchange_at_target(child, d);
+            if (result.error != "") return result;
+            stale_parts.delete(n);
+            count_low[EVENT_TARGET_DATA_SENT]++;
+            count_high[EVENT_PART_DROPPED]--;
+            return result;
+          end
+        end
         if (ox_id[15:9] != epoch || !child_owner.exists(int'(ox_id[8:0]))) begin
           result.error = {"target data frame for no live child: ", describe(d)};
           return result;
@@ -956,6 +1041,9 @@ package marquee_ref_pkg;
                                    ox_id[8:0], child.parent.ox_id, child.slot, difference(expected, d));
           return result;
         end
+        result.error = exchange_at_target(child, d);
+        if (result.error != "") return result;
+        if (stale_frame.exists(serial)) return result;
         if (!frame_next_part.exists(serial) || frame_next_part[serial] != part) begin
           result.error = $sformatf("target data part %0d of a host frame left out of order (host OX_ID %04h slot %0d)",
                                    part, child.parent.ox_id, child.slot);
@@ -1221,11 +1309,12 @@ package marquee_ref_pkg;
       end
       parent = parent_owner[id];
       foreach (parent.children[n]) begin
-        if (parent.children[n].data_expected.size() != 0 || parent.children[n].read_expected.size() != 0)
+        if (parent.children[n].read_expected.size() != 0)
           return $sformatf("bench: ring release of parent %0d with outputs still due", id);
       end
       if (parent.next_child != parent.children.size() || parent.xrdy == STEP_DUE || parent.response != STEP_NONE)
         return $sformatf("bench: ring release of parent %0d with outputs still due", id);
+      foreach (parent.children[n]) make_stale(parent.children[n]);
       count(EVENT_RING_RELEASED);
       parent.ring_released = 1;
       start_release(parent);
@@ -1268,6 +1357,9 @@ package marquee_ref_pkg;
       releasing_list.delete();
       rejects.delete();
       frame_next_part.delete();
+      stale_parts.delete();
+      stale_frame.delete();
+      last_command.delete();
       parents_held = 0;
       children_held = 0;
       parents_releasing = 0;
@@ -1292,6 +1384,9 @@ package marquee_ref_pkg;
       child_owner.delete();
       releasing_list.delete();
       frame_next_part.delete();
+      stale_parts.delete();
+      stale_frame.delete();
+      last_command.delete();
       parents_held = 0;
       children_held = 0;
       parents_releasing = 0;

@@ -869,6 +869,7 @@ module tb_marquee_ios;
     run_script("random order");
     wait_quiet();
 
+    release_after_response();
     finish_run();
   endtask
 
@@ -975,6 +976,7 @@ module tb_marquee_ios;
     plan.frame_bytes = 2048;
     void'(bench.send_command(HOST_A, VOLUME_MIRRORED, WRITE, 2048, bench.lba_crossing(VOLUME_MIRRORED, 1, 700), plan));
     wait_quiet(60000);
+    early_status_against_queued_parts();
     finish_run();
   endtask
 
@@ -1114,6 +1116,7 @@ module tb_marquee_ios;
       wait_quiet();
     end
     bench.note($sformatf("the release came first in %0d of 13 races, the status in the others", released_first));
+    release_against_queued_parts();
     finish_run();
   endtask
 
@@ -1476,6 +1479,257 @@ module tb_marquee_ios;
 
     probe();
     finish_run();
+  endtask
+
+  // One-block reads whose targets send their data and hold the status, so that their IDs stay taken
+  task automatic hold_reads(int count, output host_exchange pile[$]);
+    exchange_plan plan;
+    bench.note($sformatf("%0d one-block reads held open by their targets", count));
+    bench.host_open_limit = 600;
+    pile.delete();
+    for (int n = 0; n < count; n++) begin
+      plan = new;
+      plan.child[0].hold_status = 1;
+      pile.push_back(bench.send_command(n % 2 == 0 ? HOST_A : HOST_C, VOLUME_PLAIN, READ, 1, bench.lba_inside(VOLUME_PLAIN, n % 4, 1), plan));
+      while (bench.command_queue.size() > 4) @(posedge clk);
+    end
+    wait_all_held(pile, 0);
+    wait_quiet(30000, 1);
+  endtask
+
+  task automatic answer_held_reads(host_exchange pile[$]);
+    foreach (pile[n]) begin
+      target_child target;
+      target = bench.target_of(pile[n], 0);
+      if (target != null && target.held_statuses.size() != 0) bench.target_send(target, target.held_statuses.pop_front(), n / 4);
+    end
+    wait_quiet(60000);
+  endtask
+
+  // Poll STATUS until the free lists hold at least the IDs asked for
+  task automatic wait_free_ids(int parents, int children, int polls, output bit back);
+    bit [63:0] status_word;
+    back = 0;
+    for (int n = 0; n < polls && !back; n++) begin
+      read_status(status_word);
+      back = int'(status_word[41:32]) >= parents && int'(status_word[51:42]) >= children;
+    end
+  endtask
+
+  // Counter read without the model's check, for counters that are polled or compared before and after
+  task automatic read_counter_raw(int number, output bit [31:0] value);
+    bit [7:0] status;
+    bit [63:0] data;
+    ring_access(RING_READ, ADDRESS_COUNTER + number, 64'h0, status, data);
+    bench.ring_status_check(RING_READ, ADDRESS_COUNTER + number, status, 8'h00);
+    value = data[31:0];
+  endtask
+
+  task automatic send_abts(host_exchange exchange);
+    descriptor_t d;
+    d = make_header(RCTL_ABTS, OWN_PORT, exchange.s_id, 24'h090000, exchange.ox_id, {exchange.epoch, 9'(exchange.parent_id)}, 32'h0);
+    d[95:88] = 8'h00;
+    bench.host_pool.push(exchange.serial, d, bench.cycle);
+  endtask
+
+  // Volumes 8 (mirrored) and 9 map to extent entry 64, whose primary is target 7 and mirror target 0
+  localparam int VOLUME_SEVEN_MIRRORED = 8;
+  localparam int VOLUME_SEVEN_PLAIN = 9;
+
+  task automatic program_target_seven();
+    ring_write(ADDRESS_EXTENT + 64, bench.extent_entry(bench.random.range(1, 1 << 20), 7, 0, 1'b1));
+    ring_write(ADDRESS_VOLUME + VOLUME_SEVEN_MIRRORED, bench.volume_entry(0, 64, 1, 1'b1, 1'b1));
+    ring_write(ADDRESS_VOLUME + VOLUME_SEVEN_PLAIN, bench.volume_entry(0, 64, 1, 1'b0, 1'b1));
+  endtask
+
+  // One-block write to target 7 whose data frames are offered with to_ready low
+  task automatic write_parts_queued(int lun, int frame_bytes, output host_exchange write, output int old_child);
+    exchange_plan plan;
+    parent_info parent;
+    plan = new;
+    plan.hold_data = 1;
+    plan.frame_bytes = frame_bytes;
+    plan.child[0].hold_status = 1;
+    plan.child[1].hold_status = 1;
+    write = bench.send_command(HOST_B, lun, WRITE, 1, bench.lba_inside(lun, 0, 1), plan);
+    for (int n = 0; n < 5000 && write.held_data.size() == 0; n++) @(posedge clk);
+    if (write.held_data.size() == 0) bench.fail("bench: write to target 7 never got its host transfer-ready");
+    wait_quiet(30000, 1);
+    parent = bench.model.parent_of_key(write.key);
+    old_child = parent.children[0].id;
+    bench.note($sformatf("write host OX_ID %04h has parent ID %0d, to_ready low, its %0d data frames sent", write.ox_id, write.parent_id, write.held_data.size()));
+    bench.to_ready_percent = 0;
+    wait_cycles(2);
+    bench.release_host_data(write);
+  endtask
+
+  // New one-block read to target 7, taken while to_ready is still low
+  task automatic read_target_seven(int old_child);
+    host_exchange read;
+    parent_info parent;
+    int new_child;
+    read = bench.send_command(HOST_C, VOLUME_SEVEN_PLAIN, READ, 1, bench.lba_inside(VOLUME_SEVEN_PLAIN, 0, 1), bench.random_plan(4, 0));
+    for (int n = 0; n < 2000 && !read.accepted; n++) @(posedge clk);
+    if (!read.accepted) bench.fail("bench: read to target 7 never taken on hi_");
+    wait_cycles(60);
+    parent = bench.model.parent_of_key(read.key);
+    if (parent == null) bench.fail("read to target 7 was not accepted, though STATUS showed free IDs");
+    bench.to_ready_percent = 100;
+    bench.note("read to target 7 accepted, to_ready high");
+    new_child = -1;
+    for (int n = 0; n < 2000 && new_child < 0; n++) begin
+      @(posedge clk);
+      new_child = parent.children[0].id;
+    end
+    wait_quiet(30000, 1);
+    if (!read.answered) bench.fail("read to target 7 never answered");
+    bench.note($sformatf("read to target 7 took child ID %0d, the write's slot 0 child had %0d", new_child, old_child));
+  endtask
+
+  // IDs of a completed parent stay taken until its response has left on ho_
+  task automatic release_after_response();
+    host_exchange pile[$];
+    host_exchange held;
+    host_exchange late;
+    host_exchange next;
+    target_child target;
+    bit [63:0] status_word;
+    bit [31:0] earlier[3];
+    bit [31:0] later[3];
+    int counters[3] = '{EVENT_TARGET_NOT_LIVE, EVENT_RING_RELEASED, EVENT_RING_RELEASE_DROPPED};
+    bit back;
+    bench.note("IDs of a completed parent whose response waits on ho_");
+    hold_reads(512, pile);
+    read_status(status_word);
+    if (status_word[41:32] != 0 || status_word[51:42] != 0) bench.fail("STATUS does not show the ID lists empty with 512 reads open");
+    foreach (counters[n]) read_counter_raw(counters[n], earlier[n]);
+    held = pile.pop_back();
+    if (held.parent_id < 0) bench.fail("bench: read data of the held read never reached the host");
+
+    // Complete the held read with ho_ready low, so that its response waits in the block
+    bench.ho_ready_percent = 0;
+    wait_cycles(2);
+    target = bench.target_of(held, 0);
+    bench.target_send(target, target.held_statuses.pop_front(), 0);
+    wait_cycles(100);
+    bench.note($sformatf("read host OX_ID %04h complete, its response waits, parent ID %0d", held.ox_id, held.parent_id));
+
+    // Every ID is taken until that response leaves, so the next read gets TASK SET FULL
+    late = bench.send_command(HOST_B, VOLUME_PLAIN, READ, 1, bench.lba_inside(VOLUME_PLAIN, 1, 1), bench.random_plan(4, 0));
+    for (int n = 0; n < 2000 && !late.accepted; n++) @(posedge clk);
+    wait_cycles(40);
+    send_abts(held);
+    ring_write(ADDRESS_RELEASE, {55'(bench.random.next()), 9'(held.parent_id)});
+    bench.note("ABTS and RELEASE of the completed read written, ho_ready high");
+    wait_cycles(40);
+    bench.ho_ready_percent = 100;
+    wait_quiet(30000, 1);
+    if (!held.answered) bench.fail("response of a read completed before its RELEASE never reached the host");
+    if (!late.answered) bench.fail("read sent while every ID was taken was never answered");
+    bench.note("the read sent while every ID was taken got TASK SET FULL");
+    foreach (counters[n]) read_counter_raw(counters[n], later[n]);
+    if (later[0] != earlier[0]) bench.fail($sformatf("counter 18 rose by %0d: a frame was dropped as one for a child not live", later[0] - earlier[0]));
+    if (later[1] != earlier[1] || later[2] != earlier[2] + 1)
+      bench.fail($sformatf("RELEASE after the parent's completion counted %0d in counter 24 and %0d in 25, expected 0 and 1 (dropped, parent not live)",
+                           later[1] - earlier[1], later[2] - earlier[2]));
+    foreach (counters[n]) bench.ring_read_done(ADDRESS_COUNTER + counters[n], 64'(later[n]), 8'h00);
+    bench.note("RELEASE dropped and counted, no frame dropped as one for a child not live");
+
+    // The IDs come back once the response has left
+    wait_free_ids(1, 1, 8, back);
+    if (!back) bench.fail("IDs of the completed read not back in their lists after its response left");
+    wait_cycles(20);
+    next = bench.send_command(HOST_B, VOLUME_PLAIN, READ, 1, bench.lba_inside(VOLUME_PLAIN, 2, 1), bench.random_plan(4, 0));
+    wait_quiet(30000, 1);
+    if (!next.answered) bench.fail("read after the IDs came back was never answered");
+    bench.note($sformatf("next read took parent ID %0d (released read had %0d)", next.parent_id, held.parent_id));
+    answer_held_reads(pile);
+  endtask
+
+  // Parts of a released write still queued for the east output never reach a new exchange at that target
+  task automatic release_against_queued_parts();
+    host_exchange pile[$];
+    host_exchange write;
+    int old_child;
+    bit [31:0] value;
+    bit back;
+    bench.note("RELEASE of a write whose parts wait for to_ready");
+    program_target_seven();
+    hold_reads(510, pile);
+    ring_write(ADDRESS_COUNTER + EVENT_HOST_ABTS, 64'h0);
+    write_parts_queued(VOLUME_SEVEN_MIRRORED, 128, write, old_child);
+    send_abts(write);
+    value = 0;
+    for (int n = 0; n < 8 && value == 0; n++) read_counter_raw(EVENT_HOST_ABTS, value);
+    if (value == 0) begin
+      bench.note("ABTS not taken while to_ready is low, to_ready high");
+      bench.to_ready_percent = 100;
+      for (int n = 0; n < 8 && value == 0; n++) read_counter_raw(EVENT_HOST_ABTS, value);
+      bench.to_ready_percent = 0;
+    end
+    if (value != 1) bench.fail($sformatf("counter 12 reads %0d after the ABTS of the write, not 1", value));
+    bench.ring_read_done(ADDRESS_COUNTER + EVENT_HOST_ABTS, 64'(value), 8'h00);
+    if (bench.host_pool.size() != 0) bench.fail("bench: frames of the write still wait to be offered after its ABTS was counted");
+    bench.close_exchange(write);
+    ring_write(ADDRESS_RELEASE, {55'(bench.random.next()), 9'(write.parent_id)});
+    bench.note($sformatf("parent ID %0d released with to_ready low", write.parent_id));
+    wait_free_ids(1, 1, 4, back);
+    if (!back) begin
+      bench.note("released IDs are held while parts wait, to_ready high");
+      bench.to_ready_percent = 100;
+      wait_free_ids(1, 1, 8, back);
+      if (!back) bench.fail("IDs of the released write never came back");
+      bench.to_ready_percent = 0;
+    end
+    wait_cycles(20);
+    read_target_seven(old_child);
+    read_counter_raw(EVENT_PART_DROPPED, value);
+    bench.ring_read_done(ADDRESS_COUNTER + EVENT_PART_DROPPED, 64'(value), 8'h00);
+    bench.note($sformatf("no part of the released write after the new command, counter 9 reads %0d", value));
+    answer_held_reads(pile);
+  endtask
+
+  // The child of a write ends while its parts wait, and the parent completes
+  task automatic early_status_against_queued_parts();
+    host_exchange pile[$];
+    host_exchange write;
+    int old_child;
+    target_child target;
+    bit [31:0] value;
+    bit back;
+    bench.note("a child ends while its parts wait for to_ready");
+    program_target_seven();
+    hold_reads(511, pile);
+    write_parts_queued(VOLUME_SEVEN_PLAIN, 200, write, old_child);
+    for (int n = 0; n < 300 && (bench.host_pool.size() != 0 || hi_valid); n++) @(posedge clk);
+    wait_cycles(20);
+    target = bench.target_of(write, 0);
+    target.status_sent = 1;
+    bench.target_send(target, bench.make_target_status(target, STATUS_GOOD), 0);
+    for (int n = 0; n < 2000 && !write.answered; n++) @(posedge clk);
+    if (!write.answered) begin
+      bench.note("response of the write held while its parts wait, to_ready high");
+      bench.to_ready_percent = 100;
+      for (int n = 0; n < 2000 && !write.answered; n++) @(posedge clk);
+      if (!write.answered) bench.fail("write whose child ended never got its response");
+      bench.to_ready_percent = 0;
+    end else begin
+      bench.note($sformatf("write host OX_ID %04h answered with its parts still queued", write.ox_id));
+    end
+    wait_free_ids(1, 1, 4, back);
+    if (!back) begin
+      bench.note("IDs of the write are held while parts wait, to_ready high");
+      bench.to_ready_percent = 100;
+      wait_free_ids(1, 1, 8, back);
+      if (!back) bench.fail("IDs of the completed write never came back");
+      bench.to_ready_percent = 0;
+    end
+    wait_cycles(20);
+    read_target_seven(old_child);
+    read_counter_raw(EVENT_PART_DROPPED, value);
+    bench.ring_read_done(ADDRESS_COUNTER + EVENT_PART_DROPPED, 64'(value), 8'h00);
+    bench.note($sformatf("no part of the ended child after the new command, counter 9 reads %0d", value));
+    answer_held_reads(pile);
   endtask
 
   // Watchdog and test selection
