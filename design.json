@@ -65,6 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=throughput",
+      "+test=mixed_throughput",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=completions",

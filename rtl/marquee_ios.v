@@ -119,8 +119,12 @@ module marquee_ios #(
     wire         write_data_valid;
     wire         write_data_ready;
     wire [255:0] write_data_data;
+    wire         classifier_idle;
 
     classifier u_classifier (
+        .clk                    (clk),
+        .rst_n                  (core_rst_n),
+        .scan_en                (scan_en),
         .host_valid             (host_in_valid),
         .host_ready             (host_in_ready),
         .host_data              (host_in_data),
@@ -135,6 +139,7 @@ module marquee_ios #(
         .data_valid             (write_data_valid),
         .data_ready             (write_data_ready),
         .data_data              (write_data_data),
+        .idle                   (classifier_idle),
         .event_host_unsupported (events[11]),
         .event_host_abts        (events[12])
     );
@@ -831,7 +836,7 @@ module marquee_ios #(
 
     // BIST controller, started once the inputs are closed and every unit has drained
     wire       quiet = ~hi_ready & ~ti_ready & ~init_busy &
-                       host_in_idle & target_in_idle & target_out_idle & host_out_idle &
+                       host_in_idle & target_in_idle & target_out_idle & host_out_idle & classifier_idle &
                        volume_lookup_idle & extent_lookup_idle & splitter_idle &
                        write_steering_idle & return_mapper_idle & completion_merge_idle & release_step_idle;
     wire       test_active;

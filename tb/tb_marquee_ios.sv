@@ -495,6 +495,188 @@ module tb_marquee_ios;
     finish_run();
   endtask
 
+  // Host commands on a four-cycle grid timed from the last command taken, write data in the cycles between
+  localparam int MIXED_RAMP_CYCLES = 200;
+  localparam int MIXED_SETTLE_CYCLES = 100;
+  localparam int MIXED_WINDOW_CYCLES = 1000;
+  localparam int MIXED_WRITE_BLOCKS = 64;
+  localparam int MIXED_TARGET_RESERVE = 8;
+  localparam int MIXED_EARLY_LIMIT = 3;
+
+  // Answer a one-block read with three or four data frames and its status, so that ti_ always has a frame waiting
+  task automatic mixed_answer_read(target_child target);
+    int frames;
+    int offset;
+    frames = bench.target_pool.size() < MIXED_TARGET_RESERVE ? 4 : 3;
+    offset = 0;
+    for (int n = 0; n < frames; n++) begin
+      int size;
+      size = n == frames - 1 ? 512 - offset : 128;
+      bench.target_send(target, bench.make_read_data(target, offset, size), 0);
+      offset += size;
+    end
+    bench.target_status(target, STATUS_GOOD, 0);
+  endtask
+
+  task automatic test_mixed_throughput();
+    string window_names[2] = '{"grid on the block's command spacing", "grid ahead of the block's command spacing"};
+    host_exchange writes[$];
+    host_exchange reads[$];
+    descriptor_t write_data[$];
+    int write_keys[$];
+    exchange_plan plan;
+    longint window_start[2];
+    longint shift_edge;
+    longint last_command;
+    int early_commands;
+    bit early_done;
+    int write_count;
+    int hi_commands[2];
+    int hi_frames[2];
+    int hi_stalls[2];
+    int hi_idle[2];
+    int ti_taken[2];
+    int ti_stalls[2];
+    int ti_idle[2];
+    real figure;
+    string worst;
+    bring_up();
+    probe();
+
+    // Reprogram volumes 1 and 2 unmirrored, with extents of 2^11 blocks
+    bench.note("volumes 1 and 2 unmirrored with extents of 2,048 blocks");
+    ring_write(ADDRESS_VOLUME + VOLUME_PLAIN, bench.volume_entry(0, 8, 4, 1'b0, 1'b1));
+    ring_write(ADDRESS_VOLUME + VOLUME_WIDE, bench.volume_entry(0, 2046, 3, 1'b0, 1'b1));
+
+    // Open enough writes for the whole phase, each with its host transfer-ready received
+    write_count = (MIXED_RAMP_CYCLES + MIXED_SETTLE_CYCLES + 2 * MIXED_WINDOW_CYCLES) * 3 / 4 / MIXED_WRITE_BLOCKS + 2;
+    bench.note($sformatf("opening %0d writes of %0d blocks to volume 2", write_count, MIXED_WRITE_BLOCKS));
+    bench.host_open_limit = 600;
+    for (int n = 0; n < write_count; n++) begin
+      plan = new;
+      plan.hold_data = 1;
+      plan.frame_bytes = 512;
+      writes.push_back(bench.send_command(n % 2 == 0 ? HOST_A : HOST_B, VOLUME_WIDE, WRITE, MIXED_WRITE_BLOCKS,
+                                          bench.lba_inside(VOLUME_WIDE, n % 2, MIXED_WRITE_BLOCKS), plan));
+      while (bench.command_queue.size() > 4) @(posedge clk);
+    end
+    wait_quiet(30000, 1);
+    foreach (writes[n]) begin
+      if (writes[n].held_data.size() != MIXED_WRITE_BLOCKS)
+        bench.fail($sformatf("write of host OX_ID %04h holds %0d data frames after its transfer-ready, expected %0d",
+                             writes[n].ox_id, writes[n].held_data.size(), MIXED_WRITE_BLOCKS));
+      foreach (writes[n].held_data[k]) begin
+        write_data.push_back(writes[n].held_data[k]);
+        write_keys.push_back(writes[n].serial);
+      end
+      writes[n].held_data.delete();
+    end
+
+    // Measure once with the grid as it falls, then again after commands are offered a cycle early until hi_
+    // stalls, three at most. The block takes a command only four cycles after the last, so the host's grid then
+    // runs one to three cycles ahead of the block's spacing, which covers the other phases of the grid.
+    window_start[0] = bench.cycle + MIXED_RAMP_CYCLES;
+    shift_edge = window_start[0] + MIXED_WINDOW_CYCLES;
+    window_start[1] = shift_edge + MIXED_SETTLE_CYCLES;
+    foreach (window_start[w]) begin
+      hi_commands[w] = 0;
+      hi_frames[w] = 0;
+      hi_stalls[w] = 0;
+      hi_idle[w] = 0;
+      ti_taken[w] = 0;
+      ti_stalls[w] = 0;
+      ti_idle[w] = 0;
+    end
+    last_command = -1000;
+    early_commands = 0;
+    early_done = 0;
+    bench.note($sformatf("commands every fourth cycle with write data between, windows of %0d cycles from cycles %0d and %0d",
+                         MIXED_WINDOW_CYCLES, window_start[0], window_start[1]));
+
+    // Offer the next hi_ descriptor just before each edge that will take a new choice
+    while (bench.cycle < window_start[1] + MIXED_WINDOW_CYCLES || reads.size() != 0) begin
+      longint next_edge;
+      bit hi_taken;
+      @(negedge clk);
+      next_edge = bench.cycle + 1;
+      hi_taken = hi_valid && hi_ready;
+      if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) last_command = next_edge;
+      if (next_edge >= shift_edge && hi_valid && !hi_ready) early_done = 1;
+
+      // Count the transfers of each window
+      foreach (window_start[w]) begin
+        if (next_edge >= window_start[w] && next_edge < window_start[w] + MIXED_WINDOW_CYCLES) begin
+          if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) hi_commands[w]++;
+          else if (hi_taken) hi_frames[w]++;
+          if (hi_valid && !hi_ready) hi_stalls[w]++;
+          if (!hi_valid) hi_idle[w]++;
+          if (ti_valid && ti_ready) ti_taken[w]++;
+          if (ti_valid && !ti_ready) ti_stalls[w]++;
+          if (!ti_valid) ti_idle[w]++;
+        end
+      end
+
+      // Answer the reads whose child has reached its target
+      while (reads.size() != 0 && bench.target_of(reads[0], 0) != null) begin
+        mixed_answer_read(bench.target_of(reads[0], 0));
+        void'(reads.pop_front());
+      end
+
+      // Choose a command on the grid, else write data, until the last window ends
+      if (bench.cycle >= window_start[1] + MIXED_WINDOW_CYCLES || (hi_valid && !hi_taken)) continue;
+      if (next_edge >= last_command + 3 || (!early_done && next_edge >= shift_edge && next_edge == last_command + 2)) begin
+        if (next_edge == last_command + 2) begin
+          bench.note("command offered three cycles after the one before");
+          early_commands++;
+          early_done = early_commands == MIXED_EARLY_LIMIT;
+        end
+        plan = new;
+        plan.child[0].silent = 1;
+        reads.push_back(bench.send_command(HOST_C, VOLUME_PLAIN, READ, 1,
+                                           bench.lba_inside(VOLUME_PLAIN, bench.random.below(3), 1), plan));
+      end else if (write_data.size() != 0) begin
+        bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), next_edge);
+      end else begin
+        bench.fail("bench: write data ran out before the end of the last window");
+      end
+    end
+
+    if (early_commands == 0) bench.fail("bench: no command was offered early");
+
+    // Send the rest of the write data and drain
+    bench.note($sformatf("windows over, sending the last %0d write data frames", write_data.size()));
+    while (write_data.size() != 0) bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), bench.cycle);
+    wait_quiet();
+
+    // Report each link in each window, and the lesser rate of all
+    figure = 2.0;
+    foreach (window_start[w]) begin
+      real hi_rate;
+      real ti_rate;
+      hi_rate = real'(hi_commands[w] + hi_frames[w]) / real'(MIXED_WINDOW_CYCLES);
+      ti_rate = real'(ti_taken[w]) / real'(MIXED_WINDOW_CYCLES);
+      bench.note($sformatf("window %0d, %s:", w + 1, window_names[w]));
+      if (w == 1) bench.note($sformatf("  commands offered early before it: %0d", early_commands));
+      bench.note($sformatf("  hi_ %0.4f a cycle: %0d commands and %0d data frames in %0d cycles, %0d stall and %0d idle cycles",
+                           hi_rate, hi_commands[w], hi_frames[w], MIXED_WINDOW_CYCLES, hi_stalls[w], hi_idle[w]));
+      bench.note($sformatf("  ti_ %0.4f a cycle: %0d target frames in %0d cycles, %0d stall and %0d idle cycles",
+                           ti_rate, ti_taken[w], MIXED_WINDOW_CYCLES, ti_stalls[w], ti_idle[w]));
+      if (hi_idle[w] != 0) bench.fail($sformatf("bench: hi_ offered nothing in %0d cycles of window %0d", hi_idle[w], w + 1));
+      if (hi_rate < figure) begin
+        figure = hi_rate;
+        worst = $sformatf("hi_ in window %0d", w + 1);
+      end
+      if (ti_rate < figure) begin
+        figure = ti_rate;
+        worst = $sformatf("ti_ in window %0d", w + 1);
+      end
+    end
+    $display("FIGURE mixed_descriptors_per_cycle %0.4f", figure);
+    if (figure < 1.0)
+      bench.fail($sformatf("%0.4f descriptors per cycle on %s with a command every fourth cycle, expected 1.0", figure, worst));
+    finish_run();
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic forget_old_exchanges();
     bit [47:0] keys[$];
@@ -1752,6 +1934,7 @@ module tb_marquee_ios;
     case (bench.test_name)
       "workload": test_workload();
       "throughput": test_throughput();
+      "mixed_throughput": test_mixed_throughput();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "completions": test_completions();
