@@ -73,7 +73,8 @@
       "+test=early_status",
       "+test=split_reads",
       "+test=errors",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_reset"
     ]
   },
   "spec": "doc/specification.rst",

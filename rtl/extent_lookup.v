@@ -3,6 +3,7 @@
 module extent_lookup (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         table_rst_n,
     input  wire         scan_en,
 
     input  wire         lookup_valid,
@@ -48,8 +49,10 @@ module extent_lookup (
     wire [1:0] ring_bank = ring_table_address[1:0];
     wire [8:0] ring_row = ring_table_address[10:2];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Keep the bank controls on a reset that is asserted on a clock edge, so that a core reset can never
+    // change the enable, write enable or address of a bank just before it writes
+    always @(posedge clk) begin
+        if (!table_rst_n) begin
             ring_pending <= 1'b0;
             ring_issued <= 1'b0;
             ring_read_wait <= 1'b0;

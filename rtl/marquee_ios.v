@@ -54,6 +54,16 @@ module marquee_ios #(
         .rst_n_sync (ring_core_rst_n)
     );
 
+    // Core reset for the controls of the kept tables, asserted and released on a clk edge
+    wire table_rst_n;
+
+    sync2 u_table_reset_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .data_in  (core_rst_n),
+        .data_out (table_rst_n)
+    );
+
     // Shared configuration
     wire         accept_enable;
     wire [6:0]   epoch;
@@ -182,6 +192,7 @@ module marquee_ios #(
     volume_lookup u_volume_lookup (
         .clk                     (clk),
         .rst_n                   (core_rst_n),
+        .table_rst_n             (table_rst_n),
         .scan_en                 (scan_en),
         .host_table              (host_table),
         .command_valid           (command_valid),
@@ -243,6 +254,7 @@ module marquee_ios #(
     extent_lookup u_extent_lookup (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
+        .table_rst_n           (table_rst_n),
         .scan_en               (scan_en),
         .lookup_valid          (lookup_valid),
         .lookup_index          (lookup_index),

@@ -98,7 +98,7 @@ module registers (
 
     wire refused = ~init_done & ~is_control & ~is_status;
     wire write_now = access_start & access_write & ~refused & (access_state == ACCESS_IDLE);
-    wire bist_request = write_now & is_control & access_write_data[1] & ~bist_pending & ~bist_busy;
+    wire bist_request = write_now & is_control & access_write_data[1] & ~bist_pending & ~bist_start & ~bist_busy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -176,18 +176,18 @@ module registers (
                 init_wait <= init_wait + 2'd1;
             end else if (init_running && !init_busy) begin
                 init_running <= 1'b0;
-                init_done <= 1'b1;
+                init_done <= ~bist_pending;
             end
 
             if (write_now && is_control) begin
                 enable <= access_write_data[0] & ~access_write_data[1];
             end
 
-            // Start BIST once any initialization under way has ended
+            // Start BIST once any initialization under way or about to start has ended
             if (bist_request) begin
                 bist_pending <= 1'b1;
                 init_done <= 1'b0;
-            end else if (bist_pending && !init_running) begin
+            end else if (bist_pending && !init_running && !init_start) begin
                 bist_pending <= 1'b0;
                 bist_start <= 1'b1;
             end
@@ -196,10 +196,12 @@ module registers (
         end
     end
 
-    // Epoch, cleared while both resets are asserted and advanced when a core reset ends
+    // Epoch, cleared while both resets are asserted and advanced when a core reset or BIST ends
     wire ring_running_seen;
     wire both_resets;
     wire epoch_clk;
+    reg  epoch_clear;
+    reg  epoch_step;
 
     sync2 u_ring_running_sync (
         .clk      (clk),
@@ -213,21 +215,37 @@ module registers (
     end
 
     assign both_resets = ~core_running & ~ring_running_seen;
-    wire epoch_advance = core_running & ~core_running_last;
+    wire epoch_advance = (core_running & ~core_running_last) | bist_init;
+
+    // Register the epoch controls, since the core reset clears core_running at any moment
+    always @(posedge clk) begin
+        epoch_clear <= both_resets;
+        epoch_step <= epoch_advance;
+    end
 
     clock_gate u_epoch_gate (
         .clk         (clk),
-        .enable      (both_resets | epoch_advance),
+        .enable      (epoch_clear | epoch_step),
         .test_enable (scan_en),
         .gated_clk   (epoch_clk)
     );
 
+    // Wrap from 126 to 1, so that epoch 127 with index 511 never gives the unassigned ID FFFFh
     always @(posedge epoch_clk) begin
-        if (both_resets) begin
+        if (epoch_clear) begin
             epoch <= 7'd0;
+        end else if (&epoch[6:1]) begin
+            epoch <= 7'd1;
         end else begin
             epoch <= epoch + 7'd1;
         end
+    end
+
+    // Register the write strobe of the kept registers, since the core reset clears write_now at any moment
+    reg register_write;
+
+    always @(posedge clk) begin
+        register_write <= write_now;
     end
 
     // Own port ID
@@ -235,7 +253,7 @@ module registers (
 
     clock_gate u_own_port_id_gate (
         .clk         (clk),
-        .enable      (write_now & is_own_port_id),
+        .enable      (register_write & is_own_port_id),
         .test_enable (scan_en),
         .gated_clk   (own_port_id_clk)
     );
@@ -250,13 +268,13 @@ module registers (
 
     clock_gate u_host_valid_gate (
         .clk         (clk),
-        .enable      (both_resets | (write_now & is_host)),
+        .enable      (epoch_clear | (register_write & is_host)),
         .test_enable (scan_en),
         .gated_clk   (host_valid_clk)
     );
 
     always @(posedge host_valid_clk) begin
-        if (both_resets) begin
+        if (epoch_clear) begin
             host_valid <= 16'd0;
         end else begin
             host_valid[entry_index] <= access_write_data[24];
@@ -273,7 +291,7 @@ module registers (
 
             clock_gate u_target_gate (
                 .clk         (clk),
-                .enable      (write_now & is_target & (entry_index == n)),
+                .enable      (register_write & is_target & (entry_index == n)),
                 .test_enable (scan_en),
                 .gated_clk   (target_clk)
             );
@@ -284,7 +302,7 @@ module registers (
 
             clock_gate u_host_gate (
                 .clk         (clk),
-                .enable      (write_now & is_host & (entry_index == n)),
+                .enable      (register_write & is_host & (entry_index == n)),
                 .test_enable (scan_en),
                 .gated_clk   (host_clk)
             );

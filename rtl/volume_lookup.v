@@ -3,6 +3,7 @@
 module volume_lookup (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         table_rst_n,
     input  wire         scan_en,
 
     input  wire [399:0] host_table,
@@ -72,26 +73,37 @@ module volume_lookup (
     reg ring_pending;
     reg ring_issued;
     reg ring_read_wait;
+    reg command_read;
+    reg [5:0] command_address;
     wire ring_active = ring_pending | ring_issued | ring_read_wait;
     wire ring_mine = ring_table_request & (ring_table_address[11:6] == 6'd0);
-    wire ring_issue = ring_pending & !accept;
+    wire ring_issue = ring_pending & !command_read;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Keep the table controls on a reset that is asserted on a clock edge, so that a core reset can never
+    // change the enable, write enable or address of the macro just before it writes
+    always @(posedge clk) begin
+        if (!table_rst_n) begin
             ring_pending <= 1'b0;
             ring_issued <= 1'b0;
             ring_read_wait <= 1'b0;
+            command_read <= 1'b0;
         end else begin
             ring_pending <= ring_issue ? 1'b0 : (ring_pending | (ring_mine & !ring_active));
             ring_issued <= ring_issue;
             ring_read_wait <= ring_issued & !ring_table_write;
+            command_read <= accept;
         end
     end
 
-    // Drive the table port, command first
-    assign volume_enable = accept | ring_issue;
+    // Register the LUN as the command's table address
+    always @(posedge clk) begin
+        command_address <= command_lun[5:0];
+    end
+
+    // Drive the table port from registers alone, command first
+    assign volume_enable = command_read | ring_issue;
     assign volume_write = ring_issue & ring_table_write;
-    assign volume_address = ring_issue ? ring_table_address[5:0] : command_lun[5:0];
+    assign volume_address = ring_issue ? ring_table_address[5:0] : command_address;
     assign volume_write_data = ring_table_write_data;
 
     reg volume_read_issued;
@@ -168,6 +180,7 @@ module volume_lookup (
     wire [11:0] length = {1'b0, stage1_length_less[10:0]} + 12'd1;
 
     // Stage 2: volume entry and first results
+    reg         read_valid;
     reg         stage2_valid;
     reg  [63:0] volume_entry;
     reg  [3:0]  stage2_host_index;
@@ -181,9 +194,11 @@ module volume_lookup (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_valid <= 1'b0;
             stage2_valid <= 1'b0;
         end else begin
-            stage2_valid <= stage1_valid;
+            read_valid <= stage1_valid;
+            stage2_valid <= read_valid;
         end
     end
 
@@ -253,8 +268,9 @@ module volume_lookup (
     // Stage 3: lookup result
     wire stage3_clk;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Keep the valid on the table reset, because it enables the extent banks
+    always @(posedge clk) begin
+        if (!table_rst_n) begin
             lookup_valid <= 1'b0;
         end else begin
             lookup_valid <= stage2_valid;
@@ -285,6 +301,6 @@ module volume_lookup (
         lookup_offset <= stage1_lba[20:11] & offset_mask;
     end
 
-    assign idle = !stage1_valid & !stage2_valid & !lookup_valid & !ring_active;
+    assign idle = !command_read & !stage1_valid & !read_valid & !stage2_valid & !lookup_valid & !ring_active;
 
 endmodule

@@ -493,9 +493,50 @@ package marquee_bench_pkg;
       if (latency > 8) fail($sformatf("host descriptor visible %0d cycles after its target descriptor was accepted at cycle %0d, bound 8", latency, origin));
     endfunction
 
+    // Exchanges lost at a BIST that their targets and hosts still hold open, by child OX_ID and by RX_ID
+    bit [23:0] lost_target_d_id[bit [15:0]];
+    bit [15:0] lost_host_ox_id[bit [15:0]];
+
+    function void keep_lost_exchanges();
+      foreach (targets[id]) begin
+        if (!targets[id].status_sent || targets[id].held_statuses.size() != 0) lost_target_d_id[targets[id].ox_id] = targets[id].d_id;
+      end
+      foreach (exchanges[key]) begin
+        if (exchanges[key].accepted && exchanges[key].parent_id >= 0)
+          lost_host_ox_id[{exchanges[key].epoch, 9'(exchanges[key].parent_id)}] = exchanges[key].ox_id;
+      end
+    endfunction
+
+    // Exchange IDs handed out: never FFFFh, and never one that a target or host can still hold open
+    function void check_target_id(descriptor_t d);
+      bit [15:0] ox_id;
+      ox_id = field_ox_id(d);
+      if (ox_id == 16'hFFFF) fail({"to_: OX_ID FFFFh, the unassigned exchange ID, handed to a target: ", describe(d)});
+      if (field_r_ctl(d) == RCTL_CMND && lost_target_d_id.exists(ox_id))
+        fail($sformatf("to_: child command with OX_ID %04h to D_ID %06h, while D_ID %06h still holds its exchange %04h open from before a BIST",
+                       ox_id, field_d_id(d), lost_target_d_id[ox_id], ox_id));
+    endfunction
+
+    function void check_host_id(descriptor_t d);
+      bit [15:0] rx_id;
+      bit reject;
+      rx_id = field_rx_id(d);
+      reject = 0;
+      if (field_r_ctl(d) == RCTL_RSP) begin
+        foreach (model.rejects[n]) begin
+          if (model.rejects[n].key == exchange_key(field_d_id(d), field_ox_id(d))) reject = 1;
+        end
+      end
+      if (rx_id == 16'hFFFF && !reject) fail({"ho_: RX_ID FFFFh, the unassigned exchange ID, on a host frame that is not a reject: ", describe(d)});
+      if (lost_host_ox_id.exists(rx_id))
+        fail($sformatf("ho_: RX_ID %04h given to host OX_ID %04h, while the exchange of host OX_ID %04h that had it is still open at its host from before a BIST",
+                       rx_id, field_ox_id(d), lost_host_ox_id[rx_id]));
+    endfunction
+
     // Outputs
     function void observe_to(descriptor_t d);
       match_t result;
+      check_target_id(d);
       result = model.target_out(d);
       if (result.error != "") begin
         fail({"to_: ", result.error});
@@ -507,6 +548,7 @@ package marquee_bench_pkg;
 
     function void observe_ho(descriptor_t d);
       match_t result;
+      check_host_id(d);
       result = model.host_out(d);
       if (result.error != "") begin
         fail({"ho_: ", result.error});

@@ -1370,13 +1370,20 @@ package marquee_ref_pkg;
     endfunction
 
     function void core_reset_end();
-      epoch = epoch + 7'd1;
+      epoch = next_epoch(epoch);
     endfunction
 
-    // End of BIST: open exchanges are lost and the SRAM tables hold zeros, or, after a failed test, anything
+    // Epochs run from 1 to 126 and then from 1 again, so that epoch 127 with index 511 never forms the unassigned ID FFFFh
+    function bit [6:0] next_epoch(bit [6:0] value);
+      if (value >= 7'd126) return 7'd1;
+      return value + 7'd1;
+    endfunction
+
+    // End of BIST: open exchanges are lost, the epoch advances, and the SRAM tables hold zeros, or, after a failed test, anything
     function string bist_done(bit passed);
       string text;
       if (due_outputs(text) != 0) return {"outputs still due when BIST ran: ", text};
+      epoch = next_epoch(epoch);
       lost_count += active.size();
       active.delete();
       by_key.delete();

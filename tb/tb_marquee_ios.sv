@@ -758,7 +758,8 @@ module tb_marquee_ios;
 
     // Access in the first ring cycle after the reset ends
     read_status(status_word);
-    if (status_word[22:16] != old_epoch + 7'd1) bench.fail($sformatf("epoch %0d after the core reset, expected %0d", status_word[22:16], old_epoch + 7'd1));
+    if (status_word[22:16] != bench.model.next_epoch(old_epoch))
+      bench.fail($sformatf("epoch %0d after the core reset, expected %0d", status_word[22:16], bench.model.next_epoch(old_epoch)));
     if (status_word[0]) bench.fail("INIT_DONE set right after the core reset");
     ring_expect_status(RING_READ, ADDRESS_VOLUME, 64'h0, 8'h01);
     wait_init_done(status_word);
@@ -790,7 +791,70 @@ module tb_marquee_ios;
       void'(bench.send_random_command(30));
       wait_cycles(bench.random.range(4, 20));
     end
+    epoch_wrap();
     finish_run();
+  endtask
+
+  // Core resets alone until a 7-bit count from the current epoch would reach 127, then every ID in use at once
+  task automatic epoch_wrap();
+    int resets;
+    bit [63:0] status_word;
+    string epoch_error;
+    exchange_plan plan;
+    host_exchange reads[$];
+    wait_quiet();
+    resets = 127 - int'(bench.model.epoch);
+    bench.note($sformatf("%0d core resets alone from epoch %0d", resets, bench.model.epoch));
+    epoch_error = "";
+    for (int n = 1; n <= resets; n++) begin
+      #(1.3 + 2.1 * (n % 4));
+      rst_n = 1'b0;
+      bench.links_closed = 1;
+      bench.model.core_reset();
+      #(180.0 + 10.0 * (n % 3));
+      rst_n = 1'b1;
+      bench.model.core_reset_end();
+
+      // Poll INIT_DONE and set ENABLE after every eighth reset and the last, and reset again early in the initialization otherwise
+      if (n % 8 != 0 && n != resets) begin
+        wait_cycles(40);
+        continue;
+      end
+      wait_cycles(500);
+      wait_init_done(status_word);
+
+      // Go on at the block's epoch, so that the traffic below shows what a wrong epoch does, and fail on it after the traffic
+      if (status_word[22:16] != bench.model.epoch && epoch_error == "") begin
+        epoch_error = $sformatf("STATUS shows epoch %0d after core reset %0d of %0d, expected %0d (epochs run from 1 to 126)",
+                                status_word[22:16], n, resets, bench.model.epoch);
+        bench.note(epoch_error);
+        bench.model.epoch = status_word[22:16];
+      end
+      enable_links();
+      bench.note($sformatf("core reset %0d of %0d done, epoch %0d", n, resets, status_word[22:16]));
+    end
+
+    bench.note("512 one-block reads held open, so that every parent and child ID is handed out");
+    bench.host_open_limit = 600;
+    for (int n = 0; n < 512; n++) begin
+      plan = new;
+      plan.child[0].hold_status = 1;
+      reads.push_back(bench.send_command(n % 2 == 0 ? HOST_A : HOST_C, VOLUME_PLAIN, READ, 1, bench.lba_inside(VOLUME_PLAIN, n % 4, 1), plan));
+      while (bench.command_queue.size() > 4) @(posedge clk);
+    end
+    wait_all_held(reads, 0);
+    wait_quiet(30000, 1);
+    check_status_settled();
+
+    bench.note("answering the 512 reads");
+    foreach (reads[n]) begin
+      target_child target;
+      target = bench.target_of(reads[n], 0);
+      bench.target_send(target, target.held_statuses.pop_front(), 0);
+    end
+    wait_quiet(60000);
+    bench.host_open_limit = 48;
+    if (epoch_error != "") bench.fail(epoch_error);
   endtask
 
   // Ring reset alone, at each phase of a ring access
@@ -1561,11 +1625,11 @@ module tb_marquee_ios;
     end
     wait_init_done(status_word);
     if (status_word[1]) bench.fail("BIST_BUSY still set after BIST_DONE");
-    if (status_word[22:16] != bench.model.epoch)
-      bench.note($sformatf("epoch moved from %0d to %0d over BIST", bench.model.epoch, status_word[22:16]));
-    bench.model.epoch = status_word[22:16];
+    // Judge the new epoch by the first IDs handed out, so that an ID still open at a target shows as such
     error = bench.model.bist_done(!test_mode_pulse);
     if (error != "") bench.fail(error);
+    bench.note($sformatf("STATUS shows epoch %0d after BIST, the model expects %0d", status_word[22:16], bench.model.epoch));
+    bench.keep_lost_exchanges();
     bench.targets.delete();
     foreach (bench.exchanges[key]) begin
       if (bench.exchanges[key].accepted) keys.push_back(key);
@@ -1625,9 +1689,136 @@ module tb_marquee_ios;
     for (int n = 0; n < 4; n++) ring_read(ADDRESS_EXTENT + n, data);
   endtask
 
+  // BIST with four reads held open at their targets, then a read to the target that holds the first of them
+  task automatic bist_with_open_exchanges();
+    exchange_plan plan;
+    host_exchange held[$];
+    host_exchange fresh[$];
+    target_child first_target;
+    target_child target;
+    bench.note("four one-block reads held open at their targets");
+    for (int n = 0; n < 4; n++) begin
+      plan = new;
+      plan.child[0].hold_status = 1;
+      held.push_back(bench.send_command(HOST_A, VOLUME_PLAIN, READ, 1, bench.lba_inside(VOLUME_PLAIN, n, 1), plan));
+    end
+    wait_all_held(held, 0);
+    wait_quiet(30000, 1);
+    foreach (held[n]) begin
+      target = bench.target_of(held[n], 0);
+      bench.note($sformatf("host OX_ID %04h has RX_ID %04h, its child OX_ID %04h is open at D_ID %06h",
+                           held[n].ox_id, {held[n].epoch, 9'(held[n].parent_id)}, target.ox_id, target.d_id));
+    end
+    first_target = bench.target_of(held[0], 0);
+    bist_run();
+
+    bench.note("tables programmed again, and a read to the target of the first held read");
+    program_volumes();
+    enable_links();
+    plan = new;
+    plan.child[0].hold_status = 1;
+    fresh.push_back(bench.send_command(HOST_B, VOLUME_PLAIN, READ, 1, bench.lba_inside(VOLUME_PLAIN, 0, 1), plan));
+    wait_all_held(fresh, 0);
+    target = bench.target_of(fresh[0], 0);
+    if (target.d_id != first_target.d_id)
+      bench.fail($sformatf("bench: read after BIST went to D_ID %06h, not to D_ID %06h of the first held read", target.d_id, first_target.d_id));
+    bench.note($sformatf("child OX_ID %04h to D_ID %06h, which holds %04h open from before the BIST", target.ox_id, target.d_id, first_target.ox_id));
+    bench.target_send(target, target.held_statuses.pop_front(), 0);
+    wait_quiet();
+  endtask
+
+  // Links closed from BIST_START until the initialization after BIST ends
+  bit bist_links_watch = 1'b0;
+  longint bist_start_cycle;
+
+  always @(posedge clk) begin
+    if (bist_links_watch && rst_n && (hi_ready || ti_ready))
+      bench.fail($sformatf("hi_ready %0d and ti_ready %0d %0d cycles after BIST_START, before the initialization after BIST ended, so with INIT_DONE not set",
+                           hi_ready, ti_ready, bench.cycle - bist_start_cycle));
+  end
+
+  // Core reset alone with ENABLE set, and BIST_START written while the initialization after it runs
+  task automatic bist_start_in_initialization();
+    bit [7:0] status;
+    bit [63:0] echo;
+    bit [63:0] status_word;
+    longint release_cycle;
+    int polls;
+    bit busy_seen;
+    bit ended;
+    string error;
+    wait_quiet();
+    bench.note("core reset alone, and BIST_START sent so that it reaches the core during the initialization");
+    fork
+      ring_access(RING_WRITE, ADDRESS_CONTROL, 64'h2, status, echo);
+      begin
+        repeat (2) @(negedge ring_clk);
+        #3.3;
+        rst_n = 1'b0;
+        bench.links_closed = 1;
+        bench.model.core_reset();
+        #220.0;
+        rst_n = 1'b1;
+        bench.model.core_reset_end();
+        release_cycle = bench.cycle;
+        bist_links_watch = 1;
+        wait (!ring_in_frame);
+        bist_start_cycle = bench.cycle;
+      end
+    join
+    bench.note($sformatf("BIST_START complete on ring_in %0d cycles after the release, answered %02h", bist_start_cycle - release_cycle, status));
+    if (status != 8'h00 || bist_start_cycle - release_cycle > 80) bench.fail("bench: BIST_START did not reach the core early in the initialization");
+    bench.ring_write_done(ADDRESS_CONTROL, 64'h2, status);
+
+    // Poll for INIT_DONE, which may only come after the BIST and the initialization after it
+    polls = 0;
+    busy_seen = 0;
+    do begin
+      read_status(status_word);
+      polls++;
+      busy_seen = busy_seen || status_word[1];
+    end while (!status_word[0] && polls < 100);
+    if (!status_word[0]) bench.fail("INIT_DONE never set after BIST_START in the initialization");
+    ended = busy_seen && !status_word[1] && status_word[2];
+    error = "";
+    if (!ended) begin
+      error = $sformatf("STATUS reads %016h %0d cycles after BIST_START: INIT_DONE 1 before BIST ended (BIST_BUSY %0d, BIST_DONE %0d, busy seen %0d)",
+                        status_word, bench.cycle - bist_start_cycle, status_word[1], status_word[2], busy_seen);
+      bench.note(error);
+    end
+    if (ended) bist_links_watch = 0;
+    bench.note($sformatf("INIT_DONE seen %0d cycles after BIST_START, ENABLE written", bench.cycle - bist_start_cycle));
+    enable_links();
+
+    // Keep watching the links until STATUS shows the BIST ended, and fail on INIT_DONE afterwards
+    while (!ended && polls < 100) begin
+      read_status(status_word);
+      polls++;
+      busy_seen = busy_seen || status_word[1];
+      ended = busy_seen && status_word[0] && !status_word[1] && status_word[2];
+    end
+    bist_links_watch = 0;
+    if (error != "") bench.fail(error);
+    if (!ended) bench.fail("BIST started in the initialization never ended");
+    if (!status_word[3] || status_word[15:4] != 0) bench.fail($sformatf("BIST failed, mask %03h", status_word[15:4]));
+    bench.note($sformatf("BIST passed, epoch %0d", status_word[22:16]));
+    error = bench.model.bist_done(1'b1);
+    if (error != "") bench.fail(error);
+
+    bench.note("tables programmed again, and traffic");
+    ring_write(ADDRESS_OWN_PORT_ID, 64'(OWN_PORT));
+    program_volumes();
+    for (int n = 0; n < 10; n++) begin
+      void'(bench.send_random_command(20));
+      wait_cycles(bench.random.range(2, 16));
+    end
+    wait_quiet();
+  endtask
+
   // Table writes in test mode, BIST started under traffic, on an idle block, and with test_mode raised while it runs
   task automatic test_bist();
     bring_up();
+    bist_with_open_exchanges();
     probe();
     test_mode_writes();
     bench.note("traffic before BIST");
@@ -1914,6 +2105,14 @@ module tb_marquee_ios;
     answer_held_reads(pile);
   endtask
 
+  // BIST_START in the initialization after a core reset alone
+  task automatic test_bist_reset();
+    bring_up();
+    bist_start_in_initialization();
+    probe();
+    finish_run();
+  endtask
+
   // Watchdog and test selection
   initial begin
     longint seed;
@@ -1943,6 +2142,7 @@ module tb_marquee_ios;
       "split_reads": test_split_reads();
       "errors": test_errors();
       "bist": test_bist();
+      "bist_reset": test_bist_reset();
       default: bench.fail({"unknown test ", bench.test_name});
     endcase
   end
