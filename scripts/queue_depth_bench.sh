@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 depths=${DEPTHS:-"1 2 3"}
-runs=${RUNS:-"throughput=command_interval_cycles mixed_throughput=mixed_descriptors_per_cycle"}
+runs=${RUNS:-"throughput=command_interval_cycles,back_to_back_commands mixed_throughput=mixed_descriptors_per_cycle"}
 root=${QD_BUILD:-build/qd_bench}
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -83,20 +83,24 @@ if [ $status -ne 0 ]; then
     exit 1
 fi
 
-# Run each bench run at each depth, and check its verdict and figure
+# Run each bench run at each depth, and check its verdict and figures
 failed=0
 for depth in $depths; do
     for run in $runs; do
         name=${run%%=*}
-        figure=${run#*=}
+        IFS=, read -r -a figures <<< "${run#*=}"
         log=$root/$depth/$name.log
         echo "queue depth $depth: running test=$name"
         result=0
         "$root/$depth/obj/bench" "+test=$name" "+period_ns=$period" > "$log" 2>&1 || result=$?
         grep "^FIGURE" "$log" | sed "s/^/queue depth $depth: test=$name: /" || true
         grep -m 1 "BENCH FAIL" "$log" | sed "s/^/queue depth $depth: test=$name: /" || true
-        if ! grep -q "^FIGURE $figure " "$log"; then
-            echo "queue depth $depth: test=$name: FAIL, no FIGURE $figure"
+        missing=""
+        for figure in "${figures[@]}"; do
+            grep -q "^FIGURE $figure " "$log" || missing="$missing $figure"
+        done
+        if [ ${#figures[@]} -eq 0 ] || [ -n "$missing" ]; then
+            echo "queue depth $depth: test=$name: FAIL, no FIGURE${missing:- named in RUNS}"
             failed=1
         elif [ $result -ne 0 ] || grep -q "BENCH FAIL" "$log" || ! grep -q "^BENCH PASS$" "$log"; then
             echo "queue depth $depth: test=$name: FAIL"

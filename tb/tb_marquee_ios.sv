@@ -468,6 +468,64 @@ module tb_marquee_ios;
     finish_run();
   endtask
 
+  // One-block reads offered in every cycle from idle: those taken before the first stall, then the spacing after it
+  localparam int BURST_AFTER_STALL = 8;
+  localparam int BURST_TAKEN_LIMIT = 40;
+
+  task automatic command_burst();
+    longint taken[$];
+    int back_to_back;
+    int offered;
+    longint start;
+    longint stall_edge;
+    real spacing;
+    string text;
+    wait_quiet();
+    bench.note("one-block reads offered on hi_ in every cycle");
+    back_to_back = -1;
+    offered = 0;
+    start = bench.cycle;
+
+    // Sample each edge's transfer half a cycle ahead, and keep the next command queued behind the one offered
+    while (back_to_back < 0 || taken.size() < back_to_back + BURST_AFTER_STALL) begin
+      longint next_edge;
+      @(negedge clk);
+      next_edge = bench.cycle + 1;
+      if (offered != 0 && !hi_valid) bench.fail("bench: hi_ offered nothing in a cycle of the burst");
+      if (hi_valid && field_r_ctl(hi_data) != RCTL_CMND) bench.fail("bench: hi_ offered a frame other than a command in the burst");
+      if (hi_valid && hi_ready) taken.push_back(next_edge);
+      if (hi_valid && !hi_ready && back_to_back < 0) begin
+        back_to_back = taken.size();
+        stall_edge = next_edge;
+        bench.note($sformatf("hi_ready first low at cycle %0d, after %0d commands", next_edge, back_to_back));
+      end
+      if (back_to_back < 0 && taken.size() > BURST_TAKEN_LIMIT)
+        bench.fail($sformatf("hi_ took %0d commands in a row without lowering hi_ready", taken.size()));
+      if (next_edge - start > 400) bench.fail($sformatf("burst: only %0d commands taken in 400 cycles", taken.size()));
+      while (bench.command_queue.size() < 2) begin
+        void'(bench.send_command(offered % 2 == 0 ? HOST_A : HOST_C, VOLUME_PLAIN, READ, 1,
+                                 bench.lba_inside(VOLUME_PLAIN, bench.random.below(4), 1), bench.random_plan(4, 0)));
+        offered++;
+      end
+    end
+
+    // Report the edges relative to the first command taken
+    text = "";
+    foreach (taken[n]) text = {text, $sformatf(" %0d", taken[n] - taken[0])};
+    bench.note($sformatf("burst: commands taken at cycles%s", text));
+    $display("FIGURE back_to_back_commands %0d", back_to_back);
+
+    // Average from the last command taken back to back, or from the cycle before the first stall when none was
+    spacing = real'(taken[$] - (back_to_back > 0 ? taken[back_to_back - 1] : stall_edge - 1)) / real'(BURST_AFTER_STALL);
+    bench.note($sformatf("burst: %0d commands after the first stall, %0.2f cycles apart on average", BURST_AFTER_STALL, spacing));
+    if (spacing > 4.0)
+      bench.fail($sformatf("hi_ took commands %0.2f cycles apart on average once its queues were full, expected at most 4", spacing));
+
+    // Stop offering and let every read finish
+    wait_quiet();
+    bench.note($sformatf("burst done, %0d reads answered", offered));
+  endtask
+
   // Split and mirrored writes back to back, each child answered with a status alone
   task automatic test_throughput();
     int first;
@@ -475,6 +533,7 @@ module tb_marquee_ios;
     real interval;
     exchange_plan plan;
     bring_up();
+    command_burst();
     probe();
     bench.note("throughput");
     bench.host_open_limit = 64;
