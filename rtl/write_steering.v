@@ -16,6 +16,9 @@ module write_steering (
     output wire [8:0]   parent_read_address,
     input  wire [31:0]  parent_read_data_lo,
     input  wire [31:0]  parent_read_data_hi,
+    input  wire         parent_write_enable,
+    input  wire [8:0]   parent_write_address,
+    input  wire         init_start,
 
     input  wire         release_read_request,
     input  wire [8:0]   release_read_parent,
@@ -62,6 +65,8 @@ module write_steering (
     reg        stage1_epoch_match;
     reg [8:0]  stage1_parent;
     reg [103:0] stage1_fields;
+    reg        stage1_reused;
+    reg        stage1_clean;
     reg [1:0]  queue_count;
     wire       head_load;
 
@@ -77,13 +82,24 @@ module write_steering (
 
     wire accept = data_valid && data_ready;
 
-    // The port goes to the release step when no frame waits or once it has waited its bound;
-    // otherwise the head frame reads its parent entry, accepted or not. The choice uses only the
-    // link's valid and registered state, so the table's address and enable are not behind the
-    // room and epoch decisions. A frame is accepted only when the release step does not hold the
-    // port (data_ready is low on a yield), and read data are used only after an accepted read or
-    // a grant, so a read that is not accepted changes nothing.
-    assign release_read_grant = release_read_request && (yield || !data_valid);
+    // Reuse the parent entry kept from the last read while frames name the same parent.
+    // A write of that entry or a flush of that parent ends the reuse in the same cycle.
+    reg        entry_held;
+    reg [8:0]  held_parent;
+    reg [63:0] held_entry;
+
+    wire held_written = parent_write_enable && (parent_write_address == held_parent);
+    wire held_flushed = flush_valid && (flush_parent == held_parent);
+    wire reuse = entry_held && (rx_id[8:0] == held_parent) && !held_written && !held_flushed;
+
+    // The port goes to the release step when no frame waits, when the head frame reuses the
+    // kept entry, or once it has waited its bound; otherwise the head frame reads its parent
+    // entry, accepted or not. The choice uses only the link's valid, the head's RX_ID and
+    // registered state, so the table's address and enable are not behind the room and epoch
+    // decisions. A frame is accepted only when the release step does not hold the port for a
+    // read that the frame needs (data_ready is low on a yield), and read data are used only
+    // after an accepted read or a grant, so a read that is not accepted changes nothing.
+    assign release_read_grant = release_read_request && (yield || !data_valid || reuse);
     assign parent_read_enable = data_valid || release_read_request;
     assign parent_read_address = release_read_grant ? release_read_parent : rx_id[8:0];
 
@@ -117,14 +133,52 @@ module write_steering (
         .gated_clk   (stage1_clk)
     );
 
+    // A read that meets a write of the same entry may return either, so it is not kept
+    wire read_written = parent_write_enable && (parent_write_address == rx_id[8:0]);
+
     always @(posedge stage1_clk) begin
         stage1_parent <= rx_id[8:0];
         stage1_fields <= host_fields;
+        stage1_reused <= reuse;
+        stage1_clean <= !read_written;
     end
 
     assign parent_live_id = stage1_parent;
 
     wire push = stage1_valid && stage1_epoch_match && parent_live;
+    wire [63:0] stage1_entry = stage1_reused ? held_entry : {parent_read_data_hi, parent_read_data_lo};
+
+    // Keep the entry of a live parent. The load waits while the head frame reuses the
+    // entry held now, because that frame takes it from here in the next cycle.
+    wire stage1_written = parent_write_enable && (parent_write_address == stage1_parent);
+    wire stage1_flushed = flush_valid && (flush_parent == stage1_parent);
+    wire held_load = push && !stage1_reused && stage1_clean && !stage1_written && !stage1_flushed && !(data_valid && reuse);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_held <= 1'b0;
+        end else if (init_start) begin
+            entry_held <= 1'b0;
+        end else if (held_load) begin
+            entry_held <= 1'b1;
+        end else if (held_written || held_flushed) begin
+            entry_held <= 1'b0;
+        end
+    end
+
+    wire held_clk;
+
+    clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (held_load),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_parent <= stage1_parent;
+        held_entry <= {parent_read_data_hi, parent_read_data_lo};
+    end
 
     // Queue of frames with their parent entries
     reg         write_pointer;
@@ -160,13 +214,13 @@ module write_steering (
 
     always @(posedge slot0_clk) begin
         slot0_fields <= stage1_fields;
-        slot0_entry <= {parent_read_data_hi, parent_read_data_lo};
+        slot0_entry <= stage1_entry;
         slot0_parent <= stage1_parent;
     end
 
     always @(posedge slot1_clk) begin
         slot1_fields <= stage1_fields;
-        slot1_entry <= {parent_read_data_hi, parent_read_data_lo};
+        slot1_entry <= stage1_entry;
         slot1_parent <= stage1_parent;
     end
 
