@@ -57,8 +57,8 @@ passing says so in its row.
      - After a core reset in mid-traffic, old host data for parent 0 and old target data for child 0 were taken by the
        new exchanges that reused those IDs.
      - high
-     - Every exchange ID that the block hands out carries a 7-bit reset epoch, and frames of another epoch are dropped
-       and counted.
+     - Every exchange ID that the block hands out carries a 7-bit reset epoch, which advances when a core reset or a
+       BIST ends and skips 127, and frames of another epoch are dropped and counted.
      - ``test=core_reset``
    * - R7
      - A duplicate status passed the live check because the live bit was cleared only after the merge, so the parent
@@ -109,7 +109,7 @@ passing says so in its row.
        sending about 510 frames that name it.
      - high
      - When a host transfer-ready was sent, the response and the ID release wait for the host's data frame with end
-       of sequence.
+       of sequence, and the IDs return only once the response has been taken on ``ho_``.
      - ``test=split_writes``; ``model/exchange.m``
    * - S3
      - After power-up the links opened after 512 cycles of initialization while the volume table and extent banks

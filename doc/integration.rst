@@ -290,9 +290,9 @@ You can reset one domain alone. The block then does the following (:doc:`interfa
      - Ring (``ring_clk``)
      - Ports
    * - ``rst_n`` alone
-     - Every open exchange is dropped. The live maps, counters and ENABLE are cleared, the ID lists are refilled and
-       the completion table cleared (512 cycles), and the epoch is advanced. The volume, extent, target and host tables
-       keep their contents.
+     - Every open exchange is dropped. The live maps, counters, ENABLE and the BIST results are cleared, the ID lists
+       are refilled and the completion table cleared (512 cycles), and the epoch is advanced. The volume, extent,
+       target and host tables keep their contents, whenever the reset comes.
      - Keeps running. An access to the core gets status 01h, and one that was under way is finished with 01h. No
        access is carried out twice.
      - ``hi_ready`` and ``ti_ready`` are low from the reset until INIT_DONE and ENABLE are both set. ``ho_valid`` and
@@ -368,11 +368,13 @@ Memory BIST
 
 The BIST runs a March C- test on all twelve SRAMs through their BIST ports. You start it over the ring by writing
 CONTROL with BIST_START (bit 1) set. The block then clears ENABLE, lets the input links go not ready, finishes the
-descriptors already accepted and runs the test. Open exchanges are lost. Poll STATUS for BIST_DONE (bit 2), then read
+descriptors already accepted and runs the test. Open exchanges are lost, and the epoch advances when the test ends, so
+a target that still holds one of them open never gets a new command with its OX_ID. Poll STATUS for BIST_DONE (bit 2), then read
 BIST_PASS (bit 3) and the fail mask (bits 15:4, one bit for each SRAM in the order given in :doc:`interface`). In the
 bench run ``test=bist`` a test on an idle block took about 5,400 ``clk`` cycles
 (46 us) from the write of BIST_START to the read that showed it done, polling included. After the test the core
-initializes as after a reset, and you program the tables again. Keep ``test_mode`` low while the test runs, since it
+initializes as after a reset, and you program the tables again. INIT_DONE stays 0 from BIST_START until that
+initialization has ended, also when BIST_START was written during the initialization after a core reset. Keep ``test_mode`` low while the test runs, since it
 holds every SRAM enable off and the test then fails. The release build's sign-off run passed ``test=bist`` on the
 routed netlist.
 

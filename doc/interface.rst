@@ -166,10 +166,11 @@ The block hands out 16-bit exchange IDs made of a 7-bit reset epoch (bits 15:9) 
 target has OX_ID = {epoch, child ID} and RX_ID FFFFh. The block keeps no target RX_ID, so the target link's port logic
 must restore it on the frames that the block sends to a target.
 
-The epoch is cleared while ``rst_n`` and ``ring_rst_n`` are both asserted and is advanced by one when a core reset
-ends, so it survives a core reset alone. A host frame whose RX_ID or a target frame whose OX_ID carries another epoch is
-dropped and counted. This keeps frames of exchanges that were open before a core reset away from new exchanges that got
-the same IDs.
+The epoch is cleared while ``rst_n`` and ``ring_rst_n`` are both asserted and is advanced when a core reset ends and
+when a BIST ends, so it survives a core reset alone. It runs 1, 2, ..., 126 and then 1 again, so that no exchange ID is
+FFFFh, which FC-FS keeps for an unassigned exchange. A host frame whose RX_ID or a target frame whose OX_ID carries
+another epoch is dropped and counted. This keeps frames of exchanges that were open before a core reset or a BIST away
+from new exchanges that got the same IDs.
 
 Commands
 --------
@@ -258,8 +259,11 @@ table entry of its target index, CS_CTL 00h, S_ID from OWN_PORT_ID, TYPE 08h, F_
 SEQ_CNT zero, OX_ID {epoch, child ID}, RX_ID FFFFh, Parameter zero, and the host's direction with its own LBA and length.
 
 Without contention the first child of a command is visible on ``to_valid`` at most 10 cycles after the edge that
-accepted the command on ``hi_``. The block accepts at most one command every four cycles. The
-east output takes its two sources (children and target data) in turn, so target data frames can come between the
+accepted the command on ``hi_``. The splitter takes at most one command every four cycles. A command that arrives
+sooner waits in the classifier's command slot, and host data frames behind it pass it, so ``hi_`` takes one
+descriptor per cycle while commands arrive every four cycles. ABTS and unsupported host frames stay behind a waiting
+command. From an idle block ``hi_`` takes QUEUE_DEPTH + 3 commands back to back (4, 5 and 6 at QUEUE_DEPTH 1, 2 and
+3), and then one every four cycles. The east output takes its two sources (children and target data) in turn, so target data frames can come between the
 children of one command. A child's LBA wraps modulo 2^36, and a command whose last block lies past 2^36 - 1 is out of
 range. The decision on TASK SET FULL is taken on the IDs already fetched from the lists, so an ID that has just been
 released can be handed out again only a few cycles after it reached its list.
@@ -282,7 +286,9 @@ offset O and payload length P belongs to segment 0 where O + P is at most B x 51
 B x 512. A frame that straddles the boundary is cut into two target frames. The first has the payload bytes up to the
 boundary and the second the rest, each with its own payload offset and length in the frame buffer. Each part goes to
 that segment's primary child and is copied to its mirror child, in the order primary then mirror, first part first.
-A part for a child that has already ended is dropped and counted.
+A part for a child that has already ended is dropped and counted, and so is every part still held for a parent whose
+response has been formed or whose RELEASE has been taken. Such a part ends no burst. A part that has already left write
+steering for the east output reaches the target ahead of any later command to it.
 
 A target data frame carries R_CTL 01h, D_ID from the target table, S_ID = OWN_PORT_ID, OX_ID = {epoch, child ID},
 RX_ID FFFFh, the host's SEQ_ID and SEQ_CNT, and Parameter = the host's offset plus the part's offset within the host frame's
@@ -317,7 +323,8 @@ sequence for a parent that was never sent a transfer-ready is steered as usual a
 sequence and sequence initiative are set on a segment 0 part only when the command is split. An unsplit command's
 frames keep the host's F_CTL apart from bit 23.
 
-When the response is sent, the parent ID and all of its child IDs are returned to their free lists together.
+Once the response has been taken on ``ho_`` (``ho_valid`` and ``ho_ready`` both high), the parent ID and all of its child
+IDs are returned to their free lists together.
 
 Without contention a returning descriptor (read data, or the status that completes a parent) is visible on
 ``ho_valid`` at most 8 cycles after the edge that accepted it on ``ti_``.
@@ -476,7 +483,8 @@ A write to RELEASE frees an open parent and all its children. The processor must
 host exchange and every child exchange (for example by ABTS), since a frame of those exchanges that arrived later could
 reach a new exchange with the same ID and epoch. It must also write it only for a parent whose host response has not
 left the block, because once the response has gone the ID can already belong to a new exchange. The block zeroes the parent's completion entry, clears the live bits of
-the parent and its children and returns their IDs. A release of a parent that is not live is dropped and counted.
+the parent and its children, drops the parts of its host data that it still holds, and returns their IDs once every
+host descriptor formed for it before the release has been taken on ``ho_``. A release of a parent that is not live is dropped and counted.
 
 Event counters
 ~~~~~~~~~~~~~~
@@ -511,7 +519,7 @@ answered with 01h during initialization or BIST.
    * - 8
      - host data frame cut at the boundary
    * - 9
-     - data part dropped because its child had ended
+     - data part dropped because its child had ended or its parent had completed or been released
    * - 10
      - host data frame dropped (other epoch, or parent not live)
    * - 11
@@ -592,10 +600,14 @@ Requests that meet
      - status 01h and no effect, except CONTROL and STATUS during initialization and BIST
    * - BIST_START while traffic flows
      - the links go not ready, the descriptors already accepted are finished, and then the test runs. Exchanges still
-       open are lost, because the tables are cleared
+       open are lost, because the tables are cleared, and the epoch advances, so that their IDs do not come back with
+       the same epoch
    * - RELEASE of a parent whose completion is being merged
      - the release and the merge are taken in the order that they reach the completion loop. Whichever comes second
        finds the parent not live and is dropped and counted
+   * - RELEASE of a parent whose response waits in the block behind ``ho_``
+     - the parent is no longer live, so the release is dropped and counted (counter 25). The IDs return once, after the
+       response has been taken on ``ho_``
 
 Resets
 ------

@@ -56,7 +56,8 @@ A frame that the receiver's state does not expect is an assertion. The model als
 The model leaves out reads and their sequence rewriting, status codes other than GOOD, BUSY and CHECK CONDITION,
 rejects other than TASK SET FULL, reset epochs, ABTS frames (closing is one step of the processor), frames that the
 fabric repeats, and all cycle timing. Frames toward a target are delivered in the step that sends them, which keeps
-their order for each child ID.
+their order for each child ID, so the model holds no part inside the block after its parent has completed or been
+released.
 
 Cycle-level model
 -----------------
@@ -84,7 +85,11 @@ rule applies before every command has been released is reported as a deadlock.
 
 The model leaves out RELEASE over the ring, the merged status value, protocol errors, reset epochs, the port register
 and child table access cycles of the return path, and the arbiter that lets burst-end events in. It counts the
-response as formed in the merge cycle. With all three commands writing, the model passes with 15,942,279 states in
+response as formed in the merge cycle and returns its IDs without waiting for it to be taken on ``ho_``, so the model
+lets IDs come back earlier than the RTL does. The RTL's release step returns a parent's IDs only after its response
+(for a RELEASE, every host descriptor formed before it) has been taken on ``ho_`` and after the east output has taken
+any part of it that had already left write steering, and write steering drops the parts that it still holds for a
+parent from the cycle in which the parent goes to the release step. With all three commands writing, the model passes with 15,942,279 states in
 820 s, which is over the five-minute budget, so ``make -C model`` runs it with only the first command writing and
 ``make -C model full`` keeps the larger run.
 

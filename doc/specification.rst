@@ -29,7 +29,8 @@ Units
      - round-robin arbiter, queue and port register
    * - Classifier
      - ``classifier``
-     - sorts host descriptors into commands, write data and unsupported frames
+     - sorts host descriptors into commands, write data and unsupported frames, and holds one command in a slot
+       while it waits for the splitter, so that write data pass it
    * - Volume lookup
      - ``volume_lookup``
      - host table match, volume table read, first and last extent index, range checks
@@ -44,7 +45,8 @@ Units
      - free IDs as a circular queue on a two-port macro, with a prefetch queue and a fill after reset
    * - Write steering
      - ``write_steering``
-     - reads the parent entry for each host data frame, picks the child by offset, cuts and mirrors
+     - reads the parent entry for each host data frame, picks the child by offset, cuts and mirrors, and drops the
+       frames that it holds for a parent that goes to the release step
    * - Return mapper
      - ``return_mapper``
      - reads the child entry for each target frame, live check and clear, maps it to the host exchange
@@ -56,7 +58,8 @@ Units
      - one bit for each parent and each child ID
    * - Release step
      - ``release_step``
-     - returns a finished parent's IDs, reading its entry when no host data frame waits or after a bounded wait
+     - returns a finished parent's IDs once its host descriptors have been taken on ``ho_``, reading its entry when
+       no host data frame waits or after a bounded wait
    * - Ring node and bridge
      - ``ring_node``, ``ring_bridge``
      - the register ring in the ``ring_clk`` domain and its handshake into the core
@@ -191,30 +194,36 @@ The latencies below count ``clk`` cycles from the edge that accepts the descript
      - Command path
      - Return path
    * - 0
-     - port register, classify, volume table address
+     - port register, classify into the command slot
      - port register, child table address, epoch check
    * - 1
-     - volume table access
+     - spacing and room check, command taken, table address registered
      - child table access
    * - 2
-     - volume entry registered, extent indexes and checks
+     - volume table address and enable from registers
      - child entry registered, live check and clear, completion table address
    * - 3
-     - carried to band A, bank addresses
+     - volume table access
      - completion table access
    * - 4
-     - extent bank access
+     - volume entry registered, extent indexes and checks
      - entry registered, merge, forwarding, write back, host descriptor formed
    * - 5
-     - extent entries registered
+     - carried to band A, bank addresses
      - output stage
    * - 6
-     - carried to band B, cut and mirror, first child formed
+     - extent bank access
      - port register, visible on ``ho_``
    * - 7
-     - output stage
+     - extent entries registered
      -
    * - 8
+     - carried to band B, cut and mirror, first child formed
+     -
+   * - 9
+     - output stage
+     -
+   * - 10
      - port register, visible on ``to_``
      -
 
@@ -225,8 +234,10 @@ when none waits or once the release step has waited its bound of three cycles. T
 only on the link's valid flag and registered state, not on the accept decision; the read data are used only after an
 accepted read or a grant.
 
-The command bound is 10 cycles and the return bound is 8, so each path keeps 2 cycles for register stages that
-placement may need. A queue adds no cycle when it is empty.
+The command path uses all 10 cycles of its bound. The command slot and the registered controls of the volume table
+each take one, because a command must be able to wait without holding write data behind it, and a core reset must
+never reach the table's enable, write enable or address through gates alone. The return path keeps 2 of its 8 cycles
+for register stages that placement may need. A queue adds no cycle when it is empty.
 
 The splitter takes at most one command every four cycles and then sends one child a cycle, so a split, mirrored
 command uses exactly four east slots and the east link can stay full. A command is taken at cycle 0 only when the
