@@ -230,7 +230,9 @@ The latencies below count ``clk`` cycles from the edge that accepts the descript
 Host write data read the parent entry in the same way (address in cycle 0, access in cycle 1, entry registered into a
 two-entry queue), and a copy stage then sends one target frame a cycle, primary then mirror, first part first. The
 parent table's read port serves the head host data frame whenever one waits, accepted or not, and the release step
-when none waits or once the release step has waited its bound of three cycles. The table's address and enable so depend
+when none waits, when the head frame names the same parent as write steering's last read, or once the release step
+has waited its bound of three cycles. A frame of the same parent takes the entry from a copy of that read, which is
+dropped by a write of the entry, by a flush of the parent, by an initialization and by a core reset. The table's address and enable so depend
 only on the link's valid flag and registered state, not on the accept decision; the read data are used only after an
 accepted read or a grant.
 
