@@ -50,15 +50,16 @@ passing says so in its row.
      - The return path read the completion table in the cycle that registered the child entry holding its address,
        so the cycle table was two cycles short.
      - medium
-     - Each SRAM access has a cycle of its own: 6 cycles on the return path and 8 on the command path, against bounds of
-       8 and 10.
+     - Each SRAM access has a cycle of its own: 6 cycles on the return path and 10 on the command path, against bounds
+       of 8 and 10. The command path's last two spare cycles went to the command slot and the registered volume table
+       controls.
      - latency assertions in every run without contention; placed timing of the SRAM read paths
    * - R6
      - After a core reset in mid-traffic, old host data for parent 0 and old target data for child 0 were taken by the
        new exchanges that reused those IDs.
      - high
      - Every exchange ID that the block hands out carries a 7-bit reset epoch, which advances when a core reset or a
-       BIST ends and skips 127, and frames of another epoch are dropped and counted.
+       BIST ends and runs 1 to 126, and frames of another epoch are dropped and counted.
      - ``test=core_reset``
    * - R7
      - A duplicate status passed the live check because the live bit was cleared only after the merge, so the parent

@@ -369,14 +369,15 @@ Memory BIST
 The BIST runs a March C- test on all twelve SRAMs through their BIST ports. You start it over the ring by writing
 CONTROL with BIST_START (bit 1) set. The block then clears ENABLE, lets the input links go not ready, finishes the
 descriptors already accepted and runs the test. Open exchanges are lost, and the epoch advances when the test ends, so
-a target that still holds one of them open never gets a new command with its OX_ID. Poll STATUS for BIST_DONE (bit 2), then read
-BIST_PASS (bit 3) and the fail mask (bits 15:4, one bit for each SRAM in the order given in :doc:`interface`). In the
-bench run ``test=bist`` a test on an idle block took about 5,400 ``clk`` cycles
-(46 us) from the write of BIST_START to the read that showed it done, polling included. After the test the core
+a target that still holds one of them open never gets a new command with its OX_ID. After the test the core
 initializes as after a reset, and you program the tables again. INIT_DONE stays 0 from BIST_START until that
-initialization has ended, also when BIST_START was written during the initialization after a core reset. Keep ``test_mode`` low while the test runs, since it
-holds every SRAM enable off and the test then fails. The release build's sign-off run passed ``test=bist`` on the
-routed netlist.
+initialization has ended, also when BIST_START was written during the initialization after a core reset. Poll STATUS
+until INIT_DONE (bit 0) reads 1 again, since BIST_DONE (bit 2) still shows the previous test's result while the links
+drain, and then read BIST_PASS (bit 3) and the fail mask (bits 15:4, one bit for each SRAM in the order given in
+:doc:`interface`). In the bench run ``test=bist`` a test on an idle block took about 5,400 ``clk`` cycles (46 us) from
+the write of BIST_START to the read that showed it done, polling included. Keep ``test_mode`` low while the test runs,
+since it holds every SRAM enable off and the test then fails. The release build's sign-off run passed ``test=bist`` on
+the routed netlist.
 
 Scan
 ----

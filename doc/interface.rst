@@ -262,7 +262,7 @@ Without contention the first child of a command is visible on ``to_valid`` at mo
 accepted the command on ``hi_``. The splitter takes at most one command every four cycles. A command that arrives
 sooner waits in the classifier's command slot, and host data frames behind it pass it, so ``hi_`` takes one
 descriptor per cycle while commands arrive every four cycles. ABTS and unsupported host frames stay behind a waiting
-command. From an idle block ``hi_`` takes QUEUE_DEPTH + 3 commands back to back (4, 5 and 6 at QUEUE_DEPTH 1, 2 and
+command, so ``hi_`` loses a cycle for each cycle that such a frame waits. From an idle block ``hi_`` takes QUEUE_DEPTH + 3 commands back to back (4, 5 and 6 at QUEUE_DEPTH 1, 2 and
 3), and then one every four cycles. The east output takes its two sources (children and target data) in turn, so target data frames can come between the
 children of one command. A child's LBA wraps modulo 2^36, and a command whose last block lies past 2^36 - 1 is out of
 range. The decision on TASK SET FULL is taken on the IDs already fetched from the lists, so an ID that has just been
@@ -286,8 +286,8 @@ offset O and payload length P belongs to segment 0 where O + P is at most B x 51
 B x 512. A frame that straddles the boundary is cut into two target frames. The first has the payload bytes up to the
 boundary and the second the rest, each with its own payload offset and length in the frame buffer. Each part goes to
 that segment's primary child and is copied to its mirror child, in the order primary then mirror, first part first.
-A part for a child that has already ended is dropped and counted, and so is every part still held for a parent whose
-response has been formed or whose RELEASE has been taken. Such a part ends no burst. A part that has already left write
+A part for a child that has already ended is dropped and counted, and so is every part still held for a parent once
+it has gone to the release step, one cycle after its response is formed or its RELEASE is merged. Such a part ends no burst. A part that has already left write
 steering for the east output reaches the target ahead of any later command to it.
 
 A target data frame carries R_CTL 01h, D_ID from the target table, S_ID = OWN_PORT_ID, OX_ID = {epoch, child ID},
@@ -430,7 +430,8 @@ Addresses are 16-bit word addresses of 64-bit registers. Bits not listed read as
 Any other address gets status 02h. A write response echoes the write data. A read that is refused returns zero data. While the core is in reset every access gets status 01h. While the core initializes
 or runs BIST, CONTROL and STATUS can be used, and every other access, an access to an unknown address too, gets status
 01h with no effect. INIT_DONE reads 0 from
-BIST_START until the initialization after BIST ends. A BIST_START during BIST is ignored, and one during initialization
+BIST_START until the initialization after BIST ends. BIST_DONE, BIST_PASS and the fail mask keep the result of the
+previous test until the new test starts, so read them once INIT_DONE reads 1 again. A BIST_START during BIST is ignored, and one during initialization
 waits for it to end.
 
 Table entries
@@ -484,7 +485,7 @@ host exchange and every child exchange (for example by ABTS), since a frame of t
 reach a new exchange with the same ID and epoch. It must also write it only for a parent whose host response has not
 left the block, because once the response has gone the ID can already belong to a new exchange. The block zeroes the parent's completion entry, clears the live bits of
 the parent and its children, drops the parts of its host data that it still holds, and returns their IDs once every
-host descriptor formed for it before the release has been taken on ``ho_``. A release of a parent that is not live is dropped and counted.
+host descriptor that the block formed before the release has been taken on ``ho_``. A release of a parent that is not live is dropped and counted.
 
 Event counters
 ~~~~~~~~~~~~~~

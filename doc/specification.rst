@@ -227,7 +227,7 @@ The latencies below count ``clk`` cycles from the edge that accepts the descript
      - port register, visible on ``to_``
      -
 
-Host write data read the parent entry in the same way (address in cycle 0, access in cycle 1, entry registered into a
+Host write data read the parent entry with its address in cycle 0, access in cycle 1 and the entry registered into a
 two-entry queue), and a copy stage then sends one target frame a cycle, primary then mirror, first part first. The
 parent table's read port serves the head host data frame whenever one waits, accepted or not, and the release step
 when none waits, when the head frame names the same parent as write steering's last read, or once the release step
@@ -242,7 +242,7 @@ never reach the table's enable, write enable or address through gates alone. The
 for register stages that placement may need. A queue adds no cycle when it is empty.
 
 The splitter takes at most one command every four cycles and then sends one child a cycle, so a split, mirrored
-command uses exactly four east slots and the east link can stay full. A command is taken at cycle 0 only when the
+command uses exactly four east slots and the east link can stay full. A command is taken in cycle 1 only when the
 splitter is sure to have room for its children, because the SRAM reads in flight cannot be stalled.
 
 The completion loop reads an entry in cycle 3, registers it in cycle 4 and writes it back at the end of cycle 4, so its
@@ -263,7 +263,12 @@ registers on ``clk`` alone. The response is loaded into registers on ``clk`` whe
 reads them once the acknowledge has been seen.
 
 Each reset is asserted asynchronously and released through a reset synchronizer in its own domain. The behaviour of a
-reset of one domain alone is given in :doc:`interface`.
+reset of one domain alone is given in :doc:`interface`. The enable, write enable and address of the volume table and
+the extent banks, and the write strobes of the target and host tables, OWN_PORT_ID and the epoch, come only from
+registers without a reset, from registers on ``table_rst_n`` (a two-flop synchronizer of the core reset, so that it is
+asserted and released on ``clk``) and from the ring bridge's access registers, which have no reset. A core reset so
+never moves them inside a clock cycle, and a table write under way either lands at its own entry or does not happen.
+The SRAMs' bit masks are tied to all ones.
 
 Registers that load rarely (queue entries, held pipeline data, counters, tables and configuration) are clock gated
 through ``clock_gate``, which holds the kit's ``sg13g2_slgcp_1``.

@@ -18,7 +18,7 @@ the RTL, so that the two are independent readings of one specification.
      - package ``marquee_bench_pkg``: the host and target agents, their per-exchange plans, the offer queues of the
        input links and the latency checks
    * - ``tb/tb_marquee_ios.sv``
-     - module ``tb_marquee_ios``: clocks, resets, the design as ``dut``, the ring master and the ten runs
+     - module ``tb_marquee_ios``: clocks, resets, the design as ``dut``, the ring master and the twelve runs
 
 Running the bench
 -----------------
@@ -31,12 +31,13 @@ The sign-off command builds the bench with Verilator and runs it once for each e
 A run is named by its plusargs (``test=core_reset``) and passes when its last line is ``BENCH PASS``. On any mismatch
 it prints ``BENCH FAIL`` with the reason, the time and the clock cycle, and stops. Every run has a watchdog of 8 ms of
 simulated time. ``+seed=N`` replaces the run's seed, which is otherwise taken from the test name, and the bench adds
-nothing to the design's parameters. The ten runs take about 12 s together on Verilator 5.046, and the build takes
+nothing to the design's parameters. The twelve runs take about 20 s together on Verilator 5.046, and the build takes
 about half a minute with four threads.
 
 Each run prints its progress, a line with the number of latency bounds it checked, and ``FIGURE cycles N``. The
 saturation run also prints ``FIGURE saturation_start_ns`` and ``FIGURE saturation_end_ns``, which bound its window of
-full load, and the throughput run prints ``FIGURE command_interval_cycles N``.
+full load, the throughput run prints ``FIGURE command_interval_cycles N`` and ``FIGURE back_to_back_commands N``, and the mixed
+throughput run prints ``FIGURE mixed_descriptors_per_cycle X``.
 
 How the bench checks
 --------------------
@@ -111,16 +112,29 @@ Runs
        input slots carry frames that the block drops (unsupported, ABTS, other epoch). This is the activity for power.
      - throughput under load, drops
    * - ``test=throughput``
-     - Split mirrored writes back to back, each child answered with a status alone. Prints the mean interval between
-       accepted commands over 300 commands after the first 32.
+     - One-block reads offered in every cycle to the idle block: counts the commands taken before ``hi_ready`` first
+       falls and checks one command every four cycles after that. Then split mirrored writes back to back, each child
+       answered with a status alone. Prints the mean interval between accepted commands over 300 commands after the
+       first 32.
      - command rate goal
+   * - ``test=mixed_throughput``
+     - 28 unmirrored writes of 64 blocks opened and asked for, then one-block read commands on ``hi_`` in the fourth
+       cycle after the previous command was taken, with write data frames in the other cycles, and a target frame on
+       ``ti_`` in every cycle (three read data frames and a status for each read), both outputs always ready. Two
+       windows of 1,000 cycles, the second after commands offered one cycle early until ``hi_`` stalls (at most
+       three), so that the host's grid runs ahead of the block's spacing. Prints the least of the four rates of
+       descriptors taken on ``hi_`` and ``ti_`` and fails when it is below 1.0.
+     - descriptor rate goal
    * - ``test=core_reset``
      - A core reset in mid-traffic with a ring write under way. Checks ready and valid low during the reset, status 01h
        for ring accesses during it and during initialization, the epoch one higher, tables kept, counters and ENABLE
        cleared. Descriptors are held on ``hi_`` and ``ti_`` from the first cycle after the reset and are taken when
        ENABLE is set. The old host and targets keep sending frames of the old epoch, which must be dropped and
        counted, while new traffic runs. Host data for every parent ID and a status for every child ID of the new
-       epoch must all be dropped, because the live maps were cleared.
+       epoch must all be dropped, because the live maps were cleared. Then 125 more core resets take the epoch
+       through 126 and back to 1 (INIT_DONE polled and ENABLE set after every eighth and the last, the others asserted
+       again 40 cycles into the initialization), and 512 one-block reads held open at once use every parent and child
+       index, so that an exchange ID of FFFFh would show.
      - R6, S3, F1
    * - ``test=ring_reset``
      - Ring resets in mid-traffic at ten points of a ring write and of a ring read, from the second byte of the
@@ -133,21 +147,28 @@ Runs
      - Scripted target frames: four requests and four statuses of one parent back to back and two cycles apart,
        statuses of parents P, Q, P on consecutive cycles, two mirrored writes interleaved, duplicate statuses back to
        back, a few cycles apart and after the last status, and the statuses of 16 reads in random order back to back.
-       The bench checks that each script reached ``ti_`` with the spacing it asked for.
+       The bench checks that each script reached ``ti_`` with the spacing it asked for. Then 512 reads held open, one
+       completed while ``ho_ready`` is low, a new read that must get TASK SET FULL, ABTS and RELEASE of the completed
+       parent (dropped and counted by 25), and after ``ho_ready`` rises the response, the IDs back and a new read that
+       completes.
      - R1, R7
    * - ``test=split_writes``
      - Split mirrored writes with frames across the boundary and frames that end on it, children that ask for less,
        with an offset, or twice, children that end while the host still sends (response held for the last frame), 48
        commands whose lengths set every bit from 1 to 2,048 blocks, answered by early statuses, long split writes of
        128 to 700 blocks, a write of 2,048 blocks split after 8 whose segment 1 ends at once, and unsplit writes up
-       to 2,048 blocks.
+       to 2,048 blocks. Then 511 reads held open and a one-block write to target 7 whose child ends with GOOD while
+       its three parts wait behind a low ``to_ready``: no part may reach target 7 after the command of the new read
+       that gets its child ID.
      - R2, S1, S2, S5
    * - ``test=early_status``
      - BUSY and CHECK CONDITION from primaries and mirrors before they ask, a read child that ends without data, and
        every child of a write ending before asking. Then 512 open writes fill every parent ID, one more command gets
        TASK SET FULL, one parent is released over the ring, and the next command must get its parent and child IDs.
        Finally 13 RELEASE writes are swept across the parent's last status so that both orders reach the completion
-       loop.
+       loop. Then 510 reads held open, a mirrored one-block write to target entries 7 and 0 whose four data frames and
+       ABTS are taken while ``to_ready`` is low, RELEASE of its parent, and a new read to target 7 that gets the
+       released child ID: no part of the write may reach target 7 after the new command.
      - R3, S4, F4
    * - ``test=split_reads``
      - Split reads on all four volumes with the target data of both children interleaved and ``ho_ready`` low 30% of
@@ -170,8 +191,15 @@ Runs
        write must be answered with 00h, and once ``test_mode`` is low again every entry must read as before. A third
        BIST has ``test_mode`` raised for 600 cycles soon after BIST_BUSY is seen, and must end with BIST_DONE,
        BIST_PASS low and a fail mask that is not zero. A fourth BIST, without test mode, must then pass with an empty
-       mask, which shows that the fail bits are cleared when a test starts.
+       mask, which shows that the fail bits are cleared when a test starts. Right after bring-up, four reads are held
+       open across a BIST, and the new read after it must not get a child OX_ID that a target still holds open.
      - R8, S3, test mode
+   * - ``test=bist_reset``
+     - A core reset alone with a CONTROL write of BIST_START that completes 30 cycles after the release. STATUS is
+       polled until INIT_DONE and ENABLE is then written. INIT_DONE may read 1 only with BIST_BUSY 0 and BIST_DONE 1,
+       and ``hi_ready`` and ``ti_ready`` must stay low from the release until the initialization after the BIST has
+       ended.
+     - R8, S3
 
 R5 is covered by the latency bounds in every run. R10 and R11 concern the floorplan and the cell area and are not
 bench matters.
@@ -201,10 +229,12 @@ Where the specification allows more than one outcome, or does not say, the bench
      - counted by 17, 18 or 19, with the three adding up to every target frame dropped
    * - Status that loses the race to a RELEASE
      - counted by 16 or 18
+   * - Data parts of a child that ended or whose parent was released, still queued when that happens
+     - sent (counter 7) or dropped (counter 9), but never after a new command with the same OX_ID to that target
    * - Commands rejected with TASK SET FULL that would have been split or mirrored
      - counted by counters 1 and 2 or not
    * - Rejects and counter 22
-     - counted or not
+     - counted or not (the specification leaves them out of it, and the bench does not check that)
    * - Ring read of counter 26
      - the value may leave out the access that reads it
    * - Ring access under way when a core reset comes
@@ -212,7 +242,7 @@ Where the specification allows more than one outcome, or does not say, the bench
    * - OWN_PORT_ID through a core reset
      - not checked, written again after the reset
    * - Epoch over BIST
-     - read from STATUS after BIST
+     - one higher, taken at the end of the test; the first IDs handed out after it must carry it
    * - Table contents after a BIST that failed
      - not checked beyond their reserved bits, and written again before use
    * - Fail mask of a BIST during which ``test_mode`` was high
@@ -226,7 +256,10 @@ Not covered
 -----------
 
 * A ring write to a table entry that a command in flight uses. Ring writes during traffic go to other entries.
-* Counter wrap at 2^32, BIST_START during BIST or during initialization, and a request that reaches a busy node.
+* Counter wrap at 2^32, BIST_START during BIST, and a request that reaches a busy node.
+* A core reset that meets a table write at the clock edge, which a zero-delay simulation cannot show.
+* The back-to-back command count against a stated value, since the bench cannot read ``QUEUE_DEPTH``. ``make
+  bench-depths`` prints it at each depth.
 * Ring reads of a table while ``test_mode`` is high, whose data the specification leaves open, and traffic in test
   mode.
 * A transfer-ready from a read child, which the specification leaves unchecked.
