@@ -21,6 +21,7 @@ module completion_merge (
     input  wire         burst_end_valid,
     output wire         burst_end_ready,
     input  wire [8:0]   burst_end_child,
+    input  wire [8:0]   burst_end_parent,
     input  wire         ring_release_valid,
     output wire         ring_release_ready,
     input  wire [8:0]   ring_release_parent,
@@ -38,6 +39,8 @@ module completion_merge (
 
     output wire [8:0]   parent_check_id,
     input  wire         parent_check_live,
+    output wire [8:0]   parent_side_id,
+    input  wire         parent_side_live,
     output wire         parent_clear_valid,
     output wire [8:0]   parent_clear_id,
 
@@ -73,20 +76,46 @@ module completion_merge (
     localparam OUT_XFER = 2'd1;
     localparam OUT_RESPONSE = 2'd2;
 
-    // Insert burst ends ahead of ring releases
-    assign insert_valid = burst_end_valid || ring_release_valid;
-    assign insert_release = !burst_end_valid;
-    assign insert_id = burst_end_valid ? burst_end_child : ring_release_parent;
-    assign burst_end_ready = insert_ready;
-    assign ring_release_ready = insert_ready && !burst_end_valid;
+    // A burst end rides beside a read data event or in an empty slot, since
+    // neither uses the completion table. It falls back to an inserted event
+    // after waiting its bound, or when its merge would complete the parent,
+    // because the response needs the child entry and the output stage.
+    reg       side_retry;
+    reg [8:0] side_retry_child;
+    reg [1:0] burst_wait;
+    reg       stage3_side;
+    reg       stage4_side;
+
+    wire burst_insert = burst_end_valid && (burst_wait == 2'd3);
+    wire side_busy = stage3_side || stage4_side || side_retry;
+    wire side_slot = !event_valid || (event_kind == KIND_DATA);
+    wire side_ready = burst_end_valid && !burst_insert && !side_busy && side_slot;
+    wire side_take = side_ready && !hold;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_wait <= 2'd0;
+        end else if (!burst_end_valid || burst_end_ready) begin
+            burst_wait <= 2'd0;
+        end else if (!burst_insert) begin
+            burst_wait <= burst_wait + 2'd1;
+        end
+    end
+
+    // Insert retried and waiting burst ends ahead of ring releases
+    assign insert_valid = side_retry || burst_insert || ring_release_valid;
+    assign insert_release = !side_retry && !burst_insert;
+    assign insert_id = side_retry ? side_retry_child : (burst_insert ? burst_end_child : ring_release_parent);
+    assign burst_end_ready = side_take || (burst_insert && insert_ready && !side_retry);
+    assign ring_release_ready = insert_ready && !side_retry && !burst_insert;
 
     // Stage 2: address the completion table
     wire event_parent_kind = event_kind != KIND_DATA;
     wire [8:0] event_parent = (event_kind == KIND_RELEASE) ? event_id : event_entry[8:0];
     wire event_reads = event_valid && event_child_live && event_parent_kind && (event_kind != KIND_RELEASE);
 
-    assign completion_read_enable = event_reads && !hold;
-    assign completion_read_address = event_parent;
+    assign completion_read_enable = (event_reads && !hold) || side_take;
+    assign completion_read_address = side_ready ? burst_end_parent : event_parent;
 
     // Stage 3: completion table access
     reg         stage3_valid;
@@ -104,9 +133,27 @@ module completion_merge (
             stage3_parent <= 9'd0;
         end else if (!hold) begin
             stage3_valid <= event_valid;
-            stage3_kind <= event_kind;
+            stage3_kind <= event_valid ? event_kind : KIND_DATA;
             stage3_child_live <= event_child_live;
             stage3_parent <= event_parent;
+        end
+    end
+
+    reg [8:0] stage3_side_parent;
+    reg [8:0] stage3_side_child;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage3_side <= 1'b0;
+        end else if (!hold) begin
+            stage3_side <= side_take;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (side_take) begin
+            stage3_side_parent <= burst_end_parent;
+            stage3_side_child <= burst_end_child;
         end
     end
 
@@ -157,12 +204,17 @@ module completion_merge (
     reg [119:0] stage4_pass_fields;
     reg [31:0]  stage4_parameter;
 
+    reg [8:0]   stage4_loop_parent;
+    reg         stage4_side_live;
+    reg [8:0]   stage4_side_child;
+
     reg         newer_valid;
     reg [8:0]   newer_parent;
     reg [11:0]  newer_entry;
     reg [11:0]  older_entry;
 
-    wire stage4_writes = stage4_valid && stage4_child_live && stage4_parent_live && (stage4_kind != KIND_DATA);
+    wire stage4_writes = (stage4_valid && stage4_child_live && stage4_parent_live && (stage4_kind != KIND_DATA)) ||
+                         (stage4_side && stage4_side_live);
     wire stage4_clears_parent;
 
     // Look up the parent, forwarding a clear from the merge ahead
@@ -170,9 +222,15 @@ module completion_merge (
     wire stage3_same_as_stage4 = stage4_valid && (stage4_parent == stage3_parent);
     wire stage3_parent_live = parent_check_live && !(stage4_clears_parent && stage3_same_as_stage4);
 
+    // Look up the burst end's parent beside it
+    assign parent_side_id = stage3_side_parent;
+    wire stage3_side_same_as_stage4 = stage4_valid && (stage4_parent == stage3_side_parent);
+    wire stage3_side_live = parent_side_live && !(stage4_clears_parent && stage3_side_same_as_stage4);
+
     // Pick the forwarding sources for the next merge
-    wire stage3_forward_newer = stage4_writes && (stage4_parent == stage3_parent);
-    wire stage3_forward_older = newer_valid && (newer_parent == stage3_parent);
+    wire [8:0] stage3_loop_parent = stage3_side ? stage3_side_parent : stage3_parent;
+    wire stage3_forward_newer = stage4_writes && (stage4_loop_parent == stage3_loop_parent);
+    wire stage3_forward_older = newer_valid && (newer_parent == stage3_loop_parent);
 
     // Size the segment and check a child transfer-ready
     wire [11:0] stage3_length = {1'b0, stage3_length_minus_one} + 12'd1;
@@ -216,7 +274,13 @@ module completion_merge (
             stage4_parent <= 9'd0;
             stage4_forward_newer <= 1'b0;
             stage4_forward_older <= 1'b0;
+            stage4_side <= 1'b0;
+            stage4_side_live <= 1'b0;
+            stage4_loop_parent <= 9'd0;
         end else if (!hold) begin
+            stage4_side <= stage3_side;
+            stage4_side_live <= stage3_side && stage3_side_live;
+            stage4_loop_parent <= stage3_loop_parent;
             stage4_valid <= stage3_valid;
             stage4_kind <= stage3_kind;
             stage4_child_live <= stage3_child_live;
@@ -231,14 +295,14 @@ module completion_merge (
 
     clock_gate u_stage4_gate (
         .clk         (clk),
-        .enable      (stage3_valid && !hold),
+        .enable      ((stage3_valid || stage3_side) && !hold),
         .test_enable (scan_en),
         .gated_clk   (stage4_clk)
     );
 
     always @(posedge stage4_clk) begin
         stage4_read_entry <= completion_read_data[11:0];
-        stage4_count_start <= stage3_count_start;
+        stage4_count_start <= stage3_side ? 3'd0 : stage3_count_start;
         stage4_required <= stage3_required;
         stage4_slot_bit <= stage3_slot_bit;
         stage4_code <= stage3_code;
@@ -284,7 +348,9 @@ module completion_merge (
     wire [2:0] merged_count = (is_status && (base_count != 3'd0)) ? (base_count - 3'd1) : base_count;
     wire       all_asked = &(merged_asked | ~stage4_required);
     wire       burst_counts = is_burst && current_sent;
-    wire       merged_done = base_done || burst_counts;
+    wire       side_counts = stage4_side && current_sent && (base_count != 3'd0);
+    wire       merged_done = base_done || burst_counts || side_counts;
+    wire       side_abandon = stage4_side && stage4_side_live && current_sent && (base_count == 3'd0);
 
     wire accepted = stage4_valid && stage4_child_live && stage4_parent_live;
     wire completes_status = is_status && (merged_count == 3'd0) && (!current_sent || base_done);
@@ -305,7 +371,7 @@ module completion_merge (
     reg [8:0] init_address;
 
     assign completion_write_enable = init_busy || (stage4_writes && advance);
-    assign completion_write_address = init_busy ? init_address : stage4_parent;
+    assign completion_write_address = init_busy ? init_address : stage4_loop_parent;
     assign completion_write_data = init_busy ? 16'd0 : merged_entry;
 
     assign parent_clear_valid = stage4_clears_parent && advance;
@@ -325,9 +391,32 @@ module completion_merge (
 
     always @(posedge clk) begin
         if (advance) begin
-            newer_parent <= stage4_parent;
+            newer_parent <= stage4_loop_parent;
             newer_entry <= merged_entry[11:0];
             older_entry <= newer_entry;
+        end
+    end
+
+    // Hand a burst end that would complete the parent to the return mapper
+    always @(posedge clk) begin
+        if (stage3_side && !hold) begin
+            stage4_side_child <= stage3_side_child;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            side_retry <= 1'b0;
+        end else if (advance && side_abandon) begin
+            side_retry <= 1'b1;
+        end else if (insert_ready) begin
+            side_retry <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance && side_abandon) begin
+            side_retry_child <= stage4_side_child;
         end
     end
 
@@ -470,6 +559,6 @@ module completion_merge (
         end
     end
 
-    assign idle = !stage3_valid && !stage4_valid && !host_valid && !release_valid;
+    assign idle = !stage3_valid && !stage4_valid && !host_valid && !release_valid && !side_busy;
 
 endmodule

@@ -17,6 +17,8 @@ module live_maps (
 
     input  wire [8:0] parent_check_id,
     output wire       parent_check_live,
+    input  wire [8:0] parent_side_id,
+    output wire       parent_side_live,
     input  wire       parent_clear_valid,
     input  wire [8:0] parent_clear_id,
 
@@ -99,6 +101,7 @@ module live_maps (
     // Read ports
     assign child_check_live = child_live[child_check_id];
     assign parent_check_live = parent_live[parent_check_id];
+    assign parent_side_live = parent_live[parent_side_id];
     assign steering_parent_live = parent_live[steering_parent_id];
     assign steering_child_live = child_live[steering_child_id];
 

@@ -453,6 +453,7 @@ module marquee_ios #(
     wire         burst_end_valid;
     wire         burst_end_ready;
     wire [8:0]   burst_end_child;
+    wire [8:0]   burst_end_parent;
     wire         release_valid;
     wire [8:0]   release_parent;
     wire         stale_part;
@@ -488,6 +489,7 @@ module marquee_ios #(
         .burst_end_valid          (burst_end_valid),
         .burst_end_ready          (burst_end_ready),
         .burst_end_child          (burst_end_child),
+        .burst_end_parent         (burst_end_parent),
         .flush_valid              (release_valid),
         .flush_parent             (release_parent),
         .stale_part               (stale_part),
@@ -563,6 +565,8 @@ module marquee_ios #(
     wire [8:0]   completion_write_address;
     wire [15:0]  completion_write_data;
     wire [8:0]   parent_check_id;
+    wire [8:0]   parent_side_id;
+    wire         parent_side_live;
     wire         parent_check_live;
     wire         parent_clear_valid;
     wire [8:0]   parent_clear_id;
@@ -593,6 +597,7 @@ module marquee_ios #(
         .burst_end_valid             (burst_end_valid),
         .burst_end_ready             (burst_end_ready),
         .burst_end_child             (burst_end_child),
+        .burst_end_parent            (burst_end_parent),
         .ring_release_valid          (ring_release_valid),
         .ring_release_ready          (ring_release_ready),
         .ring_release_parent         (ring_release_parent),
@@ -608,6 +613,8 @@ module marquee_ios #(
         .completion_write_data       (completion_write_data),
         .parent_check_id             (parent_check_id),
         .parent_check_live           (parent_check_live),
+        .parent_side_id              (parent_side_id),
+        .parent_side_live            (parent_side_live),
         .parent_clear_valid          (parent_clear_valid),
         .parent_clear_id             (parent_clear_id),
         .host_valid                  (host_out_valid),
@@ -648,6 +655,8 @@ module marquee_ios #(
         .child_clear_valid    (child_clear_valid),
         .parent_check_id      (parent_check_id),
         .parent_check_live    (parent_check_live),
+        .parent_side_id       (parent_side_id),
+        .parent_side_live     (parent_side_live),
         .parent_clear_valid   (parent_clear_valid),
         .parent_clear_id      (parent_clear_id),
         .steering_parent_id   (steering_parent_id),

@@ -33,12 +33,12 @@ module release_step (
 );
 
     // Queue of parents to release
-    reg [1:0] write_pointer;
-    reg [1:0] read_pointer;
-    reg [2:0] queue_count;
-    wire [39:0] queue_entries;
+    reg [2:0] write_pointer;
+    reg [2:0] read_pointer;
+    reg [3:0] queue_count;
+    wire [79:0] queue_entries;
 
-    assign release_ready = queue_count != 3'd4;
+    assign release_ready = queue_count != 4'd8;
 
     wire push = release_valid && release_ready;
     wire pop = read_grant;
@@ -61,7 +61,7 @@ module release_step (
 
     genvar index;
     generate
-        for (index = 0; index < 4; index = index + 1) begin : queue_slot
+        for (index = 0; index < 8; index = index + 1) begin : queue_slot
             wire slot_clk;
 
             clock_gate u_slot_gate (
@@ -97,13 +97,13 @@ module release_step (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
-            queue_count <= 3'd0;
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            queue_count <= 4'd0;
         end else begin
-            write_pointer <= write_pointer + {1'b0, push};
-            read_pointer <= read_pointer + {1'b0, pop};
-            queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+            write_pointer <= write_pointer + {2'b0, push};
+            read_pointer <= read_pointer + {2'b0, pop};
+            queue_count <= queue_count + {3'd0, push} - {3'd0, pop};
         end
     end
 
@@ -132,7 +132,7 @@ module release_step (
     reg [8:0] pending_parent;
 
     // Wait also while write steering's output register holds a part of a flushed parent
-    assign read_request = (queue_count != 3'd0) && !read_pending && at_most_two && slot_clear[read_pointer] && !stale_part;
+    assign read_request = (queue_count != 4'd0) && !read_pending && at_most_two && slot_clear[read_pointer] && !stale_part;
     assign read_parent = head[8:0];
 
     always @(posedge clk or negedge rst_n) begin
@@ -216,6 +216,6 @@ module release_step (
     assign child_clear_valid = child_push_valid;
     assign child_clear_id = child_push_id;
 
-    assign idle = (queue_count == 3'd0) && !read_pending && !entry_valid && !child_push_valid && !parent_push_valid;
+    assign idle = (queue_count == 4'd0) && !read_pending && !entry_valid && !child_push_valid && !parent_push_valid;
 
 endmodule

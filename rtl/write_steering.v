@@ -36,6 +36,7 @@ module write_steering (
     output reg          burst_end_valid,
     input  wire         burst_end_ready,
     output reg  [8:0]   burst_end_child,
+    output reg  [8:0]   burst_end_parent,
 
     input  wire         flush_valid,
     input  wire [8:0]   flush_parent,
@@ -476,7 +477,6 @@ module write_steering (
     };
 
     // Tell the completion merge that the host burst has ended
-    reg [8:0] burst_end_parent;
     wire      burst_hit = flush_valid && (burst_end_parent == flush_parent);
 
     always @(posedge clk or negedge rst_n) begin
