@@ -84,7 +84,9 @@ out only with a zero completion entry. An idle cycle is allowed only while somet
 rule applies before every command has been released is reported as a deadlock.
 
 The model leaves out RELEASE over the ring, the merged status value, protocol errors, reset epochs, the port register
-and child table access cycles of the return path, and the arbiter that lets burst-end events in. It counts the
+and child table access cycles of the return path, and the arbiter that lets burst-end events in, including the
+RTL's slot beside a read data event, in which a burst end reads and merges its parent's entry while the read data
+go on to ``ho_``. It counts the
 response as formed in the merge cycle and returns its IDs without waiting for it to be taken on ``ho_``, so the model
 lets IDs come back earlier than the RTL does. The RTL's release step returns a parent's IDs only after its response
 (for a RELEASE, every host descriptor formed before it) has been taken on ``ho_`` and after the east output has taken

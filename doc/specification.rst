@@ -247,9 +247,12 @@ splitter is sure to have room for its children, because the SRAM reads in flight
 
 The completion loop reads an entry in cycle 3, registers it in cycle 4 and writes it back at the end of cycle 4, so its
 write lands on the same edge as the read of the event two cycles behind. It forwards from both of its last two merges,
-newest first, and ignores a read that met a write to the same address. Burst-end events from write steering and
-releases from the ring enter the loop in cycles that the return path leaves free, and the return mapper leaves such a
-cycle when one is waiting.
+newest first, and ignores a read that met a write to the same address. Read data events use neither the
+completion table nor the loop, so a burst-end event from write steering takes the loop in a cycle whose event is read
+data or empty, reading the parent's live bit from a second port of the live map, and the target link loses no cycle
+to it. A burst end that would complete its parent, or that has waited 3 cycles for such a slot, and each release from
+the ring enter the loop in a cycle that the return mapper leaves free for them. The release step queues up to 8
+parents.
 
 Clocks, resets and modes
 ------------------------
