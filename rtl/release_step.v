@@ -57,7 +57,7 @@ module release_step (
 
     // A parent's IDs stay out until every host descriptor formed before it was queued,
     // its response among them, has been taken on ho_
-    wire [3:0] slot_clear;
+    wire [7:0] slot_clear;
 
     genvar index;
     generate
