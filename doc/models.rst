@@ -11,6 +11,7 @@ You run them with::
 
     make -C model            # both models, fails if either fails
     make -C model mutant     # each mutant must give a counterexample
+    make -C model data       # the cycle-level model with one read data frame
     make -C model full       # the cycle-level model with every command writing
 
 The targets need the Debian package ``rumur``, and they fail when it is missing. Each verifier is compiled with
@@ -65,40 +66,52 @@ Cycle-level model
 The model holds the return path from the cycle that reads the live bit and the child entry (cycle 1 of the return
 pipeline) to the merge (cycle 4). The completion table is a two-port memory with a registered read. A read that meets
 a write to the same address on the same edge returns, at the checker's choice, the old entry, the new one or zero, and
-it is marked so that the model can assert that the merge never uses it. The model also holds the live maps, the parent
-and child tables, the release queue and release step, and both ID lists as circular queues in two-port memories with
-their prefetch queues.
+it is marked so that the model can assert that the merge never uses it. Every event that reaches the access cycle
+reads its parent's live bit there, and a clear made by the merge on the same edge is forwarded to it. The model also
+holds the live maps, the parent and child tables, the release queue and release step, and both ID lists as circular
+queues in two-port memories with their prefetch queues.
+
+Write steering's burst-end register, the side slot beside it and the retry register are in the model too. A burst end
+takes the loop in a cycle whose event at the live check is read data or empty, with its own access and merge
+registers, and reads its parent's live bit from the second port with the same forwarding. If its merge would complete
+the parent, it writes the entry back unchanged and is inserted again ahead of target frames. A burst end that has
+waited 3 cycles is inserted at once. An inserted burst end reads its parent from the child table. The host output
+path is held as the output stage, a link queue of 1 entry, the ``ho_`` port register and the registered taken flag.
+``ho_ready`` is chosen freely in every cycle, so ``ho_`` can stall for any number of cycles, and a full path holds
+the whole return path as the RTL does. A parent goes into the release queue one cycle after its response is formed,
+with the number of host descriptors still ahead of it, and the release step reads its entry only once that number is 0.
 
 There are 2 parent IDs and 4 child IDs, and 3 commands, each unsplit and mirrored, so the third command must reuse IDs
-of the first two. The first command writes: its children ask, the loop sends the host transfer-ready, and the host's
-last data frame arrives as a burst-end event. The other two commands end with statuses only. One event enters the loop
-in each cycle at most, in any cycle, so events on one parent come back to back, two cycles apart or further apart, and
-events of two parents interleave. One status in each run is repeated before the release step has taken its parent. The
-splitter takes a command at most once every four cycles, and write steering can hold the parent table's read port for
-up to 2 cycles while the release step waits.
+of the first two. The first command writes: its children ask, the loop sends the host transfer-ready, and once the host
+has taken it on ``ho_``, its last data frame reaches write steering as a burst end. The other two commands end with
+statuses only. One target event enters the loop in each cycle at most, in any cycle, so events on one parent come back
+to back, two cycles apart or further apart, and events of two parents interleave. One status in each run is repeated
+before the release step has taken its parent. The splitter takes a command at most once every four cycles, and write
+steering can hold the parent table's read port for up to 2 cycles while the release step waits.
 
 The model checks that the outstanding count never underflows, that each parent completes exactly once and only after
 its last status and its burst end, that the host transfer-ready is sent once, that every ID is in exactly one place
 (list, prefetch, or a command), that no list reads and writes one address in one cycle, and that a parent ID is handed
-out only with a zero completion entry. An idle cycle is allowed only while something is in flight, so a state where no
-rule applies before every command has been released is reported as a deadlock.
+out only with a zero completion entry. It also checks that the loop merges at most one event a cycle, that no burst end
+is dropped or merges into a fresh entry, into an entry without the transfer-ready bit or into a parent other than its
+own command's, and that the release step reads a parent's entry only after its response has been taken on ``ho_``. An
+idle cycle is allowed only while something is in flight, so a state where no rule applies before every command has
+been released is reported as a deadlock.
 
 The model leaves out RELEASE over the ring, the merged status value, protocol errors, reset epochs, the port register
-and child table access cycles of the return path, and the arbiter that lets burst-end events in, including the
-RTL's slot beside a read data event, in which a burst end reads and merges its parent's entry while the read data
-go on to ``ho_``. It counts the
-response as formed in the merge cycle and returns its IDs without waiting for it to be taken on ``ho_``, so the model
-lets IDs come back earlier than the RTL does. The RTL's release step returns a parent's IDs only after its response
-(for a RELEASE, every host descriptor formed before it) has been taken on ``ho_`` and after the east output has taken
-any part of it that had already left write steering, and write steering drops the parts that it still holds for a
-parent from the cycle in which the parent goes to the release step. With all three commands writing, the model passes with 15,942,279 states in
-820 s, which is over the five-minute budget, so ``make -C model`` runs it with only the first command writing and
-``make -C model full`` keeps the larger run.
+and child table access cycles of the return path, TASK SET FULL rejects on ``ho_``, and the parts that write steering
+and the east output still hold when a parent goes to the release step, together with write steering's drop of a
+waiting burst end for that parent. The host's last data frame reaches write steering only when no burst end waits
+there. With 2 parent IDs, and the host's last frame following the transfer-ready, the output path never holds more
+than 2 descriptors from statuses alone, so the hold of the return path is reached only with read data.
+``make -C model data`` adds one read data frame from slot 0 of the second command, which reaches the hold and puts
+the side slot beside read data. It takes about 5 minutes, so ``make -C model`` leaves it out. ``make -C model full``
+has every command writing. It runs far past the five-minute budget and was not run on this model.
 
 Results
 -------
 
-The figures below come from ``make -C model``, ``make -C model mutant`` and ``make -C model full``, each with
+The figures below come from ``make -C model``, ``make -C model mutant`` and ``make -C model data``, each with
 4 threads.
 
 .. list-table::
@@ -113,39 +126,59 @@ The figures below come from ``make -C model``, ``make -C model mutant`` and ``ma
      - passed
      - 1,644,870
      - 5,471,779
-     - 32 s
+     - 35 s
    * - ``completion``
      - passed
-     - 791,388
-     - 2,578,916
-     - 38 s
-   * - ``completion-full``
+     - 1,063,325
+     - 3,594,848
+     - 103 s
+   * - ``completion-data``
      - passed
-     - 15,942,279
-     - 65,785,096
-     - 820 s
+     - 2,957,505
+     - 10,937,468
+     - 285 s
+   * - ``completion-full``
+     - not run
+     -
+     -
+     -
    * - ``completion-forward-one``
      - counterexample
-     - 99,322
-     - 191,421
-     - 2 s
+     - 68,793
+     - 112,070
+     - 3 s
    * - ``completion-no-clear-forward``
      - counterexample
-     - 27,923
-     - 39,185
-     - 1 s
+     - 2,271
+     - 2,618
+     - under 1 s
+   * - ``completion-side-no-forward``
+     - counterexample
+     - 184,290
+     - 508,008
+     - 12 s
+   * - ``completion-side-no-retry``
+     - counterexample (deadlock)
+     - 692,432
+     - 2,255,121
+     - 61 s
+   * - ``completion-release-early``
+     - counterexample
+     - 122,611
+     - 333,168
+     - 7 s
    * - ``exchange-no-hold``
      - counterexample
-     - 13,461
-     - 35,246
+     - 14,323
+     - 38,314
      - under 1 s
    * - ``exchange-late-release``
      - counterexample
-     - 21,347
-     - 57,962
-     - under 1 s
+     - 22,862
+     - 62,239
+     - 1 s
 
-The whole of ``make -C model`` takes about 1.5 minutes, including generation and compilation. With several threads
+The whole of ``make -C model`` takes about 2.7 minutes, including generation and compilation. With several threads
 the checker can report a different counterexample of the same fault from one run to the next.
 
 Rules the models had to fix
@@ -209,3 +242,16 @@ the release step frees the IDs and the second command takes the parent ID. The R
 command's parent. The block cannot tell the new owner apart, so this is a rule for the processor in the integration
 notes. The bench run ``test=early_status`` must write RELEASE for a parent in the cycles around its
 last status and after its release, and check that the RELEASE is dropped and counted and every ID comes back once.
+
+``completion-side-no-forward`` takes the side slot's entry from the table read alone, without the forwarding of the
+last two merges. The burst end then merges a read that met the write of the status just ahead of it. The bench run
+``test=mixed_throughput`` puts burst ends beside read data while statuses of the same parents arrive.
+
+``completion-side-no-retry`` drops a side-slot burst end whose merge would complete the parent instead of inserting it
+again. The parent then never completes and the model deadlocks. The bench run ``test=split_writes`` must end every
+child before the host's last frame and check that the response follows it.
+
+``completion-release-early`` lets the release step read a parent's entry as soon as the parent is queued. Its IDs come
+back while the response still waits behind a stalled ``ho_``. The bench run ``test=completions`` must hold ``ho_ready``
+low over a completion with every ID taken and check that no new command gets the parent's IDs before the response has
+left.

@@ -15,7 +15,7 @@ LDLIBS ?= -lpthread -latomic
 FILTER := awk '/states explored|liveness constraints proved/ { if (++n % 25) next; print; fflush(); next } \
   /fired|Assertion failed|Invariant|read of undefined|deadlock|error\(s\) found|No error found|size of each state/ { print; fflush() }'
 
-.PHONY: all exchange completion mutant model-mutant full tool clean
+.PHONY: all exchange completion mutant model-mutant data full tool clean
 
 all: exchange completion
 	@echo "models: both passed"
@@ -62,13 +62,22 @@ completion: tool
 mutant: tool
 	$(call fail,completion-forward-one,completion.m,-e 's/^  FORWARD_DEPTH: 2;/  FORWARD_DEPTH: 1;/' -e 's/^  CHECK_READ_USE: true;/  CHECK_READ_USE: false;/')
 	$(call fail,completion-no-clear-forward,completion.m,-e 's/^  FORWARD_CLEAR: true;/  FORWARD_CLEAR: false;/')
+	$(call fail,completion-side-no-forward,completion.m,-e 's/^  SIDE_FORWARD: true;/  SIDE_FORWARD: false;/')
+	$(call fail,completion-side-no-retry,completion.m,-e 's/^  SIDE_RETRY: true;/  SIDE_RETRY: false;/')
+	$(call fail,completion-release-early,completion.m,-e 's/^  WAIT_FOR_HOST: true;/  WAIT_FOR_HOST: false;/')
 	$(call fail,exchange-no-hold,exchange.m,-e 's/^  HOLD_RESPONSE: true;/  HOLD_RESPONSE: false;/')
 	$(call fail,exchange-late-release,exchange.m,-e 's/^  RELEASE_ONLY_BEFORE_RESPONSE: true;/  RELEASE_ONLY_BEFORE_RESPONSE: false;/')
 	@echo "models: every mutant was caught"
 
 model-mutant: mutant
 
-# Every command writes here, which takes about 14 minutes with 4 threads.
+# One read data frame reaches the loop here, which fills ho_ and holds the loop. It takes about 5 minutes with 4 threads.
+data: tool
+	@mkdir -p $(BUILD)
+	sed -e 's/^  DATA_EVENTS: 0;/  DATA_EVENTS: 1;/' completion.m > $(BUILD)/completion-data.m
+	$(call pass,completion-data,$(BUILD)/completion-data.m)
+
+# Every command writes here, which takes well over 14 minutes with 4 threads.
 full: tool
 	@mkdir -p $(BUILD)
 	sed -e 's/^  WRITERS: 1;/  WRITERS: COMMANDS;/' completion.m > $(BUILD)/completion-full.m
