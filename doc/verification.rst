@@ -31,7 +31,7 @@ The sign-off command builds the bench with Verilator and runs it once for each e
 A run is named by its plusargs (``test=core_reset``) and passes when its last line is ``BENCH PASS``. On any mismatch
 it prints ``BENCH FAIL`` with the reason, the time and the clock cycle, and stops. Every run has a watchdog of 8 ms of
 simulated time. ``+seed=N`` replaces the run's seed, which is otherwise taken from the test name, and the bench adds
-nothing to the design's parameters. The twelve runs take about 20 s together on Verilator 5.046, and the build takes
+nothing to the design's parameters. The twelve runs take about 28 s together on Verilator 5.046, and the build takes
 about half a minute with four threads.
 
 Each run prints its progress, a line with the number of latency bounds it checked, and ``FIGURE cycles N``. The
@@ -270,8 +270,9 @@ Not covered
 Results
 -------
 
-The runs below were made on the RTL of commit ``446d011`` (``QUEUE_DEPTH`` 1) with the bench that these results are
-committed with.
+The runs below were made on the RTL of commit ``d625050`` (``QUEUE_DEPTH`` 1) with the bench that these results are
+committed with (``signoff run signoff/marquee_ios.toml --only lock,design,bench``). The checks that each repair of
+release 1.2 added failed on the RTL before it, as ``runs/tenth_pass.rst`` gives.
 The three runs that read back volume entries (``test=core_reset``, ``test=ring_reset`` and ``test=errors``) failed on
 the RTL before commit ``d4061d9``, because VOLUME reads returned the random data written to bits 62:28, which the
 register map says read as zero::
@@ -288,57 +289,67 @@ register map says read as zero::
      - Notes
    * - ``test=workload``
      - pass
-     - 16,486
-     - 2 commands (8), 3 returns (6)
+     - 16,514
+     - 2 commands (10), 2 returns (6)
      -
    * - ``test=throughput``
      - pass
-     - 13,750
-     - 2 commands (8), 2 returns (6)
-     - 4.00 cycles between commands; every write got its response without a host transfer-ready
+     - 13,938
+     - 2 commands (10), 3 returns (6)
+     - 4 commands back to back from idle, then 4.00 cycles between commands; every write got its response without a host transfer-ready
+   * - ``test=mixed_throughput``
+     - pass
+     - 15,329
+     - 2 commands (10), 3 returns (6)
+     - 1.0000 descriptors per cycle on ``hi_`` and on ``ti_`` in both windows
    * - ``test=core_reset``
      - pass
-     - 19,922
-     - 2 commands (8), 3 returns (6)
-     -
+     - 44,392
+     - 2 commands (10), 2 returns (6)
+     - epoch through 126 and back to 1
    * - ``test=ring_reset``
      - pass
-     - 47,964
-     - 2 commands (8), 3 returns (6)
+     - 47,941
+     - 2 commands (10), 2 returns (6)
      - writes cut up to ring cycle 16 were not carried out, later ones were
    * - ``test=completions``
      - pass
-     - 13,628
-     - 7 commands (8), 3 returns (6)
+     - 18,808
+     - 8 commands (10), 2 returns (6)
      -
    * - ``test=split_writes``
      - pass
-     - 19,212
-     - 4 commands (8), 3 returns (6)
+     - 24,213
+     - 2 commands (10), 2 returns (6)
      -
    * - ``test=early_status``
      - pass
-     - 23,226
-     - 23 commands (8), 3 returns (6)
+     - 29,407
+     - 24 commands (10), 3 returns (6)
      - the release came first in 4 of 13 races
    * - ``test=split_reads``
      - pass
-     - 16,354
-     - 2 commands (8), 2 returns (6)
+     - 16,307
+     - 2 commands (10), 3 returns (6)
      -
    * - ``test=errors``
      - pass
-     - 39,005
-     - 3 commands (8), 3 returns (6)
+     - 39,226
+     - 3 commands (10), 2 returns (6)
      -
    * - ``test=bist``
      - pass
-     - 62,366
-     - 6 commands (8), 5 returns (6)
+     - 74,192
+     - 5 commands (10), 4 returns (6)
      - fail mask FFFh after 600 cycles of ``test_mode`` in BIST
+   * - ``test=bist_reset``
+     - pass
+     - 22,286
+     - 3 commands (10), 2 returns (6)
+     -
 
-The ten runs took 11.6 s together. With ``--only coverage`` they reach 98.5% of the RTL's lines and 97.1% of its
-branches (bars 90%).
+The twelve runs took 27.6 s together. With ``--only coverage`` on the same commit they reach 98.6% of the RTL's lines
+and 97.2% of its branches (bars 90%).
 
 With ``--only mutants`` they catch 27 of the 30 mutants drawn over all modules (bar 26) and 19 of the 20 drawn in
 control logic (bar 14). The bench without its test-mode phases caught 25 of 30. The table write in test mode catches
@@ -381,11 +392,12 @@ cleared during the reset, and the reset synchronizer holds the core in reset for
 
 The equivalence proof of ``--only mutants`` found no difference in eight steps but did not complete, so the mutant
 stays a survivor. You can repeat the model check of ``completion_merge`` alone with ``tests/cases/mutant93/run.sh``,
-which takes about 45 s with SymbiYosys installed. It writes the mutated copies of the RTL to a temporary folder and
+which takes about 2 minutes with SymbiYosys installed. It writes the mutated copies of the RTL to a temporary folder and
 checks them with PDR for any inputs and any order of clock and reset edges, with the clock gates modelled as latches.
-Started from zeros, every output of the mutant equals the RTL's in every step (PASS in 32 s), and the same check
-catches the reset taken off ``stage4_valid`` (FAIL in 12 s). A third proof starts in reset from any register values
-and shows that the mutated register holds the RTL's value whenever ``stage4_valid`` is high (PASS in 1 s). The script
+On the RTL of ``d625050``, started from zeros, every output of the mutant equals the RTL's in every step (PASS in
+95 s), and the same check catches the reset taken off ``stage4_valid`` (FAIL in 31 s). A third proof starts in reset
+from any register values and shows that the mutated register holds the RTL's value whenever ``stage4_valid`` is high
+(PASS in 2 s). The script
 fails unless all three outcomes are as stated. The reset of ``stage4_child_live`` is redundant, so you cannot write a
 test that catches this mutant.
 
