@@ -81,6 +81,8 @@ module link_out #(
 
     wire [POINTER_WIDTH:0] count_next = count + {{POINTER_WIDTH{1'b0}}, push} - {{POINTER_WIDTH{1'b0}}, pop};
 
+    reg port_mark;
+
     // Arbiter state, queue pointers and port valid
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -128,7 +130,6 @@ module link_out #(
 
     // Port register
     wire port_clk;
-    reg  port_mark;
 
     clock_gate u_port_gate (
         .clk         (clk),
