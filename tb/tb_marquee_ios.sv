@@ -2084,7 +2084,6 @@ module tb_marquee_ios;
     host_exchange write;
     int old_child;
     bit [31:0] value;
-    bit back;
     bench.note("RELEASE of a write whose parts wait for to_ready");
     program_target_seven();
     hold_reads(510, pile);
@@ -2105,19 +2104,26 @@ module tb_marquee_ios;
     bench.close_exchange(write);
     ring_write(ADDRESS_RELEASE, {55'(bench.random.next()), 9'(write.parent_id)});
     bench.note($sformatf("parent ID %0d released with to_ready low", write.parent_id));
+    reuse_write_ids("released write", old_child, pile);
+  endtask
+
+  // Wait for the write's IDs, send the new read to target 7 and answer the held reads
+  task automatic reuse_write_ids(string what, int old_child, host_exchange pile[$]);
+    bit [31:0] value;
+    bit back;
     wait_free_ids(1, 1, 4, back);
     if (!back) begin
-      bench.note("released IDs are held while parts wait, to_ready high");
+      bench.note($sformatf("IDs of the %s are held while parts wait, to_ready high", what));
       bench.to_ready_percent = 100;
       wait_free_ids(1, 1, 8, back);
-      if (!back) bench.fail("IDs of the released write never came back");
+      if (!back) bench.fail($sformatf("IDs of the %s never came back", what));
       bench.to_ready_percent = 0;
     end
     wait_cycles(20);
     read_target_seven(old_child);
     read_counter_raw(EVENT_PART_DROPPED, value);
     bench.ring_read_done(ADDRESS_COUNTER + EVENT_PART_DROPPED, 64'(value), 8'h00);
-    bench.note($sformatf("no part of the released write after the new command, counter 9 reads %0d", value));
+    bench.note($sformatf("no part of the %s after the new command, counter 9 reads %0d", what, value));
     answer_held_reads(pile);
   endtask
 
@@ -2127,8 +2133,6 @@ module tb_marquee_ios;
     host_exchange write;
     int old_child;
     target_child target;
-    bit [31:0] value;
-    bit back;
     bench.note("a child ends while its parts wait for to_ready");
     program_target_seven();
     hold_reads(511, pile);
@@ -2148,20 +2152,7 @@ module tb_marquee_ios;
     end else begin
       bench.note($sformatf("write host OX_ID %04h answered with its parts still queued", write.ox_id));
     end
-    wait_free_ids(1, 1, 4, back);
-    if (!back) begin
-      bench.note("IDs of the write are held while parts wait, to_ready high");
-      bench.to_ready_percent = 100;
-      wait_free_ids(1, 1, 8, back);
-      if (!back) bench.fail("IDs of the completed write never came back");
-      bench.to_ready_percent = 0;
-    end
-    wait_cycles(20);
-    read_target_seven(old_child);
-    read_counter_raw(EVENT_PART_DROPPED, value);
-    bench.ring_read_done(ADDRESS_COUNTER + EVENT_PART_DROPPED, 64'(value), 8'h00);
-    bench.note($sformatf("no part of the ended child after the new command, counter 9 reads %0d", value));
-    answer_held_reads(pile);
+    reuse_write_ids("completed write", old_child, pile);
   endtask
 
   // BIST_START in the initialization after a core reset alone
