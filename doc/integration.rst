@@ -9,7 +9,9 @@ specified in :doc:`interface`. This page gives what you need to place it, connec
 
 The figures below come from the release build of release 1.1, the ninth pass of ``runs/ninth_pass.rst``: its
 ECO database (``build/flow/eco``) and the whole sign-off run on it (``build/signoff/marquee_ios``), both made at
-``78a0863``. A figure from an earlier pass names its run.
+``78a0863``. A figure from an earlier pass names its run. Release 1.2 changes the RTL behind the same ports, pins,
+outline and grid scripts, and its layout has not been measured for these figures yet, so the timing, current and wire
+figures below are release 1.1's.
 
 Outline and placement
 ---------------------
