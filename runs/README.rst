@@ -409,3 +409,43 @@ file give the cause and the fix for the runs that decided something.
      - DRC 0, LVS 13 of 13, 0 router markers
      - 2,763,425
      - :doc:`ninth_pass`
+   * - tenth pass (clean clone, ``d625050``, repaired RTL), placement
+     - placement
+     - -0.324 (-0.324)
+     - -0.705 / -0.291 (ideal clocks)
+     -
+     -
+     - 2,555,616
+     - :doc:`tenth_pass`
+   * - tenth pass, clock tree
+     - clock tree
+     - -0.686 (-0.851)
+     - +0.119 / +0.086
+     -
+     -
+     - 2,786,843
+     - :doc:`tenth_pass`
+   * - tenth pass, global route
+     - global route
+     - -0.154 (-0.187)
+     - +0.214 / -0.064
+     - 0
+     -
+     - 2,806,375
+     - :doc:`tenth_pass`
+   * - tenth pass, detailed route, 3 antenna rounds, fill
+     - GDS
+     - +0.288 (0)
+     - +0.053 / +0.005
+     - 0
+     - 0 router markers after 3 antenna rounds
+     - 2,807,175
+     - :doc:`tenth_pass`
+   * - tenth pass, sign-off run of the final database before the ECO stage (``d625050``, ``build/flow``), stopped with DRC, LVS and mutants not ended
+     - sign-off, 22 checks pass, antenna and clocks fail
+     - +0.288 (0)
+     - +0.053 / +0.005
+     - 0
+     - 0 router markers; DRC and LVS not ended
+     - 2,807,175
+     - :doc:`tenth_pass`

@@ -4,60 +4,80 @@ Marquee-IOS is the virtual-volume I/O splitter of a SAN switch blade, built as o
 117.5 MHz. Host command descriptors enter on the west edge. The block looks up each command's volume and extents,
 cuts it at an extent boundary, copies writes to a mirror target and sends up to four child commands east. Target
 responses come back on the east edge and leave on the west edge, with the children's statuses merged into one host
-response. It holds about 54,000 standard cells after synthesis and twelve SRAM macros.
+response. It holds about 57,000 standard cells after synthesis and twelve SRAM macros.
 
 ![Layout](doc/layout.png)
 
-The sign-off command passes the block. Release 1.1 is the ninth pass (`runs/ninth_pass.rst`), built from a clean
-clone of `78a0863` with `make signoff SIGNOFF_FLAGS=--record` and no other overrides, every stage and the whole
-sign-off run at that one commit. That run reads SIGNOFF PASS, with setup at +0.109 ns at the slow corner, and
-`signoff run signoff/marquee_ios.toml --release` passes on it. The project's own grid maps judge every strap, rail
-segment and via at 1.25 times peak power against its DC limit scaled to 125 C, and all are under the bar of 70%
-(Metal1 rails 61.9% VDD and 56.5% VSS). One check of the project's own still fails: its solve of each Metal1 rail span
-from the cells' power puts 3 VDD spans and 1 VSS span over 70% (worst 120.0%). The record gives the reasons to think
-that this solve overstates them, but a better one was not built, so the miss stands in `signoff/pending`
-(`rail_span_bound`). The picture shows the ninth pass's ECO database, routed and filled, the one that sign-off read
-(`make picture`, `flow/picture.py`).
+Release 1.2 repairs seven cases in which the RTL of release 1.1 broke the interface, the requirements or Fibre
+Channel, and meets the throughput target, one descriptor per cycle in each direction while commands arrive every four
+cycles (`runs/tenth_pass.rst`). Its RTL passes the bench, coverage, mutants, the four-state reset run and both
+protocol models. Its layout, the tenth pass, was built from a clean clone of `d625050` with `make signoff
+SIGNOFF_FLAGS=--record`: routed with 0 router markers, and on the flow's extraction +0.288 ns of setup at the slow
+corner and +0.005 ns of hold at the fast corner. A whole sign-off run of that final database before the ECO stage (`-D build=build/flow`, in an output
+folder of its own) had passed 22 checks when work stopped, among them slack, electrical, the gate-level bench (24 of
+24), power and IR drop (0.48%), and had failed two: antenna (1 net at a ratio of 210.4 against 200) and clocks (port
+register skew 0.668 ns against 0.5 ns at the slow corner, and 2 clock pins at 500 ps against 150 ps at typical). Its
+DRC, LVS and mutant checks had not ended. The ECO stage, which splits the slow clock leaf and mends the antenna net,
+was still routing, so the ECO database, the one that `make signoff` judges, has no sign-off run. The open items stand
+in `signoff/pending`. Release 1.2 is therefore not signed off yet.
+Release 1.1, the ninth pass (`runs/ninth_pass.rst`), is the signed-off layout of the RTL before the repairs. The
+picture shows the tenth pass's final database before the ECO stage (`make picture`, `flow/picture.py`).
 
 ## Targets and results
 
-Figures come from the ninth pass's whole sign-off run (`build/signoff/marquee_ios` in the release clone, on the
-ECO build at `78a0863`) unless the row names another run.
+### RTL and bench
+
+Figures come from the release 1.2 RTL at `d625050` (`QUEUE_DEPTH` 1, the RTL's default): `signoff run
+signoff/marquee_ios.toml --only lock,design,bench` and `--only coverage,mutants`, `make bench-depths` and
+`make four-state` (at `f2400f4`, whose RTL differs from `d625050` only in the order of one declaration, proven
+equivalent).
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Command throughput | at most 4.0 cycles per command | 4.00 | bench `test=throughput` | met |
-| Command latency, no contention | first child within 10 cycles | at most 8 | bench, every run | met |
+| Throughput | one host command every four cycles while passing one descriptor per cycle in each direction, the same at every queue depth from 1 to 3 | 4.00 cycles per command (`test=throughput`, split mirrored writes back to back); 1.000 descriptors per cycle on `hi_` and on `ti_` with a command every fourth cycle and write data between (`test=mixed_throughput`, lesser of the two links over two windows of 1,000 cycles); both at QUEUE_DEPTH 1 in the bench, and the same at QUEUE_DEPTH 2 and 3 | bench; `make bench-depths` | met |
+| Command latency, no contention | first child within 10 cycles | at most 10 | bench, every run | met, with no cycle to spare |
 | Return latency, no contention | within 8 cycles | at most 6 | bench, every run | met |
-| Bench | every run passes | 14 of 14 bench items on RTL; 20 of 20 gate-level items on the synthesized and routed netlists from 4 starts | sign-off run | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off run | met |
-| Coverage | 90% lines and branches | 98.5% lines, 96.9% branches | sign-off run | met |
-| Cells | about 31,000 planned, 62,000 locked ceiling | 41,946 logic cells, 59,425 placed with tree, repair, hold, antenna and tie cells | sign-off run | within the ceiling, 35% over the plan (`runs/trial_synthesis.rst`) |
-| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2, 55.1% utilization | sign-off run | met |
-| Edges, halos, layers, taps | as specified | 13 of 13 floorplan and scan checks on the ninth pass's ECO database | `check_floorplan.tcl` on the release clone's ECO database | met |
-| Setup, every corner, 8.51 ns | WNS at least 0 | +0.109 ns slow, +1.683 typical, +2.473 fast | sign-off run | met |
-| Hold, every corner | WNS at least 0 | +0.033 ns fast, +0.094 typical, +0.195 slow | sign-off run | met |
-| Clock pin slew, typical corner | at most 150 ps | 76.4 ps worst | sign-off run | met |
-| Port register skew | 3% of the period or 500 ps of the mean | 0.450 ns (clk, slow corner) | sign-off run | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits at every corner; least SRAM input slew margin 0.04 ns at slow in the final stage's report of the ninth pass | sign-off run | met |
-| Scan | 16 chains, full scan | 16 chains (15 of 651 to 652 flops on clk, 143 on ring_clk); shift simulation of the ECO database's netlist passes 16 of 16 | `make scan-sim` on the ninth pass's ECO database | met |
-| Memory BIST | all twelve SRAMs | passes on RTL, synthesized and routed netlist (`test=bist`) | sign-off run | met |
-| Power | at peak load | 73.62 mW at the typical corner over the saturation window (55,736 to 89,776 ns of `test=workload`) | sign-off run | reported |
-| Static IR drop | 1.6% at peak power | 0.499% (5.99 mV) | sign-off run | met |
-| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | worst drop 0.62% (VDD); Metal1 rails 61.9% (VDD) and 56.5% (VSS) of the 125 C limit in the maps, every other layer and via under 19% | `make grid-maps` on the sign-off run's results (`runs/grid_maps_pass9.txt`) | met |
-| Routing, antenna, DRC, LVS | clean | 0 router markers, 0 opens and shorts, antenna clean, DRC (kit deck) 0, LVS 13 of 13 | sign-off run | met |
-| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 3 VDD spans over, worst 120.0%; 1 VSS span, 85.1% | `make rail-bound` on the sign-off run's results (`runs/rail_bound_pass9.txt`) | open, `rail_span_bound` in `signoff/pending` |
+| Bench | every run passes | 16 of 16 bench items (12 runs, 27.6 s) | bench | met on RTL; gate-level runs not made on this RTL's netlists |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only coverage,mutants` | met |
+| Coverage | 90% lines and branches | 98.6% lines, 97.2% branches | `--only coverage,mutants` | met |
+| Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` | met |
+| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model`, `make -C model mutant` | met |
 
-The saturation window's link load is in `runs/saturation_load.rst`: the target links carry a descriptor in 99.7%
-(out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every command is a mirrored
-write and no read data return to the host.
+### Layout
+
+Release 1.1 is the ninth pass, the layout of the RTL before the repairs, built and signed off at `78a0863`
+(`runs/ninth_pass.rst`). The release 1.2 build is the tenth pass at `d625050` (`runs/tenth_pass.rst`); its column
+gives what that build had reached when work stopped: the final database and a sign-off run of it before the ECO stage,
+with DRC, LVS and mutants not ended (`build/signoff/final_flow` in the release clone).
+
+| Target | Specification | Release 1.1 (ninth pass) | Release 1.2 build (tenth pass) | State of release 1.2 |
+|---|---|---|---|---|
+| Cells | about 31,000 planned, 62,000 locked ceiling | 41,946 logic cells, 59,425 placed | 44,786 logic cells (57,279 with ABC's buffers) after synthesis | within the ceiling at synthesis |
+| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2, 55.1% utilization | same outline; 56% utilization at global route | met |
+| Setup, every corner, 8.51 ns | WNS at least 0 | +0.109 ns slow, +1.683 typical, +2.473 fast | +0.288 ns slow, +1.824 typical, +2.546 fast (sign-off run before the ECO stage) | met before the ECO stage; ECO database not judged |
+| Hold, every corner | WNS at least 0 | +0.033 ns fast, +0.094 typical, +0.195 slow | +0.005 ns fast, +0.034 typical, +0.053 slow (the same run) | met before the ECO stage; ECO database not judged |
+| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 76.4 ps; 0.450 ns | 500.4 ps at 2 pins of one leaf; 0.668 ns, 126 of 887 `clk` port registers over (`ho_data` registers early) | open (`signoff/pending`) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits | every pin within its limits (electrical 19 of 19) | met before the ECO stage |
+| Edges, halos, layers, taps, scan | as specified, 16 chains | 13 of 13 floorplan and scan checks; shift simulation 16 of 16 | placement 3 of 3 and grid 7 of 7 in the sign-off run; the project's floorplan and scan check and shift simulation not run on this layout | open |
+| Memory BIST | all twelve SRAMs, shown by netlist simulation | passes on RTL, synthesized and routed netlist | passes on RTL and on the synthesized and final netlists (gate-level bench, 24 of 24) | met before the ECO stage |
+| Power, static IR drop | reported; 1.6% at peak power | 73.62 mW; 0.499% | power 4 of 4; 0.48% (VDD, 5.70 mV) and 0.47% (VSS) | met before the ECO stage |
+| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | worst drop 0.62%; Metal1 rails 61.9% (VDD) and 56.5% (VSS), every other layer and via under 19% | not run | open |
+| Routing, antenna, DRC, LVS | clean | 0 router markers, antenna clean, DRC 0, LVS 13 of 13 | 0 router markers after 3 antenna rounds, routing 6 of 6; antenna 1 net at 210.4 (ECO stage mends it); DRC and LVS not ended | open |
+| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 3 VDD spans over, worst 120.0%; 1 VSS span, 85.1% (`rail_span_bound`) | not run | open |
+
+The saturation window's link load is in `runs/saturation_load.rst` (release 1.1's bench): the target links carry a
+descriptor in 99.7% (out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every
+command is a mirrored write and no read data return to the host.
 
 ## RTL freeze
 
 The RTL was frozen at commit `a601ef0`. One change followed, for the worst setup path of the third and fifth passes:
 the ring bridge takes the request's opcode, address and write data into core registers as the request is taken
 (`2131213`, `runs/ring_bridge.rst`), so the ring crossing ends at a register and the access logic runs on `clk`
-alone. A later RTL change needs a reason from a report, a review or a failing test, and is listed with it in `runs/`.
+alone. Release 1.2 repairs seven cases in which the RTL broke the interface, the requirements or Fibre Channel, each
+with a bench check that fails on the earlier RTL, and meets the throughput target with one descriptor per cycle in
+each direction (`runs/tenth_pass.rst`). A later RTL change needs a reason from a report, a review or a failing test,
+and is listed with it in `runs/`.
 
 ## Releases
 
@@ -65,14 +85,16 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
+| 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone at `d625050`, `make signoff SIGNOFF_FLAGS=--record` | not signed off: sign-off run of the final database before the ECO stage failed antenna and clocks, DRC, LVS and mutants not ended; ECO database not judged | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset` |
 | 1.1 | ninth pass (`runs/ninth_pass.rst`): clean clone, every stage and the whole sign-off at `78a0863` | SIGNOFF PASS (`--record`, 29 checks); `--release` SIGNOFF PASS (30 checks, the record included); own rail span solve open in `signoff/pending` | SRAM input slew closed in the global-route stage; setup closed by taking out rebuffer chains and buffering slow clock gate enables at global route; ECO buffers the loads of an output with no larger drive; TopMetal1 straps 2.5 um at 12.5 um for each rail, with a stack for each rail end under part of a strap; floorplan check reads Metal1 pin access correctly |
 | 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | SIGNOFF PASS, `--release` SIGNOFF PASS; Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
 | 1.0 | sixth pass (`runs/sixth_pass.rst`): clean clone, `make final` at `0f2f9b3`, sign-off at `5d17d4e` on `build/flow` | SIGNOFF OPEN (3 SRAM input slews at slow), `--release` not run | first release |
 
-Release 1.1 is the database of the ECO build, `build/flow/eco/final.odb` and `final.gds`, which `make signoff` at
-`78a0863` rebuilds. Its hand-off views (`make views views-check`) read back within every port budget at every
-corner (`runs/views.rst`), and the project's own floorplan and scan check, scan shift simulation, four-state reset
-run and grid maps at 1.25 times pass on it. Its own rail span solve does not (see the targets above).
+Release 1.1 is the database of the ninth pass's ECO build at `78a0863`. Release 1.2's databases are those of the
+tenth pass at `d625050`: the final database in `build/flow` and the ECO build in `build/flow/eco`, which `make
+signoff` at that commit rebuilds. The ECO stage (`flow/eco.tcl`) is part of the build. No ECO script or metal patch
+of an earlier database is needed by it or kept outside it. The RTL at `f2400f4` and later differs from `d625050`'s
+only in the order of one declaration in `rtl/link_out.v`, proven equivalent (`runs/tenth_pass.rst`).
 
 ## Building
 
@@ -89,6 +111,7 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 | `make signoff` | the whole sign-off run on the ECO build's database, which is the database that the figures above come from (`SIGNOFF_BUILD=build/flow` signs off the final database without the ECO, as release 1.0 was judged) |
 | `make views views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner from the signed-off database (`VIEW_BUILD`), and their read-back against the port budgets |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
+| `make bench-depths` | the runs `throughput` and `mixed_throughput` on copies of the RTL at QUEUE_DEPTH 1, 2 and 3 (`scripts/queue_depth_bench.sh`) |
 | `make scan-sim four-state grid-maps rail-bound` | the project's own checks: scan shift (`SCAN_NETLIST`), four-state reset, electromigration and drop maps at 1.25 times (`SIGNOFF_IR`, `GRID_ODB`), and the current of each Metal1 rail span solved from the cells' power (`SIGNOFF_IR`, `SIGNOFF_POWER`), each with a `-cases` target whose bad inputs must fail |
 
 `.ci/run` installs what CI needs and calls `make test`.
