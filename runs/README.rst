@@ -441,11 +441,11 @@ file give the cause and the fix for the runs that decided something.
      - 0 router markers after 3 antenna rounds
      - 2,807,175
      - :doc:`tenth_pass`
-   * - tenth pass, sign-off run of the final database before the ECO stage (``d625050``, ``build/flow``), stopped with DRC, LVS and mutants not ended
-     - sign-off, 22 checks pass, antenna and clocks fail
+   * - tenth pass, sign-off run of the final database before the ECO stage (``d625050``, ``build/flow``), stopped with DRC not ended
+     - sign-off, 24 checks pass, antenna and clocks fail
      - +0.288 (0)
      - +0.053 / +0.005
      - 0
-     - 0 router markers; DRC and LVS not ended
+     - 0 router markers; LVS 13 of 13; DRC not ended
      - 2,807,175
      - :doc:`tenth_pass`

@@ -280,9 +280,11 @@ work stopped:
    PASS  gatesim      24 of 24 items passed, 1317 s
    PASS  ir           2 of 2 items passed, 1673 s
    PASS  macros       19 of 19 items passed, 1875 s
+   PASS  lvs          13 of 13 items passed, 2317 s
+   PASS  mutants      2 of 2 items passed, 2596 s
 
-lock, design, size, coverage, parasitics, corners, exceptions, constrained and sdc passed as well. DRC, LVS, mutants
-and the record had not ended, and the run was stopped. From its timing reports: setup +0.288 ns slow, +1.824 typical
+lock, design, size, coverage, parasitics, corners, exceptions, constrained and sdc passed as well. DRC and the
+record had not ended, and the run was stopped. From its timing reports: setup +0.288 ns slow, +1.824 typical
 and +2.546 fast, hold +0.005 ns fast (``ho_data[65]``), +0.034 typical and +0.053 slow. Static drop 0.48% on VDD
 (5.70 mV) and 0.47% on VSS.
 
@@ -298,10 +300,9 @@ Not done
 
 - The whole sign-off of the ECO database: the ECO stage had not ended. The port register skew of 0.668 ns was not
   traced or mended.
-- The gate-level bench runs, equivalence, the power and drop runs, DRC and LVS of the sign-off command, the views
-  (``make views views-check``), the floorplan and scan check and the scan shift simulation of the routed database,
-  the grid maps and the rail span solve were not run on this RTL's layout. Release 1.1's figures of them belong to the
-  earlier RTL.
+- DRC had not ended on the final database. The views (``make views views-check``), the floorplan and scan check and
+  the scan shift simulation of the routed database, the grid maps and the rail span solve were not run on this RTL's
+  layout. Release 1.1's figures of them belong to the earlier RTL.
 - The integration notes' figures of tap currents, clock arrivals, port slacks and wire lengths are release 1.1's.
 - The command path uses all 10 cycles of its bound. The review pointed out that the registered volume table controls
   could take their cycle back if the command slot's registers were on ``table_rst_n``. This was not tried.

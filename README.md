@@ -14,10 +14,10 @@ cycles (`runs/tenth_pass.rst`). Its RTL passes the bench, coverage, mutants, the
 protocol models. Its layout, the tenth pass, was built from a clean clone of `d625050` with `make signoff
 SIGNOFF_FLAGS=--record`: routed with 0 router markers, and on the flow's extraction +0.288 ns of setup at the slow
 corner and +0.005 ns of hold at the fast corner. A whole sign-off run of that final database before the ECO stage (`-D build=build/flow`, in an output
-folder of its own) had passed 22 checks when work stopped, among them slack, electrical, the gate-level bench (24 of
-24), power and IR drop (0.48%), and had failed two: antenna (1 net at a ratio of 210.4 against 200) and clocks (port
+folder of its own) had passed 24 checks when work stopped, among them slack, electrical, the gate-level bench (24 of
+24), power, IR drop (0.48%), LVS (13 of 13) and mutants, and had failed two: antenna (1 net at a ratio of 210.4 against 200) and clocks (port
 register skew 0.668 ns against 0.5 ns at the slow corner, and 2 clock pins at 500 ps against 150 ps at typical). Its
-DRC, LVS and mutant checks had not ended. The ECO stage, which splits the slow clock leaf and mends the antenna net,
+DRC had not ended. The ECO stage, which splits the slow clock leaf and mends the antenna net,
 was still routing, so the ECO database, the one that `make signoff` judges, has no sign-off run. The open items stand
 in `signoff/pending`. Release 1.2 is therefore not signed off yet.
 Release 1.1, the ninth pass (`runs/ninth_pass.rst`), is the signed-off layout of the RTL before the repairs. The
@@ -48,7 +48,7 @@ equivalent).
 Release 1.1 is the ninth pass, the layout of the RTL before the repairs, built and signed off at `78a0863`
 (`runs/ninth_pass.rst`). The release 1.2 build is the tenth pass at `d625050` (`runs/tenth_pass.rst`); its column
 gives what that build had reached when work stopped: the final database and a sign-off run of it before the ECO stage,
-with DRC, LVS and mutants not ended (`build/signoff/final_flow` in the release clone).
+with DRC not ended (`build/signoff/final_flow` in the release clone).
 
 | Target | Specification | Release 1.1 (ninth pass) | Release 1.2 build (tenth pass) | State of release 1.2 |
 |---|---|---|---|---|
@@ -62,7 +62,7 @@ with DRC, LVS and mutants not ended (`build/signoff/final_flow` in the release c
 | Memory BIST | all twelve SRAMs, shown by netlist simulation | passes on RTL, synthesized and routed netlist | passes on RTL and on the synthesized and final netlists (gate-level bench, 24 of 24) | met before the ECO stage |
 | Power, static IR drop | reported; 1.6% at peak power | 73.62 mW; 0.499% | power 4 of 4; 0.48% (VDD, 5.70 mV) and 0.47% (VSS) | met before the ECO stage |
 | Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | worst drop 0.62%; Metal1 rails 61.9% (VDD) and 56.5% (VSS), every other layer and via under 19% | not run | open |
-| Routing, antenna, DRC, LVS | clean | 0 router markers, antenna clean, DRC 0, LVS 13 of 13 | 0 router markers after 3 antenna rounds, routing 6 of 6; antenna 1 net at 210.4 (ECO stage mends it); DRC and LVS not ended | open |
+| Routing, antenna, DRC, LVS | clean | 0 router markers, antenna clean, DRC 0, LVS 13 of 13 | 0 router markers after 3 antenna rounds, routing 6 of 6; antenna 1 net at 210.4 (ECO stage mends it); LVS 13 of 13; DRC not ended | open |
 | Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 3 VDD spans over, worst 120.0%; 1 VSS span, 85.1% (`rail_span_bound`) | not run | open |
 
 The saturation window's link load is in `runs/saturation_load.rst` (release 1.1's bench): the target links carry a
@@ -85,7 +85,7 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
-| 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone at `d625050`, `make signoff SIGNOFF_FLAGS=--record` | not signed off: sign-off run of the final database before the ECO stage failed antenna and clocks, DRC, LVS and mutants not ended; ECO database not judged | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset` |
+| 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone at `d625050`, `make signoff SIGNOFF_FLAGS=--record` | not signed off: sign-off run of the final database before the ECO stage failed antenna and clocks, LVS and mutants passed, DRC not ended; ECO database not judged | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset` |
 | 1.1 | ninth pass (`runs/ninth_pass.rst`): clean clone, every stage and the whole sign-off at `78a0863` | SIGNOFF PASS (`--record`, 29 checks); `--release` SIGNOFF PASS (30 checks, the record included); own rail span solve open in `signoff/pending` | SRAM input slew closed in the global-route stage; setup closed by taking out rebuffer chains and buffering slow clock gate enables at global route; ECO buffers the loads of an output with no larger drive; TopMetal1 straps 2.5 um at 12.5 um for each rail, with a stack for each rail end under part of a strap; floorplan check reads Metal1 pin access correctly |
 | 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | SIGNOFF PASS, `--release` SIGNOFF PASS; Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
 | 1.0 | sixth pass (`runs/sixth_pass.rst`): clean clone, `make final` at `0f2f9b3`, sign-off at `5d17d4e` on `build/flow` | SIGNOFF OPEN (3 SRAM input slews at slow), `--release` not run | first release |
