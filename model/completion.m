@@ -216,6 +216,23 @@ end;
 
 -- environment events
 
+-- Read the completion table, with an undefined read where the same address is written
+procedure ReadCompletion(var read_entry: Entry; var collided: boolean; read_parent: ParentId; write: boolean;
+                         write_parent: ParentId; written: Entry; noise: 0..2);
+begin
+  if write & write_parent = read_parent then
+    collided := true;
+    switch noise
+    case 0: read_entry := completion[read_parent];
+    case 1: read_entry := written;
+    else Zero(read_entry);
+    endswitch;
+  else
+    collided := false;
+    read_entry := completion[read_parent];
+  endif;
+end;
+
 function EventCommand(event: EventIndex): CommandIndex;
 begin
   return (event - 1) / 8;
@@ -697,30 +714,10 @@ begin
 
   -- The macro returns no defined data when one address is read and written on one edge.
   if !hold & next_access.valid & next_access.kind != DATA then
-    if write & write_parent = read_parent then
-      next_access.collided := true;
-      switch noise
-      case 0: next_access.entry := completion[read_parent];
-      case 1: next_access.entry := entry;
-      else Zero(next_access.entry);
-      endswitch;
-    else
-      next_access.collided := false;
-      next_access.entry := completion[read_parent];
-    endif;
+    ReadCompletion(next_access.entry, next_access.collided, read_parent, write, write_parent, entry, noise);
   endif;
   if side_take then
-    if write & write_parent = read_parent then
-      next_side_access.collided := true;
-      switch noise
-      case 0: next_side_access.entry := completion[read_parent];
-      case 1: next_side_access.entry := entry;
-      else Zero(next_side_access.entry);
-      endswitch;
-    else
-      next_side_access.collided := false;
-      next_side_access.entry := completion[read_parent];
-    endif;
+    ReadCompletion(next_side_access.entry, next_side_access.collided, read_parent, write, write_parent, entry, noise);
   endif;
 
   -- live: read the live bit and the child entry
