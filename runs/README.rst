@@ -441,6 +441,14 @@ file give the cause and the fix for the runs that decided something.
      - 0 router markers after 3 antenna rounds
      - 2,807,175
      - :doc:`tenth_pass`
+   * - tenth pass, ECO stage (leaf split, 16 hold buffers, 1 antenna pin buffered)
+     - GDS (ECO)
+     - +0.288 (0)
+     - +0.127 / +0.031
+     -
+     - 0 router markers, 0 antenna nets
+     -
+     - :doc:`tenth_pass`
    * - tenth pass, sign-off run of the final database before the ECO stage (``d625050``, ``build/flow``), stopped with DRC not ended
      - sign-off, 24 checks pass, antenna and clocks fail
      - +0.288 (0)

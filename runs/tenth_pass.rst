@@ -233,7 +233,8 @@ the side slot of the completion loop.
      - +0.288, hold +0.005
    * - ECO stage
      - ``nothing to fix: final.odb copied unchanged``
-     - 3 clock pins over 0.16 ns on one leaf (split, 5 leaf buffers), 16 hold buffers, 1 antenna net; still routing when work stopped
+     - 3 clock pins over 0.16 ns on one leaf (split, 5 leaf buffers), 16 hold buffers, 1 antenna pin buffered after 2
+       routing rounds; +0.288, hold +0.031 on its extraction, 0 markers, 0 antenna nets
 
 The tree stage's worst path is the one that the eighth pass found, from ``to_ready`` to the write pointer of the
 target-out queue through a chain of 24 ``rebuffer`` cells. After the global-route stage's repair (-0.546 ns) its
@@ -253,8 +254,11 @@ split the leaf (5 leaf buffers), found 16 hold endpoints after the split and add
 Sign-off
 --------
 
-The ECO stage was still in its second routing round when work stopped, so ``make signoff`` never reached the whole
-sign-off run of the ECO database, and release 1.2 has no sign-off verdict. While the ECO stage ran, the whole
+The ECO stage ended late: after its third routing round it had 0 router markers and 0 nets over the antenna ratio
+(it buffered ``u_link_ti/g_entry[1].entry[179]_reg/SCD``), and on its own extraction +0.288 ns of setup at the slow
+corner and +0.031 ns of hold at the fast corner (+0.078 typical, +0.127 slow). ``make signoff`` then started the
+whole sign-off run of the ECO database, which was stopped after its first checks (lock, design, size, structure,
+placement, antenna and bench passed, antenna with 1 of 1 items), so release 1.2 has no sign-off verdict. While the ECO stage ran, the whole
 sign-off was run on the final database before the ECO stage, in an output folder of its own
 (``signoff run signoff/marquee_ios.toml -j 6 -D build=build/flow --out build/signoff/final_flow``). Its lines when
 work stopped:
@@ -298,7 +302,7 @@ margin.
 Not done
 --------
 
-- The whole sign-off of the ECO database: the ECO stage had not ended. The port register skew of 0.668 ns was not
+- The whole sign-off of the ECO database: it was started and stopped after its first checks. The port register skew of 0.668 ns was not
   traced or mended.
 - DRC had not ended on the final database. The views (``make views views-check``), the floorplan and scan check and
   the scan shift simulation of the routed database, the grid maps and the rail span solve were not run on this RTL's

@@ -17,8 +17,9 @@ corner and +0.005 ns of hold at the fast corner. A whole sign-off run of that fi
 folder of its own) had passed 24 checks when work stopped, among them slack, electrical, the gate-level bench (24 of
 24), power, IR drop (0.48%), LVS (13 of 13) and mutants, and had failed two: antenna (1 net at a ratio of 210.4 against 200) and clocks (port
 register skew 0.668 ns against 0.5 ns at the slow corner, and 2 clock pins at 500 ps against 150 ps at typical). Its
-DRC had not ended. The ECO stage, which splits the slow clock leaf and mends the antenna net,
-was still routing, so the ECO database, the one that `make signoff` judges, has no sign-off run. The open items stand
+DRC had not ended. The ECO stage split the slow clock leaf, buffered the antenna pin and
+ended with +0.288 ns of setup and +0.031 ns of hold on its own extraction, but the sign-off run of the ECO database,
+the one that `make signoff` judges, was stopped after its first checks (antenna passed there). The open items stand
 in `signoff/pending`. Release 1.2 is therefore not signed off yet.
 Release 1.1, the ninth pass (`runs/ninth_pass.rst`), is the signed-off layout of the RTL before the repairs. The
 picture shows the tenth pass's final database before the ECO stage (`make picture`, `flow/picture.py`).
@@ -54,8 +55,8 @@ with DRC not ended (`build/signoff/final_flow` in the release clone).
 |---|---|---|---|---|
 | Cells | about 31,000 planned, 62,000 locked ceiling | 41,946 logic cells, 59,425 placed | 44,786 logic cells (57,279 with ABC's buffers) after synthesis | within the ceiling at synthesis |
 | Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2, 55.1% utilization | same outline; 56% utilization at global route | met |
-| Setup, every corner, 8.51 ns | WNS at least 0 | +0.109 ns slow, +1.683 typical, +2.473 fast | +0.288 ns slow, +1.824 typical, +2.546 fast (sign-off run before the ECO stage) | met before the ECO stage; ECO database not judged |
-| Hold, every corner | WNS at least 0 | +0.033 ns fast, +0.094 typical, +0.195 slow | +0.005 ns fast, +0.034 typical, +0.053 slow (the same run) | met before the ECO stage; ECO database not judged |
+| Setup, every corner, 8.51 ns | WNS at least 0 | +0.109 ns slow, +1.683 typical, +2.473 fast | +0.288 ns slow, +1.824 typical, +2.546 fast (sign-off run before the ECO stage); +0.288 ns slow on the ECO stage's own extraction | met before the ECO stage; ECO database not judged by sign-off |
+| Hold, every corner | WNS at least 0 | +0.033 ns fast, +0.094 typical, +0.195 slow | +0.005 ns fast, +0.034 typical, +0.053 slow (the same run); +0.031 ns fast on the ECO stage's own extraction after 16 hold buffers | met before the ECO stage; ECO database not judged by sign-off |
 | Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 76.4 ps; 0.450 ns | 500.4 ps at 2 pins of one leaf; 0.668 ns, 126 of 887 `clk` port registers over (`ho_data` registers early) | open (`signoff/pending`) |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits | every pin within its limits (electrical 19 of 19) | met before the ECO stage |
 | Edges, halos, layers, taps, scan | as specified, 16 chains | 13 of 13 floorplan and scan checks; shift simulation 16 of 16 | placement 3 of 3 and grid 7 of 7 in the sign-off run; the project's floorplan and scan check and shift simulation not run on this layout | open |
