@@ -42,7 +42,7 @@ equivalent).
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only coverage,mutants` | met |
 | Coverage | 90% lines and branches | 98.6% lines, 97.2% branches | `--only coverage,mutants` | met |
 | Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` | met |
-| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model`, `make -C model mutant` | met |
+| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model`, `make -C model mutant` at `9f009fe` | met |
 
 ### Layout
 
