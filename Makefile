@@ -171,7 +171,8 @@ signoff: $(SIGNOFF_BUILD)/final.gds
 		--out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 eco: $(ECO_BUILD)/final.gds
-$(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/extract.tcl flow/common.tcl
+$(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/port_skew.tcl flow/clock_report.tcl flow/extract.tcl \
+		flow/common.tcl
 	@mkdir -p $(ECO_BUILD)/logs
 	ln -sf $(BUILD)/synth.v $(ECO_BUILD)/synth.v
 	if [ -z "$(ECO_SPEF_DIR)" ]; then \

@@ -1,6 +1,7 @@
 # Timing, electrical and clock-slew ECO on the routed design
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/port_skew.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_FROM)
 set block [ord::get_db_block]
@@ -38,6 +39,14 @@ set slow_clocks [llength [slow_clock_pins 0.16]]
 if {$slow_clocks} {
     lappend reasons "$slow_clocks clock pins over 0.16 ns"
 }
+set port_skew_file $reports/eco_port_skew.txt
+set handle [open $port_skew_file w]
+puts $handle "before the ECO, on [file tail $::env(ECO_FROM)]"
+close $handle
+set skewed [report_port_offsets 0.5 $port_skew_file]
+if {[llength $skewed]} {
+    lappend reasons "port registers over 0.5 ns from the mean in [join $skewed {, }]"
+}
 set marker_report [file join [file dirname $::env(ECO_FROM)] reports route_drc.rpt]
 set markers [marker_count $marker_report]
 if {$markers} {
@@ -69,10 +78,15 @@ proc snapshot {} {
 remove_fillers
 set before [snapshot]
 
+# Delay the clock gates of each link whose port registers come early (flow/port_skew.tcl). The resizer
+# legalizes each new buffer through the detailed placer, whose grid a first detailed_placement sets up.
+global_route -start_incremental
+detailed_placement
+set port_skew_buffers [delay_early_links 0.05 8]
+
 # Clock leaves whose far sinks see a slow edge (sign-off holds clock pins to 150 ps at the typical
 # corner). The slow corner's slew is compared with 0.16 ns: on these wires it reads 1.17 times the typical
 # corner's (452 against 386 ps on the third pass's worst pin), so 0.16 ns slow is about 137 ps typical.
-global_route -start_incremental
 split_slow_clock_leaves 0.16 eco_leaf
 
 # Size up the driver of every pin over its slew or capacitance limit. The resizer's repair_design is
@@ -133,6 +147,7 @@ set handle [open $reports/eco_cells.txt w]
 puts $handle "cells resized $resized"
 puts $handle "cells added [llength $added]"
 puts $handle "hold cells added $hold_added"
+puts $handle "port skew buffers added $port_skew_buffers"
 close $handle
 puts [exec cat $reports/eco_cells.txt]
 # Hold every unchanged cell, and let new and resized cells find a legal place with a site to spare on
@@ -301,3 +316,8 @@ write_def $results/final.def
 # Time the result on fresh parasitics
 extract_both_corners $results/eco.spef
 report_timing_summary eco
+set handle [open $port_skew_file a]
+puts $handle "after the ECO, on its extraction"
+close $handle
+report_port_offsets 0.5 $port_skew_file
+puts [exec cat $port_skew_file]

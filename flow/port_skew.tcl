@@ -1,0 +1,120 @@
+# Port register skew on the routed design
+#
+# Sign-off holds every register on a port path to 0.5 ns of the core clock's mean register arrival, at
+# each corner. The tree builder balances each clock gate's subtree against the rest only coarsely. On the
+# tenth pass the ho_ port gate and the ho_ entry gate, both fed from one leaf net of the ungated tree,
+# clocked their registers 0.030 to 0.668 ns and -0.559 to +0.072 ns from the mean (slow corner, routed),
+# while the other links' port gates clocked theirs within -0.247 and +0.474 ns.
+#
+# The step below delays every clock gate of a link together, by buffers in series ahead of the gates'
+# clock pins, so that the paths between the link's entries and its port registers keep their timing.
+# Only delay can be added: a link whose port registers come late is reported, not moved.
+
+# Clock pins of the registers below a clock gate, through the buffers of its subtree
+proc gate_register_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set sink [$iterm getInst]
+                if {[string match sg13g2_buf* [[$sink getMaster] getName]]} {
+                    lappend next [[$sink findITerm X] getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pins [get_pins [string map {\\ ""} [$sink getName]]/CLK]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
+# Earliest and latest arrival of each link's port registers against the registers' mean, at one corner.
+# A link's port registers are those below its port gate.
+proc port_gate_offsets {corner} {
+    sta::worst_slack_cmd max
+    set mean [dict get [mean_register_latency] $corner]
+    set offsets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(u_link_[a-z]+)/u_port_gate/} [string map {\\ ""} [$inst getName]] -> link]} {
+            continue
+        }
+        set values {}
+        foreach pin [gate_register_pins $inst] {
+            set latency [pin_latency $pin]
+            if {![dict exists $latency $corner]} {
+                utl::error FLW 50 "no $corner clock arrival at [get_full_name $pin]"
+            }
+            lappend values [expr {[dict get $latency $corner] - $mean}]
+        }
+        if {![llength $values]} {
+            utl::error FLW 51 "no register below the port gate of $link"
+        }
+        dict set offsets $link [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    if {![dict size $offsets]} {
+        utl::error FLW 52 "no port gate found"
+    }
+    return $offsets
+}
+
+# Write each link's range at every corner, and return the links whose range leaves the window
+proc report_port_offsets {window file} {
+    set handle [open $file a]
+    set outside {}
+    foreach corner [timing_corners] {
+        dict for {link range} [port_gate_offsets $corner] {
+            lassign $range early late
+            set flag ""
+            if {$early < -$window || $late > $window} {
+                dict set outside $link 1
+                set flag "  outside +/-$window"
+            }
+            puts $handle [format "%-10s %-5s port registers from mean %+.3f to %+.3f ns%s" $link $corner $early $late $flag]
+        }
+    }
+    close $handle
+    return [dict keys $outside]
+}
+
+# Delay the clock gates of each link whose port registers' range is centred more than 'centre' ns before
+# the mean at the slow corner, one buffer at a time, until the centre is within it. The slow corner sets
+# the delay, since its offsets are the largest; the other corners are reported after.
+proc delay_early_links {centre limit} {
+    set buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0]
+    set block [ord::get_db_block]
+    set added 0
+    dict for {link range} [port_gate_offsets slow] {
+        for {set step 1} {$step <= $limit} {incr step} {
+            lassign $range early late
+            set middle [expr {($early + $late) / 2.0}]
+            if {$middle >= -$centre} {
+                break
+            }
+
+            # Clock pins of the link's gates, by the net that feeds them
+            set feeds {}
+            foreach inst [$block getInsts] {
+                set name [string map {\\ ""} [$inst getName]]
+                if {[string match ${link}/* $name] && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+                    set pin [get_pins $name/CLK]
+                    dict lappend feeds [get_full_name [get_nets -of_objects $pin]] $pin
+                }
+            }
+            dict for {net pins} $feeds {
+                set buffer port_skew_[incr added]
+                insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [pin_xy [lindex $pins 0]] \
+                    -buffer_name $buffer -net_name ${buffer}_net
+            }
+            set range [dict get [port_gate_offsets slow] $link]
+            puts [format "%s: centre %+.3f ns, buffer %d ahead of %d gates, now %+.3f to %+.3f ns" $link $middle $step \
+                [llength [concat {*}[dict values $feeds]]] {*}$range]
+        }
+    }
+    return $added
+}
