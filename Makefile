@@ -160,11 +160,28 @@ $(BUILD)/%.gds: $(BUILD)/%.odb flow/stream.py
 ECO_BUILD ?= $(BUILD)/eco
 ECO_SPEF_DIR ?=
 
-# Whole sign-off, both modes and every corner, on the final database and GDS of the ECO build unless
+# Hold patch on the ECO build's routed database, as a build of its own (HOLD_BUILD): a delay cell ahead of each
+# endpoint under 0.02 ns of hold on the ECO build's extraction, or the database copied unchanged
+HOLD_BUILD ?= $(ECO_BUILD)/hold
+.PHONY: hold
+hold: $(HOLD_BUILD)/final.gds
+$(HOLD_BUILD)/final.odb: $(ECO_BUILD)/final.odb flow/eco_hold.tcl flow/port_skew.tcl flow/clock_report.tcl flow/common.tcl
+	@mkdir -p $(HOLD_BUILD)/logs
+	ln -sf $(BUILD)/synth.v $(HOLD_BUILD)/synth.v
+	cd $(DESIGN_ROOT) && HOLD_FROM=$(ECO_BUILD)/final.odb HOLD_SPEF_DIR=$(ECO_BUILD) RESULTS=$(HOLD_BUILD) \
+		REPORTS=$(HOLD_BUILD)/reports $(OPENROAD) -log $(HOLD_BUILD)/logs/hold.log $(FLOW_DIR)/eco_hold.tcl \
+		> $(HOLD_BUILD)/logs/hold.out 2> $(HOLD_BUILD)/logs/hold.err \
+		|| { tail -n 20 $(HOLD_BUILD)/logs/hold.log; tail -n 5 $(HOLD_BUILD)/logs/hold.out; cat $(HOLD_BUILD)/logs/hold.err; exit 1; }
+$(HOLD_BUILD)/final.gds: $(HOLD_BUILD)/final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(HOLD_BUILD)/final.def $@ $(TOP) > $(HOLD_BUILD)/logs/final_stream.log \
+		|| { tail -n 20 $(HOLD_BUILD)/logs/final_stream.log; exit 1; }
+	@tail -n 1 $(HOLD_BUILD)/logs/final_stream.log
+
+# Whole sign-off, both modes and every corner, on the final database and GDS of the hold patch build unless
 # SIGNOFF_BUILD names another
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
-SIGNOFF_BUILD ?= $(ECO_BUILD)
+SIGNOFF_BUILD ?= $(HOLD_BUILD)
 SIGNOFF_FLAGS ?=
 signoff: $(SIGNOFF_BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_BUILD)) \

@@ -114,9 +114,9 @@ puts "pins over their slew or capacitance limit after the load buffers: [llength
 # Repair setup and hold, holding every other cell where it is. Setup is repaired by sizing and pin
 # swaps unless ECO_SETUP_MOVES names more moves: on the third pass, sizing alone took setup from
 # -1.307 to +0.047 ns on sign-off's parasitics, while the 357 cells that buffering, a hold margin of
-# 0.1 ns and the leaf split added left 42 router markers. Hold keeps 0.06 ns in hand: with 0.03, the tenth pass's
-# u_link_ho entries, whose clock the port skew buffers had delayed, read 0.03 ns or more here and -0.003 ns at the
-# fast corner on the extraction after routing.
+# 0.1 ns and the leaf split added left 42 router markers. Hold keeps 0.03 ns in hand. With 0.06 on the tenth pass
+# (15 hold cells) setup at the slow corner read -0.383 ns after routing; the hold patch stage (flow/eco_hold.tcl)
+# mends what is left on the routed result instead.
 set setup_moves [expr {[info exists ::env(ECO_SETUP_MOVES)] ? $::env(ECO_SETUP_MOVES) : "sizeup,swap"}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence $setup_moves
 
@@ -127,7 +127,7 @@ if {[sta::worst_slack -max] < 0} {
 }
 set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */sg13g2_dlygate4sd3_1}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.06
+repair_timing -hold -hold_margin 0.03
 set_dont_use $delay_cells
 
 # Count what the repairs added

@@ -3,8 +3,8 @@
 .PHONY: views views-check views-check-cases
 
 VIEWS ?= $(CURDIR)/build/views
-# Views of the ECO build, the database that sign-off reads, unless VIEW_BUILD names another
-VIEW_BUILD ?= $(BUILD)/eco
+# Views of the hold patch build, the database that sign-off reads, unless VIEW_BUILD names another
+VIEW_BUILD ?= $(BUILD)/eco/hold
 VIEW_ODB = $(VIEW_BUILD)/final.odb
 VIEW_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export VIEWS VIEW_ODB VIEW_RCX_RULES

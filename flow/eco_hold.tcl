@@ -1,0 +1,127 @@
+# Hold patch on the ECO build's routed database
+#
+# The ECO stage repairs hold before its new cells and nets are routed, so an endpoint that it leaves with a
+# few picoseconds can read below zero on the extraction after routing. On the tenth pass two u_link_ho
+# entries, whose clock the port skew buffers had delayed, read -0.003 ns at the fast corner; a larger hold
+# margin in the ECO stage (0.06 ns, 15 hold cells) took setup at the slow corner to -0.383 ns instead.
+# This stage times the ECO build on its own extraction, puts one delay cell ahead of each endpoint whose
+# hold slack is under HOLD_BAR at any corner, and routes only the nets that those cells touch.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/port_skew.tcl
+set ::clock_tree_built 1
+load_stage $::env(HOLD_FROM)
+set block [ord::get_db_block]
+
+set spef_dir $::env(HOLD_SPEF_DIR)
+foreach corner [timing_corners] {
+    set found [glob -nocomplain -directory $spef_dir *_${corner}.spef]
+    if {[llength $found] != 1} {
+        utl::error FLW 53 "no single $corner SPEF in $spef_dir"
+    }
+    puts "timing the $corner corner on [lindex $found 0]"
+    read_spef -corner $corner [lindex $found 0]
+}
+load_constraints
+report_timing_summary hold_before
+
+# Endpoints under the bar at any corner, register data pins only
+set bar 0.02
+set ends {}
+foreach corner [timing_corners] {
+    foreach path_end [find_timing_paths -corner $corner -path_delay min -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $bar] {
+        set pin [get_property $path_end endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $path_end slack]
+        puts [format "%-5s %-50s hold %+.4f ns" $corner $name $slack]
+        dict set ends $name $pin
+    }
+}
+if {![dict size $ends]} {
+    file copy -force $::env(HOLD_FROM) $results/final.odb
+    file copy -force [file rootname $::env(HOLD_FROM)].def $results/final.def
+    set handle [open $reports/hold_cells.txt w]
+    puts $handle "nothing to fix: final.odb and final.def copied unchanged"
+    close $handle
+    puts "nothing to fix: [file tail $::env(HOLD_FROM)] copied unchanged"
+    exit
+}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+global_route -start_incremental
+# The resizer legalizes each new cell through the detailed placer, whose grid a first detailed_placement sets up
+detailed_placement
+set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
+set count 0
+dict for {name pin} $ends {
+    if {[get_property $pin direction] ne "input"} {
+        utl::error FLW 54 "hold endpoint $name is not an input pin"
+    }
+    set cell hold_patch_[incr count]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [pin_xy $pin] \
+        -buffer_name $cell -net_name ${cell}_net
+}
+foreach corner [timing_corners] {
+    puts [format "after %d delay cells, before routing: %-5s setup %+.3f ns, hold %+.3f ns" $count $corner \
+        [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+
+# Legalize the new cells alone, then route every net on them again
+set new {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend new $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set touched {}
+foreach inst $new {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+puts "delay cells added: [llength $new], nets to route again: [dict size $touched]"
+global_route -end_incremental
+detailed_route -output_drc $reports/hold_drc.rpt -verbose 1 -droute_end_iter 10
+set markers [marker_count $reports/hold_drc.rpt]
+set antennas [check_antennas -report_file $reports/hold_antenna.txt]
+puts "hold patch routing: markers $markers, antenna nets $antennas"
+if {$markers || $antennas} {
+    utl::error FLW 55 "hold patch left $markers router markers and $antennas antenna nets"
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $results/final.odb
+write_def $results/final.def
+set handle [open $reports/hold_cells.txt w]
+puts $handle "delay cells added $count at endpoints under $bar ns of hold"
+close $handle
+
+# Time the result on fresh parasitics
+extract_both_corners $results/hold.spef
+report_timing_summary hold
+set handle [open $reports/hold_port_skew.txt w]
+puts $handle "after the hold patch, on its extraction"
+close $handle
+report_port_offsets 0.5 $reports/hold_port_skew.txt
+puts [exec cat $reports/hold_port_skew.txt]
