@@ -457,3 +457,35 @@ file give the cause and the fix for the runs that decided something.
      - 0 router markers; LVS 13 of 13; DRC not ended
      - 2,807,175
      - :doc:`tenth_pass`
+   * - tenth pass, ECO stage with the port skew step (``3f6664f``, 3 port skew buffers, leaf split, 4 hold cells)
+     - GDS (ECO)
+     - +0.287 (0)
+     - +0.116 / -0.003
+     -
+     - 0 router markers, 0 antenna nets; sign-off run of it: 26 checks pass, DRC 3 of 3, hold fails by 0.0033 ns
+     -
+     - :doc:`tenth_pass`
+   * - tenth pass, ECO stage with a hold margin of 0.06 ns (``83a5e53``, 15 hold cells), kept aside
+     - GDS (ECO)
+     - -0.383 (-0.383)
+     - +0.176 / +0.025
+     -
+     - 0 router markers, 0 antenna nets
+     -
+     - :doc:`tenth_pass`
+   * - tenth pass, hold patch on the first (``1818d8a``, 8 delay cells)
+     - GDS (hold patch)
+     - +0.287 (0)
+     - +0.116 / +0.026
+     -
+     - 0 router markers, 0 antenna nets; floorplan and scan check 13 of 13, scan shift 16 of 16
+     -
+     - :doc:`tenth_pass`
+   * - tenth pass rebuilt, every stage from a clean clone at ``d7cb2f2`` (8 threads), hold patch database
+     - sign-off, SIGNOFF PASS, 29 checks pass
+     - +0.287 (0)
+     - +0.116 / +0.026
+     - 0
+     - DRC 3 of 3, LVS 13 of 13, 0 router markers; own grid maps and rail span solve fail on Metal1
+     -
+     - :doc:`tenth_pass`

@@ -299,14 +299,180 @@ port registers, are clocked about 0.67 ns before the mean at the slow corner, an
 skew. The cause in the clock tree was not traced. The fast-corner hold of +0.005 ns, on ``ho_data[65]``, leaves no
 margin.
 
+Port register skew, second ECO and hold patch
+---------------------------------------------
+
+Trace. The tree of ``clk`` was read on the tenth pass's final database with its extraction
+(``report_checks -format full_clock_expanded``, and a walk from each clock gate's output to its registers). The
+port registers of each link hang below that link's port gate, and their range against the registers' mean at the
+slow corner was: ``u_link_hi`` -0.180 to +0.159 ns, ``u_link_ho`` -0.668 to -0.030, ``u_link_ti`` +0.020 to +0.059,
+``u_link_to`` -0.247 to +0.475. Both clock gates of ``u_link_ho`` (the port gate and the entry gate) take their clock
+from one leaf net of the ungated tree, ``clknet_leaf_0_clk``, fed at the tree's third level over a wire of about
+1 mm, with none of the delay buffers that the tree builder put ahead of the other links' gates: their clock pins
+read 2.293 ns against 3.143 to 3.200 ns at the other links' port gates. The tree builder balances a gated subtree
+against the rest only coarsely, and the ninth pass happened to land within the limit (0.450 ns). The late end of
+``u_link_to`` (``to_data[2]`` to ``to_data[12]``, +0.475 ns) is a leaf whose feed from
+``clknet_4_13_0_u_link_to/port_clk`` is a routed net of 0.40 pF and 1,658 ohm in the extraction, for pins about
+500 um from their driver.
+
+Repair. The ECO stage now delays all clock gates of a link together, by ``buf_4`` cells in series ahead of their
+clock pins, one at a time, until the link's port registers are centred within 0.05 ns of the mean at the slow corner
+(``flow/port_skew.tcl``, ``3f6664f``). Delaying both gates of ``u_link_ho`` keeps the paths from its entries to its
+port registers as they were. Nothing is done for a late link, since only delay can be added. A run of the step alone
+on the final database gave three buffers and ``u_link_ho`` -0.344 to +0.294 ns, with setup unchanged (+0.288 ns).
+
+ECO runs, each from the tenth pass's final database (``d625050``) on the extraction that the first ECO stage made of
+it, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells added
+     - setup slow, ns
+     - hold fast, ns
+     - port registers, slow
+     - outcome
+   * - ECO at ``3f6664f`` (hold margin 0.03 ns), ``build/flow/eco``
+     - 3 port skew buffers, 5 leaf buffers, 4 hold cells
+     - +0.287
+     - -0.003 (2 ``u_link_ho`` entries)
+     - ``u_link_ho`` -0.288 to +0.350, ``u_link_to`` -0.266 to +0.456
+     - 0 markers, 0 antenna nets after 3 routing rounds
+   * - ECO at ``83a5e53`` (hold margin 0.06 ns), kept aside
+     - 3 port skew buffers, 5 leaf buffers, 15 hold cells
+     - -0.383
+     - +0.025
+     - the same
+     - not used: setup lost on the path from ``u_completion_merge/host_valid_reg`` to the enable of
+       ``u_link_ho/g_entry[0].u_entry_gate``
+   * - hold patch at ``1818d8a`` on the first, ``build/flow/eco/hold``
+     - 8 delay cells (``dlygate4sd1_1``) at the endpoints under 0.02 ns at any corner
+     - +0.287
+     - +0.026
+     - as the first
+     - 0 markers, 0 antenna nets; typical +1.812 setup, +0.099 hold; slow hold +0.116
+
+The cause of the second run's setup loss was not traced; the margin went back to 0.03 ns and the hold patch stage
+(``flow/eco_hold.tcl``, ``make hold``) mends what is left on the routed ECO database, with only the nets of its
+new cells routed again. Its endpoints were seven ``u_link_ho`` entries (fast corner, -0.0033 to +0.0194 ns) and
+``ho_data[76]_reg/SCD`` (+0.0094 ns).
+
+The whole sign-off was run on the first ECO database (``signoff run signoff/marquee_ios.toml -j 6 -D
+build=build/flow/eco_port --out build/signoff/eco_port``, the folder's name then). It ended SIGNOFF FAIL with 26
+checks passed. Clocks passed their items, antenna passed, DRC passed (3 of 3, 5,288 s), LVS 13 of 13, gate-level
+bench 24 of 24, IR, power, mutants. It failed slack (hold -0.003304 ns at the fast corner,
+``u_completion_merge/out_pass_fields[114]_reg/Q`` to ``u_link_ho/g_entry[0].entry[58]_reg/D``, 2 endpoints), the
+record (the release 1.1 figures), and antenna and clocks only because the pending rows of their earlier misses
+had nothing left under them. Those rows were removed (``d7cb2f2``).
+
+Sign-off of the hold patch database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first whole sign-off run of the hold patch database, in the release clone at ``d7cb2f2`` with the databases
+held as built (``make -o``), was cut off by a stop of the machine before its DRC and record had ended, and its build
+folder was lost with the machine. Its figures are not used here.
+
+The release was then built again from a clean clone at ``d7cb2f2``, every stage: ``make final eco hold`` with 8
+threads (the Makefile's default), then ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``. The flow stages' inputs at
+``d7cb2f2`` are those of ``d625050`` but for the declaration order in ``rtl/link_out.v``, and the synthesis netlist
+is byte for byte that of ``d625050`` (``cmp`` of ``build/flow/synth.v`` from both commits). Every stage gave the figures
+of the first build: global route +0.051 ns before and -0.154 ns after the antenna rounds (256 and 17 diodes), final
++0.288 ns setup (slow) and +0.005 ns hold (fast) with 0 markers, the ECO stage 3 port skew buffers (``u_link_ho``
+-0.344 to +0.294 ns before routing), 5 leaf buffers, 4 hold cells, 1 antenna pin buffered, 0 markers and 0 antenna
+nets after 3 routing rounds, +0.287 ns setup and -0.003 ns hold on its extraction, and the hold patch 8 delay cells,
+16 nets routed again, 0 markers, 0 antenna nets, +0.287 ns setup and +0.026 ns hold. The ECO stage extracted the
+final database itself here, where the first build's ECO runs read the first ECO stage's extraction of it. Detailed
+routing took 29.5 minutes on this machine (``route_detailed.log``). Lines of the sign-off run:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  placement    3 of 3 items passed, 35 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  antenna      1 of 1 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 121 s
+   PASS  crossings    6 of 6 items passed, 122 s
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  parasitics   3 of 3 items passed, 134 s
+   PASS  electrical   19 of 19 items passed, 136 s
+   PASS  slack        39 of 39 items passed, 138 s
+   PASS  corners      12 of 12 items passed, 139 s
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  macros       19 of 19 items passed, 258 s
+   PASS  gatesim      24 of 24 items passed, 278 s
+   PASS  power        4 of 4 items passed, 311 s
+   PASS  constrained  19 of 19 items passed, 342 s
+   PASS  exceptions   3 of 3 items passed, 342 s
+   PASS  clocks       16 of 16 items passed, 342 s
+   PASS  sdc          21 of 21 items passed, 343 s
+   PASS  mutants      2 of 2 items passed, 487 s
+   PASS  ir           2 of 2 items passed, 592 s
+   PASS  routing      6 of 6 items passed, 604 s
+   PASS  rtl          6 of 6 items passed, 924 s
+   PASS  lvs          13 of 13 items passed, 980 s
+   PASS  drc          3 of 3 items passed, 2165 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS marquee_ios: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The hold patch database is signed off: SIGNOFF PASS with 29 checks passed and frozen, rebuilt, levels, faults and the
+record not applicable (``--record`` wrote ``runs/signoff.csv`` and compared nothing). From its report
+(``runs/signoff_pass10_hold_excerpt.txt``): setup +0.287 ns at the slow corner (``u_write_steering/stage1_parent[0]_reg``
+to the enable of ``u_write_steering/u_slot0_gate``), +1.812 typical and +2.538 fast; hold +0.026 ns at the fast
+corner (``u_completion_merge/out_parameter[17]_reg`` to ``u_link_ho/g_entry[0].entry[177]_reg``), +0.099 typical and
++0.116 slow; port register skew on ``clk`` 0.456 ns at the slow corner against 0.5 (``to_data[10]_reg``, the late
+leaf of ``u_link_to``), 0.362 typical and 0.292 fast; clock pin slew 112.3 ps at typical; DRC 3 of 3 (862 rules,
+2,165 s; density not checked), LVS 13 of 13, antenna 0 nets; static drop 0.475% (VDD) and 0.466% (VSS); power 72.04
+mW on ``test=workload``. The run took about 37 minutes at ``-j 12``.
+
+Own checks on the hold patch database of the rebuild, each with exit status 0:
+
+- The floorplan and scan check (``START_ODB`` the scan database, ``PLACED_ODB`` the hold patch database) reads 13
+  passed, 0 failed, 0 open.
+- The scan shift simulation of its netlist (``scripts/write_netlist.tcl`` into ``build/scan_sim/hold.v``, then
+  ``make scan-sim SCAN_NETLIST=build/scan_sim/hold.v``) passes 16 of 16 chains, and ``make scan-sim-cases`` on the same
+  netlist ends with its bad case failing as it should (a cut scan input at position 200 of chain 7: 355 wrong bits,
+  15 chains passed, 1 failed).
+- ``make views views-check`` (``THREADS=2``) writes the 12 views from the hold patch database and reads them back:
+  27 passed, 0 failed. At the slow corner the port budgets leave 1.982 ns on ``ho_ready``, 2.039 ns on
+  ``ho_data[155]``, 1.570 ns on ``to_ready`` and 0.686 ns on ``to_data[12]`` (target out, 3.264 ns in the block
+  against 4.30). ``make views-check-cases`` fails both damaged view sets at the lines that they name.
+
+One own check fails on this layout, and the rail span solve stays open:
+
+- ``make grid-maps GRID_ODB=build/flow/eco/hold/final.odb`` on the sign-off run's ir results (exit status 2): drop
+  0.59% (VDD) and 0.58% (VSS) at 1.25 times, against 2%, and every layer but Metal1 at most 18.3% of the 125 C limit,
+  but Metal1 at 71.8% on VDD (6 segments over 70%, worst at 784.2, 1719.9 um) and 86.8% on VSS (5 over, worst at
+  570.3, 1852.2 um). The ninth pass read 61.9% and 56.5%. Within 12 um of the VSS worst point lie three
+  ``sg13g2_buf_16``, ``clkbuf_4_6_0`` and ``clkbuf_4_7_0`` of ``u_splitter/entry[2].entry_clk`` and the repair buffer
+  ``place27293``, on the two rows that share the rail at y 1852.2, and 40 um east on the same rail
+  ``delaybuf_61_clk`` and ``delaybuf_62_clk`` stand one above the other. That large buffers on rows that share a
+  rail cause the miss is drawn from this listing only. The worst VSS segment, 570.20 to 570.98 um, carries 76.3 uA at
+  1.0 times in ``ir/VSS.current.csv`` while the segments beside it carry under 1 uA: it holds one cell terminal's
+  whole current, since the ir solve draws each cell's current at one terminal point, so how far the rail itself is
+  over was not settled. The miss was not mended, since keeping them apart takes the clock
+  tree stage and a new layout. ``make grid-maps-cases`` fails both bad inputs as it should.
+- ``make rail-bound`` on the same run (exit status 2): VDD 5 spans over 70% of the 125 C limit, worst 92.2% at 916.54
+  to 928.87 um, y 1349.46; VSS 4 spans, worst 83.2% at 610.30 to 622.14 um on the rail at y 1852.20. The ninth pass
+  read 120.0% and 85.1%. ``make rail-bound-cases`` fails its bad input as it should.
+
+Both stand in ``signoff/pending``.
+
 Not done
 --------
 
-- The whole sign-off of the ECO database: it was started and stopped after its first checks. The port register skew of 0.668 ns was not
-  traced or mended.
-- DRC had not ended on the final database. The views (``make views views-check``), the floorplan and scan check and
-  the scan shift simulation of the routed database, the grid maps and the rail span solve were not run on this RTL's
-  layout. Release 1.1's figures of them belong to the earlier RTL.
+- ``u_link_to`` keeps a late leaf (+0.456 ns at the slow corner against the limit of 0.5 ns); the port skew step
+  adds delay only.
+- Metal1 at 1.25 times fails the grid maps (86.8% on VSS) and the rail span solve (92.2% on VDD); see above.
+- ``signoff run --release`` was not run.
 - The integration notes' figures of tap currents, clock arrivals, port slacks and wire lengths are release 1.1's.
 - The command path uses all 10 cycles of its bound. The review pointed out that the registered volume table controls
   could take their cycle back if the command slot's registers were on ``table_rst_n``. This was not tried.
