@@ -10,8 +10,9 @@ specified in :doc:`interface`. This page gives what you need to place it, connec
 The figures below come from the release build of release 1.1, the ninth pass of ``runs/ninth_pass.rst``: its
 ECO database (``build/flow/eco``) and the whole sign-off run on it (``build/signoff/marquee_ios``), both made at
 ``78a0863``. A figure from an earlier pass names its run. Release 1.2 changes the RTL behind the same ports, pins,
-outline and grid scripts, and its layout has not been measured for these figures yet, so the timing, current and wire
-figures below are release 1.1's.
+outline and grid scripts. Its layout (the tenth pass, ``runs/tenth_pass.rst``, rebuilt and signed off at ``d7cb2f2``)
+was measured for the port budgets, the static drop and the grid maps, which are given below where they differ; the
+tap currents, clock arrivals and wire figures below were not measured again and are release 1.1's.
 
 Outline and placement
 ---------------------
@@ -193,7 +194,8 @@ Static current scales linearly with power, so the table gives 1.25 times those c
 
 The block's own static drop at 1.25 times peak power is 7.49 mV on VDD and 7.27 mV on VSS (0.62% and 0.61% of
 1.2 V, ``runs/grid_maps_pass9.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
-adds to it, so budget your share of the drop on top of the block's 2%.
+adds to it, so budget your share of the drop on top of the block's 2%. Release 1.2's layout reads 7.13 mV on VDD
+and 7.00 mV on VSS (0.59% and 0.58%, ``runs/grid_maps_pass10.txt``).
 
 Timing model
 ------------
@@ -267,7 +269,9 @@ within these, or the budgets no longer hold.
 
 Every port path meets its budget in the release build's sign-off run. Read back from the timing models, the
 tightest are ``to_ready`` (+1.273 ns at the slow corner) and ``target out`` (``to_data[1]``, +1.288 ns), see
-``runs/views.rst``.
+``runs/views.rst``. In release 1.2's views (``make views views-check`` on the hold patch database, 27 passed) they are
+``to_ready`` +1.570 ns and ``target out`` +0.686 ns (``to_data[12]``, 3.264 ns in the block against 4.30) at the slow
+corner.
 
 Clocks and resets
 -----------------
@@ -490,19 +494,29 @@ What is not signed off
 
 Release 1.1 passes the whole sign-off run (SIGNOFF PASS, setup +0.109 ns at the slow corner, hold +0.033 ns at the
 fast corner), and the grid maps put every strap, rail segment and via under 70% of its 125 C limit at 1.25 times peak
-power. One check of the project's own fails and stands in ``signoff/pending``:
+power. Release 1.2 passes the whole sign-off run too (SIGNOFF PASS, setup +0.287 ns at the slow corner, hold
++0.026 ns at the fast corner, ``runs/tenth_pass.rst``), but its grid maps put Metal1 rail segments over 70% of their
+125 C limit at 1.25 times peak power. The project's own checks that fail stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Ninth pass
+     - Ninth pass (release 1.1)
+     - Tenth pass (release 1.2)
      - Cause
+   * - Metal1 rail segments at 125 C, grid maps
+     - 61.9% (VDD) and 56.5% (VSS), passed (``runs/grid_maps_pass9.txt``)
+     - 71.8% (VDD, 6 segments over 70%) and 86.8% (VSS, 5 over) (``runs/grid_maps_pass10.txt``)
+     - by reasoning from the cells near the worst points only: ``sg13g2_buf_16`` clock and repair buffers on the two
+       rows that share a rail; the worst segment holds one cell terminal's whole current, and the solve draws each
+       cell at one point
    * - Metal1 rail spans at 125 C, own solve
      - 3 VDD spans over 70% of the 125 C limit at 1.25 times peak power, worst 120.0%; 1 VSS span, 85.1%
        (``runs/rail_bound_pass9.txt``)
+     - 5 VDD spans over, worst 92.2%; 4 VSS spans, worst 83.2% (``runs/rail_bound_pass10.txt``)
      - by reasoning, not shown by a better solve: the solve reads each stack's voltage at the nearest cell terminal,
        which at a span without cells lies in another span, and draws each cell at one point, while a cell's supply
-       pin spans its width; the grid maps of the same run read 61.9% (VDD) and 56.5% (VSS) on the rails
+       pin spans its width; large clock buffers on one rail
 
 One more point is open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps).

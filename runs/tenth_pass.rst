@@ -448,7 +448,8 @@ Own checks on the hold patch database of the rebuild, each with exit status 0:
 
 One own check fails on this layout, and the rail span solve stays open:
 
-- ``make grid-maps GRID_ODB=build/flow/eco/hold/final.odb`` on the sign-off run's ir results (exit status 2): drop
+- ``make grid-maps GRID_ODB=build/flow/eco/hold/final.odb`` on the sign-off run's ir results (exit status 2,
+  ``runs/grid_maps_pass10.txt``): drop
   0.59% (VDD) and 0.58% (VSS) at 1.25 times, against 2%, and every layer but Metal1 at most 18.3% of the 125 C limit,
   but Metal1 at 71.8% on VDD (6 segments over 70%, worst at 784.2, 1719.9 um) and 86.8% on VSS (5 over, worst at
   570.3, 1852.2 um). The ninth pass read 61.9% and 56.5%. Within 12 um of the VSS worst point lie three
@@ -460,7 +461,7 @@ One own check fails on this layout, and the rail span solve stays open:
   whole current, since the ir solve draws each cell's current at one terminal point, so how far the rail itself is
   over was not settled. The miss was not mended, since keeping them apart takes the clock
   tree stage and a new layout. ``make grid-maps-cases`` fails both bad inputs as it should.
-- ``make rail-bound`` on the same run (exit status 2): VDD 5 spans over 70% of the 125 C limit, worst 92.2% at 916.54
+- ``make rail-bound`` on the same run (exit status 2, ``runs/rail_bound_pass10.txt``): VDD 5 spans over 70% of the 125 C limit, worst 92.2% at 916.54
   to 928.87 um, y 1349.46; VSS 4 spans, worst 83.2% at 610.30 to 622.14 um on the rail at y 1852.20. The ninth pass
   read 120.0% and 85.1%. ``make rail-bound-cases`` fails its bad input as it should.
 
@@ -473,7 +474,8 @@ Not done
   adds delay only.
 - Metal1 at 1.25 times fails the grid maps (86.8% on VSS) and the rail span solve (92.2% on VDD); see above.
 - ``signoff run --release`` was not run.
-- The integration notes' figures of tap currents, clock arrivals, port slacks and wire lengths are release 1.1's.
+- The integration notes' figures of tap currents, clock arrivals and wire lengths are release 1.1's; their port
+  budgets, static drop and grid maps give release 1.2's beside them.
 - The command path uses all 10 cycles of its bound. The review pointed out that the registered volume table controls
   could take their cycle back if the command slot's registers were on ``table_rst_n``. This was not tried.
 - A poll of STATUS after a second BIST_START reads the previous test's BIST_DONE and BIST_PASS until the new test
