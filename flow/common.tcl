@@ -303,6 +303,19 @@ proc extract_both_corners {spef} {
     }
 }
 
+# Read each timing corner's parasitics from a folder that holds exactly one SPEF whose name holds the corner's
+# name, as an ECO or hold patch stage does before it times the routed database it starts from
+proc read_corner_spefs {dir} {
+    foreach corner [timing_corners] {
+        set found [glob -nocomplain -directory $dir *${corner}*.spef]
+        if {[llength $found] != 1} {
+            utl::error FLW 46 "no single $corner SPEF in $dir"
+        }
+        puts "timing the $corner corner on [lindex $found 0]"
+        read_spef -corner $corner [lindex $found 0]
+    }
+}
+
 # Open the previous stage's database with its timing setup
 proc load_stage {odb} {
     read_db $odb

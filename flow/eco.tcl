@@ -8,15 +8,7 @@ set block [ord::get_db_block]
 
 # Time on the parasitics of the database it starts from, extracted in a session of their own (ECO_SPEF_DIR),
 # since an extraction in this session leaves wires that the router then refuses (DRT-1010)
-set spef_dir $::env(ECO_SPEF_DIR)
-foreach corner [timing_corners] {
-    set found [glob -nocomplain -directory $spef_dir *${corner}*.spef]
-    if {[llength $found] != 1} {
-        utl::error FLW 46 "no single $corner SPEF in $spef_dir"
-    }
-    puts "timing the $corner corner on [lindex $found 0]"
-    read_spef -corner $corner [lindex $found 0]
-}
+read_corner_spefs $::env(ECO_SPEF_DIR)
 load_constraints
 
 report_timing_summary eco_before

@@ -13,15 +13,7 @@ set ::clock_tree_built 1
 load_stage $::env(HOLD_FROM)
 set block [ord::get_db_block]
 
-set spef_dir $::env(HOLD_SPEF_DIR)
-foreach corner [timing_corners] {
-    set found [glob -nocomplain -directory $spef_dir *_${corner}.spef]
-    if {[llength $found] != 1} {
-        utl::error FLW 53 "no single $corner SPEF in $spef_dir"
-    }
-    puts "timing the $corner corner on [lindex $found 0]"
-    read_spef -corner $corner [lindex $found 0]
-}
+read_corner_spefs $::env(HOLD_SPEF_DIR)
 load_constraints
 report_timing_summary hold_before
 
