@@ -467,13 +467,20 @@ One own check fails on this layout, and the rail span solve stays open:
 
 Both stand in ``signoff/pending``.
 
+Release run
+~~~~~~~~~~~
+
+The release clone was moved to ``c15ce0c``, which commits this run's ``runs/signoff.csv`` and changes no input of
+the flow, and ``make signoff THREADS=12 SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release`` judged the same
+databases (make found them up to date): SIGNOFF PASS, 30 passed, with frozen, rebuilt, levels and faults not
+applicable, the record 21 of 21 and DRC 3 of 3 in 1,217 s.
+
 Not done
 --------
 
 - ``u_link_to`` keeps a late leaf (+0.456 ns at the slow corner against the limit of 0.5 ns); the port skew step
   adds delay only.
 - Metal1 at 1.25 times fails the grid maps (86.8% on VSS) and the rail span solve (92.2% on VDD); see above.
-- ``signoff run --release`` was not run.
 - The integration notes' figures of tap currents, clock arrivals and wire lengths are release 1.1's; their port
   budgets, static drop and grid maps give release 1.2's beside them.
 - The command path uses all 10 cycles of its bound. The review pointed out that the registered volume table controls

@@ -13,14 +13,14 @@ Channel, and meets the throughput target, one descriptor per cycle in each direc
 cycles (`runs/tenth_pass.rst`). Its RTL passes the bench, coverage, mutants, the four-state reset run and both
 protocol models. Its layout is the tenth pass, built from a clean clone at `d7cb2f2`, every stage: `make final eco
 hold` (flow stages to the final database, the ECO stage, which delays the clock gates of a link whose port registers
-come early, and the hold patch stage), then `make signoff THREADS=12 SIGNOFF_FLAGS=--record`. The
-sign-off run ended SIGNOFF PASS with 29 checks passed (setup +0.287 ns slow, hold +0.026 ns fast, port register skew
-0.456 ns against 0.5, DRC 3 of 3, LVS 13 of 13; `runs/tenth_pass.rst`, `runs/signoff_pass10_hold_excerpt.txt`). Two of
-the project's own checks on the same run find Metal1 supply rails over 70% of their 125 C limit at 1.25 times
-(`make grid-maps`: 86.8% on VSS; `make rail-bound`: 92.2% on VDD), listed in `signoff/pending` and open.
-Release 1.1, the ninth pass (`runs/ninth_pass.rst`), is the signed-off layout of the RTL before the repairs. The
-picture shows the release 1.2 hold patch database (`make picture PICTURE_ODB=build/flow/eco/hold/final.odb`,
-`flow/picture.py`).
+come early, and the hold patch stage), then `make signoff THREADS=12 SIGNOFF_FLAGS=--record`. The sign-off run ended
+SIGNOFF PASS with 29 checks passed (setup +0.287 ns slow, hold +0.026 ns fast, port register skew 0.456 ns against
+0.5, DRC 3 of 3, LVS 13 of 13; `runs/tenth_pass.rst`, `runs/signoff_pass10_hold_excerpt.txt`), and the `--release`
+run on the same databases ended SIGNOFF PASS with 30 checks, the record included. Two of the project's own checks on
+the same run find Metal1 supply rails over 70% of their 125 C limit at 1.25 times (`make grid-maps`: 86.8% on VSS;
+`make rail-bound`: 92.2% on VDD), listed in `signoff/pending` and open. Release 1.1, the ninth pass
+(`runs/ninth_pass.rst`), is the signed-off layout of the RTL before the repairs. The picture shows the release 1.2
+hold patch database (`make picture PICTURE_ODB=build/flow/eco/hold/final.odb`, `flow/picture.py`).
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
-| 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone, every stage and the whole sign-off at `d7cb2f2` | SIGNOFF PASS (`--record`, 29 checks); `--release` not run; own grid maps and rail span solve open in `signoff/pending` | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset`; ECO stage delays the clock gates of a link whose port registers come early; hold patch stage on the routed ECO database |
+| 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone, every stage and the whole sign-off at `d7cb2f2` | SIGNOFF PASS (`--record`, 29 checks); `--release` SIGNOFF PASS (30 checks, the record included, at `c15ce0c` on the same databases); own grid maps and rail span solve open in `signoff/pending` | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset`; ECO stage delays the clock gates of a link whose port registers come early; hold patch stage on the routed ECO database |
 | 1.1 | ninth pass (`runs/ninth_pass.rst`): clean clone, every stage and the whole sign-off at `78a0863` | SIGNOFF PASS (`--record`, 29 checks); `--release` SIGNOFF PASS (30 checks, the record included); own rail span solve open in `signoff/pending` | SRAM input slew closed in the global-route stage; setup closed by taking out rebuffer chains and buffering slow clock gate enables at global route; ECO buffers the loads of an output with no larger drive; TopMetal1 straps 2.5 um at 12.5 um for each rail, with a stack for each rail end under part of a strap; floorplan check reads Metal1 pin access correctly |
 | 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | SIGNOFF PASS, `--release` SIGNOFF PASS; Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
 | 1.0 | sixth pass (`runs/sixth_pass.rst`): clean clone, `make final` at `0f2f9b3`, sign-off at `5d17d4e` on `build/flow` | SIGNOFF OPEN (3 SRAM input slews at slow), `--release` not run | first release |
