@@ -475,6 +475,10 @@ the flow, and ``make signoff THREADS=12 SIGNOFF_FLAGS=--release SIGNOFF_OUT=buil
 databases (make found them up to date): SIGNOFF PASS, 30 passed, with frozen, rebuilt, levels and faults not
 applicable, the record 21 of 21 and DRC 3 of 3 in 1,217 s.
 
+At ``3ee9ec5`` the ECO and hold patch stages read their parasitics through one procedure of ``flow/common.tcl``.
+``make eco hold`` at that commit, in a clean clone from the release build's final database (``make -o`` on it),
+wrote ECO and hold patch DEFs byte for byte equal to the release build's (``cmp``).
+
 Not done
 --------
 
