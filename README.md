@@ -59,7 +59,7 @@ another run.
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits | every pin within its limits (electrical 19 of 19) | met |
 | Edges, halos, layers, taps, scan | as specified, 16 chains | 13 of 13 floorplan and scan checks; shift simulation 16 of 16 | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains | met |
 | Memory BIST | all twelve SRAMs, shown by netlist simulation | passes on RTL, synthesized and routed netlist | passes on RTL and on the synthesized and final netlists (gate-level bench, 24 of 24) | met |
-| Power, static IR drop | reported; 1.6% at peak power | 73.62 mW; 0.499% | power 4 of 4; 0.48% (VDD, 5.70 mV) and 0.47% (VSS) | met |
+| Power, static IR drop | reported; 1.6% at peak power | 73.62 mW; 0.499% | 72.04 mW on `test=workload` (power 4 of 4); 0.48% (VDD, 5.70 mV) and 0.47% (VSS) | met |
 | Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | worst drop 0.62%; Metal1 rails 61.9% (VDD) and 56.5% (VSS), every other layer and via under 19% | drop 0.59% (VDD) and 0.58% (VSS); Metal1 rails 71.8% (VDD, 6 segments over) and 86.8% (VSS, 5 over), every other layer and via at most 18.3% (`make grid-maps` on the sign-off run's ir results) | open: Metal1 (`grid_maps_metal1`), beside large clock buffers on rows that share a rail |
 | Routing, antenna, DRC, LVS | clean | 0 router markers, antenna clean, DRC 0, LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (density not checked), LVS 13 of 13 | met |
 | Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 3 VDD spans over, worst 120.0%; 1 VSS span, 85.1% (`rail_span_bound`) | 5 VDD spans over, worst 92.2%; 4 VSS spans, worst 83.2% (`make rail-bound` on the same run) | open (`rail_span_bound`) |
