@@ -517,6 +517,6 @@ power. Release 1.2 passes the whole sign-off run too (SIGNOFF PASS, setup +0.287
      - 5 VDD spans over, worst 92.2%; 4 VSS spans, worst 83.2% (``runs/rail_bound_pass10.txt``)
      - by reasoning, not shown by a better solve: the solve reads each stack's voltage at the nearest cell terminal,
        which at a span without cells lies in another span, and draws each cell at one point, while a cell's supply
-       pin spans its width; large clock buffers on one rail
+       pin spans its width; in the tenth pass an ``sg13g2_buf_16`` stands in each worst span
 
 One more point is open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps).
