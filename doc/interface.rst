@@ -167,7 +167,7 @@ target has OX_ID = {epoch, child ID} and RX_ID FFFFh. The block keeps no target 
 must restore it on the frames that the block sends to a target.
 
 The epoch is cleared while ``rst_n`` and ``ring_rst_n`` are both asserted and is advanced when a core reset ends and
-when a BIST ends, so it survives a core reset alone. It runs 1, 2, ..., 126 and then 1 again, so that no exchange ID is
+when a BIST ends (once for a BIST that a core reset ends), so it survives a core reset alone. It runs 1, 2, ..., 126 and then 1 again, so that no exchange ID is
 FFFFh, which FC-FS keeps for an unassigned exchange. A host frame whose RX_ID or a target frame whose OX_ID carries
 another epoch is dropped and counted. This keeps frames of exchanges that were open before a core reset or a BIST away
 from new exchanges that got the same IDs.
@@ -323,8 +323,9 @@ sequence for a parent that was never sent a transfer-ready is steered as usual a
 sequence and sequence initiative are set on a segment 0 part only when the command is split. An unsplit command's
 frames keep the host's F_CTL apart from bit 23.
 
-Once the response has been taken on ``ho_`` (``ho_valid`` and ``ho_ready`` both high), the parent ID and all of its child
-IDs are returned to their free lists together.
+Once the response has been taken on ``ho_`` (``ho_valid`` and ``ho_ready`` both high), and once no part of its data
+that write steering has sent still waits to enter the east output (with ``to_`` stalled, this can take as long as the
+stall), the parent ID and all of its child IDs are returned to their free lists together.
 
 Without contention a returning descriptor (read data, or the status that completes a parent) is visible on
 ``ho_valid`` at most 8 cycles after the edge that accepted it on ``ti_``.
@@ -485,7 +486,9 @@ host exchange and every child exchange (for example by ABTS), since a frame of t
 reach a new exchange with the same ID and epoch. It must also write it only for a parent whose host response has not
 left the block, because once the response has gone the ID can already belong to a new exchange. The block zeroes the parent's completion entry, clears the live bits of
 the parent and its children, drops the parts of its host data that it still holds, and returns their IDs once every
-host descriptor that the block formed before the release has been taken on ``ho_``. A release of a parent that is not live is dropped and counted.
+host descriptor that the block formed before the release has been taken on ``ho_`` and once no part of its data that
+write steering has sent still waits to enter the east output (with ``to_`` stalled, this can take as long as the
+stall). A release of a parent that is not live is dropped and counted.
 
 Event counters
 ~~~~~~~~~~~~~~

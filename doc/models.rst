@@ -210,9 +210,9 @@ Each rule below was needed to write the models, and each must stand in the speci
 #. A list pops only an entry that was written on an earlier edge, so it never reads and writes one address together.
 #. A command is taken only when the prefetch queues already hold every ID that it needs. Otherwise it gets TASK SET
    FULL, even when the IDs are in the list memory and not yet prefetched.
-#. Write steering gives the parent table's read port to the release step after the release step has waited 2 cycles.
-   The RTL also gives it when the head frame reuses the entry of write steering's last read, which the model leaves
-   out.
+#. Write steering gives the parent table's read port to the release step after the release step has waited 3 cycles.
+   The model checks a wait of 2 cycles (``WAIT_BOUND`` in ``model/completion.m``). The RTL also gives the port when the
+   head frame reuses the entry of write steering's last read, which the model leaves out.
 #. The release step returns the child IDs first and the parent ID last.
 
 Counterexamples
