@@ -55,7 +55,7 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan scan pdn place check-floorplan check-floorplan-cases early model bench bench-depths \
+.PHONY: all synth floorplan scan pdn place check-floorplan check-floorplan-cases early model bench bench-depths bench-lockstep \
 	cts route final signoff views clean-flow
 
 all: place
@@ -121,6 +121,9 @@ bench:
 # Throughput runs of the bench at each queue depth, in their own folder
 bench-depths:
 	scripts/queue_depth_bench.sh
+
+bench-lockstep:
+	QD_BUILD=build/qd_lockstep RUNS="mixed_lockstep=mixed_descriptors_per_cycle>=1.0" scripts/queue_depth_bench.sh
 
 # Stages and checks kept in their own files
 include $(wildcard mk/*.mk)

@@ -118,13 +118,22 @@ Runs
        first 32.
      - command rate goal
    * - ``test=mixed_throughput``
-     - 28 unmirrored writes of 64 blocks opened and asked for, then one-block read commands on ``hi_`` in the fourth
+     - 40 unmirrored writes of 64 blocks opened and asked for, then one-block read commands on ``hi_`` in the fourth
        cycle after the previous command was taken, with write data frames in the other cycles, and a target frame on
-       ``ti_`` in every cycle (three read data frames and a status for each read), both outputs always ready. Two
-       windows of 1,000 cycles, the second after commands offered one cycle early until ``hi_`` stalls (at most
-       three), so that the host's grid runs ahead of the block's spacing. Prints the least of the four rates of
-       descriptors taken on ``hi_`` and ``ti_`` and fails when it is below 1.0.
+       ``ti_`` in every cycle (three read data frames and a status for each read), both outputs always ready. Three
+       windows of 1,000 cycles. The second follows commands offered one cycle early until ``hi_`` stalls (at most
+       three), so that the host's grid runs ahead of the block's spacing. Before the third the block goes idle, and
+       reads are then offered in every cycle until ``hi_ready`` first falls. The third window starts on ``hi_`` at the
+       edge that takes the held read and on ``ti_`` at its first target frame, since the idle block has no read data
+       to return before then. Its write data frames come from four writes in turn, which join the turn 16 frames
+       apart, so that their last frames come 64 frames apart. Prints the reads taken back to back and the least of the
+       six rates of descriptors taken on ``hi_`` and ``ti_``, and fails when it is below 1.0.
      - descriptor rate goal
+   * - ``test=mixed_lockstep``
+     - ``test=mixed_throughput`` with the four writes of the third window in the turn from its start, so that their
+       last frames come within four frames of each other. Not one of the sign-off runs. ``make bench-lockstep`` runs
+       it at QUEUE_DEPTH 1, 2 and 3.
+     - write completions together
    * - ``test=core_reset``
      - A core reset in mid-traffic with a ring write under way. Checks ready and valid low during the reset, status 01h
        for ring accesses during it and during initialization, the epoch one higher, tables kept, counters and ENABLE

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 depths=${DEPTHS:-"1 2 3"}
-runs=${RUNS:-"throughput=command_interval_cycles,back_to_back_commands mixed_throughput=mixed_descriptors_per_cycle"}
+runs=${RUNS:-"throughput=command_interval_cycles,back_to_back_commands mixed_throughput=mixed_descriptors_per_cycle>=1.0"}
 root=${QD_BUILD:-build/qd_bench}
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -96,11 +96,23 @@ for depth in $depths; do
         grep "^FIGURE" "$log" | sed "s/^/queue depth $depth: test=$name: /" || true
         grep -m 1 "BENCH FAIL" "$log" | sed "s/^/queue depth $depth: test=$name: /" || true
         missing=""
+        short=""
         for figure in "${figures[@]}"; do
-            grep -q "^FIGURE $figure " "$log" || missing="$missing $figure"
+            figure_name=${figure%%>=*}
+            value=$(grep -m 1 "^FIGURE $figure_name " "$log" | awk '{print $3}' || true)
+            if [ -z "$value" ]; then
+                missing="$missing $figure_name"
+            elif [ "$figure" != "$figure_name" ]; then
+                minimum=${figure#*>=}
+                awk -v value="$value" -v minimum="$minimum" 'BEGIN { exit !(value + 0 >= minimum + 0) }' \
+                    || short="$short $figure_name $value below $minimum"
+            fi
         done
         if [ ${#figures[@]} -eq 0 ] || [ -n "$missing" ]; then
             echo "queue depth $depth: test=$name: FAIL, no FIGURE${missing:- named in RUNS}"
+            failed=1
+        elif [ -n "$short" ]; then
+            echo "queue depth $depth: test=$name: FAIL,$short"
             failed=1
         elif [ $result -ne 0 ] || grep -q "BENCH FAIL" "$log" || ! grep -q "^BENCH PASS$" "$log"; then
             echo "queue depth $depth: test=$name: FAIL"

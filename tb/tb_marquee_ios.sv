@@ -561,6 +561,8 @@ module tb_marquee_ios;
   localparam int MIXED_WRITE_BLOCKS = 64;
   localparam int MIXED_TARGET_RESERVE = 8;
   localparam int MIXED_EARLY_LIMIT = 3;
+  localparam int MIXED_INTERLEAVE_WRITES = 4;
+  localparam int MIXED_STAGGER_FRAMES = 16;
 
   // Answer a one-block read with three or four data frames and its status, so that ti_ always has a frame waiting
   task automatic mixed_answer_read(target_child target);
@@ -577,26 +579,33 @@ module tb_marquee_ios;
     bench.target_status(target, STATUS_GOOD, 0);
   endtask
 
-  task automatic test_mixed_throughput();
-    string window_names[2] = '{"grid on the block's command spacing", "grid ahead of the block's command spacing"};
+  task automatic test_mixed_throughput(bit lockstep);
+    string window_names[3] = '{"grid on the block's command spacing", "grid ahead of the block's command spacing",
+                               "grid from the edge that ends a burst from idle"};
     host_exchange writes[$];
     host_exchange reads[$];
     descriptor_t write_data[$];
     int write_keys[$];
+    descriptor_t frames_of[int][$];
+    int waiting_writes[$];
+    int turns[$];
     exchange_plan plan;
-    longint window_start[2];
+    longint window_start[3];
     longint shift_edge;
     longint last_command;
     int early_commands;
     bit early_done;
+    int burst_reads;
+    bit burst_done;
+    longint target_start;
     int write_count;
-    int hi_commands[2];
-    int hi_frames[2];
-    int hi_stalls[2];
-    int hi_idle[2];
-    int ti_taken[2];
-    int ti_stalls[2];
-    int ti_idle[2];
+    int hi_commands[3];
+    int hi_frames[3];
+    int hi_stalls[3];
+    int hi_idle[3];
+    int ti_taken[3];
+    int ti_stalls[3];
+    int ti_idle[3];
     real figure;
     string worst;
     bring_up();
@@ -608,7 +617,7 @@ module tb_marquee_ios;
     ring_write(ADDRESS_VOLUME + VOLUME_WIDE, bench.volume_entry(0, 2046, 3, 1'b0, 1'b1));
 
     // Open enough writes for the whole phase, each with its host transfer-ready received
-    write_count = (MIXED_RAMP_CYCLES + MIXED_SETTLE_CYCLES + 2 * MIXED_WINDOW_CYCLES) * 3 / 4 / MIXED_WRITE_BLOCKS + 2;
+    write_count = (MIXED_RAMP_CYCLES + MIXED_SETTLE_CYCLES + 3 * MIXED_WINDOW_CYCLES) * 3 / 4 / MIXED_WRITE_BLOCKS + 2;
     bench.note($sformatf("opening %0d writes of %0d blocks to volume 2", write_count, MIXED_WRITE_BLOCKS));
     bench.host_open_limit = 600;
     for (int n = 0; n < write_count; n++) begin
@@ -663,7 +672,7 @@ module tb_marquee_ios;
       if (next_edge >= shift_edge && hi_valid && !hi_ready) early_done = 1;
 
       // Count the transfers of each window
-      foreach (window_start[w]) begin
+      for (int w = 0; w < 2; w++) begin
         if (next_edge >= window_start[w] && next_edge < window_start[w] + MIXED_WINDOW_CYCLES) begin
           if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) hi_commands[w]++;
           else if (hi_taken) hi_frames[w]++;
@@ -702,6 +711,98 @@ module tb_marquee_ios;
 
     if (early_commands == 0) bench.fail("bench: no command was offered early");
 
+    // Let every read finish and the block go idle, with the writes still open
+    bench.note("window 2 over, waiting for the block to go idle");
+    wait_quiet(30000, 1);
+
+    // Take the remaining write data from four writes in turn, each in offset order. The writes join the turn 16
+    // frames apart, so that their last frames come 64 frames apart, unless the run keeps them in lockstep.
+    foreach (write_keys[k]) begin
+      if (!frames_of.exists(write_keys[k])) waiting_writes.push_back(write_keys[k]);
+      frames_of[write_keys[k]].push_back(write_data[k]);
+    end
+    write_data.delete();
+    write_keys.delete();
+    while (turns.size() != 0 || waiting_writes.size() != 0) begin
+      int key;
+      int joined;
+      joined = lockstep ? MIXED_INTERLEAVE_WRITES : 1 + write_data.size() / MIXED_STAGGER_FRAMES;
+      while (turns.size() < MIXED_INTERLEAVE_WRITES && turns.size() < joined && waiting_writes.size() != 0)
+        turns.push_back(waiting_writes.pop_front());
+      key = turns.pop_front();
+      write_data.push_back(frames_of[key].pop_front());
+      write_keys.push_back(key);
+      if (frames_of[key].size() != 0) turns.push_back(key);
+    end
+    bench.note($sformatf("%0d write data frames left, taken from %0d writes in turn%s", write_data.size(), MIXED_INTERLEAVE_WRITES,
+                         lockstep ? " that start together" : " that join 16 frames apart"));
+
+    // Offer reads in every cycle until hi_ready first falls, and start window 3 at the edge that takes the held read
+    bench.note("one-block reads offered on hi_ in every cycle");
+    window_start[2] = -1;
+    target_start = -1;
+    burst_reads = 0;
+    burst_done = 0;
+    while (window_start[2] < 0 || target_start < 0 || bench.cycle < window_start[2] + MIXED_WINDOW_CYCLES ||
+           bench.cycle < target_start + MIXED_WINDOW_CYCLES || reads.size() != 0) begin
+      longint next_edge;
+      bit hi_taken;
+      @(negedge clk);
+      next_edge = bench.cycle + 1;
+      hi_taken = hi_valid && hi_ready;
+      if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) last_command = next_edge;
+      if (!burst_done && hi_taken) burst_reads++;
+      if (!burst_done && hi_valid && !hi_ready) begin
+        burst_done = 1;
+        bench.note($sformatf("hi_ready first low at cycle %0d, after %0d reads taken back to back", next_edge, burst_reads));
+      end
+      if (!burst_done && burst_reads > BURST_TAKEN_LIMIT)
+        bench.fail($sformatf("hi_ took %0d reads in a row without lowering hi_ready", burst_reads));
+      if (burst_done && window_start[2] < 0 && hi_taken) begin
+        window_start[2] = next_edge;
+        bench.note($sformatf("window 3 of %0d cycles from cycle %0d", MIXED_WINDOW_CYCLES, window_start[2]));
+      end
+
+      // Count the transfers of window 3. The idle block has no read data to return when it starts, so ti_'s
+      // window starts at its first target frame and is as long.
+      if (window_start[2] >= 0 && next_edge < window_start[2] + MIXED_WINDOW_CYCLES) begin
+        if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) hi_commands[2]++;
+        else if (hi_taken) hi_frames[2]++;
+        if (hi_valid && !hi_ready) hi_stalls[2]++;
+        if (!hi_valid) hi_idle[2]++;
+      end
+      if (window_start[2] >= 0 && target_start < 0 && ti_valid && ti_ready) begin
+        target_start = next_edge;
+        bench.note($sformatf("ti_ part of window 3 from cycle %0d", target_start));
+      end
+      if (target_start >= 0 && next_edge < target_start + MIXED_WINDOW_CYCLES) begin
+        if (ti_valid && ti_ready) ti_taken[2]++;
+        if (ti_valid && !ti_ready) ti_stalls[2]++;
+        if (!ti_valid) ti_idle[2]++;
+      end
+
+      // Answer the reads whose child has reached its target
+      while (reads.size() != 0 && bench.target_of(reads[0], 0) != null) begin
+        mixed_answer_read(bench.target_of(reads[0], 0));
+        void'(reads.pop_front());
+      end
+
+      // Choose a read in the burst, then a command on the grid or else write data until window 3 ends
+      if (hi_valid && !hi_taken) continue;
+      if (window_start[2] >= 0 && target_start >= 0 && bench.cycle >= window_start[2] + MIXED_WINDOW_CYCLES &&
+          bench.cycle >= target_start + MIXED_WINDOW_CYCLES) continue;
+      if (!burst_done || next_edge >= last_command + 3) begin
+        plan = new;
+        plan.child[0].silent = 1;
+        reads.push_back(bench.send_command(HOST_C, VOLUME_PLAIN, READ, 1,
+                                           bench.lba_inside(VOLUME_PLAIN, bench.random.below(3), 1), plan));
+      end else if (write_data.size() != 0) begin
+        bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), next_edge);
+      end else begin
+        bench.fail("bench: write data ran out before the end of window 3");
+      end
+    end
+
     // Send the rest of the write data and drain
     bench.note($sformatf("windows over, sending the last %0d write data frames", write_data.size()));
     while (write_data.size() != 0) bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), bench.cycle);
@@ -716,6 +817,7 @@ module tb_marquee_ios;
       ti_rate = real'(ti_taken[w]) / real'(MIXED_WINDOW_CYCLES);
       bench.note($sformatf("window %0d, %s:", w + 1, window_names[w]));
       if (w == 1) bench.note($sformatf("  commands offered early before it: %0d", early_commands));
+      if (w == 2) bench.note($sformatf("  reads taken back to back before it: %0d", burst_reads));
       bench.note($sformatf("  hi_ %0.4f a cycle: %0d commands and %0d data frames in %0d cycles, %0d stall and %0d idle cycles",
                            hi_rate, hi_commands[w], hi_frames[w], MIXED_WINDOW_CYCLES, hi_stalls[w], hi_idle[w]));
       bench.note($sformatf("  ti_ %0.4f a cycle: %0d target frames in %0d cycles, %0d stall and %0d idle cycles",
@@ -731,8 +833,8 @@ module tb_marquee_ios;
       end
     end
     $display("FIGURE mixed_descriptors_per_cycle %0.4f", figure);
-    if (figure < 1.0)
-      bench.fail($sformatf("%0.4f descriptors per cycle on %s with a command every fourth cycle, expected 1.0", figure, worst));
+    // Leave the verdict on the figure to its goal, so that a rate below it does not stop the runs built on this one
+    bench.note($sformatf("least rate %0.4f descriptors per cycle, on %s", figure, worst));
     finish_run();
   endtask
 
@@ -2183,7 +2285,8 @@ module tb_marquee_ios;
     case (bench.test_name)
       "workload": test_workload();
       "throughput": test_throughput();
-      "mixed_throughput": test_mixed_throughput();
+      "mixed_throughput": test_mixed_throughput(0);
+      "mixed_lockstep": test_mixed_throughput(1);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "completions": test_completions();
