@@ -11,6 +11,7 @@
     "rtl/bist_collar.v",
     "rtl/bist_controller.v",
     "rtl/classifier.v",
+    "rtl/command_limit.v",
     "rtl/completion_merge.v",
     "rtl/extent_lookup.v",
     "rtl/id_list.v",

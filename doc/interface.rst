@@ -260,10 +260,14 @@ SEQ_CNT zero, OX_ID {epoch, child ID}, RX_ID FFFFh, Parameter zero, and the host
 
 Without contention the first child of a command is visible on ``to_valid`` at most 10 cycles after the edge that
 accepted the command on ``hi_``. The splitter takes at most one command every four cycles. A command that arrives
-sooner waits in the classifier's command slot, and host data frames behind it pass it, so ``hi_`` takes one
-descriptor per cycle while commands arrive every four cycles. ABTS and unsupported host frames stay behind a waiting
-command, so ``hi_`` loses a cycle for each cycle that such a frame waits. From an idle block ``hi_`` takes QUEUE_DEPTH + 3 commands back to back (4, 5 and 6 at QUEUE_DEPTH 1, 2 and
-3), and then one every four cycles. The east output takes its two sources (children and target data) in turn, so target data frames can come between the
+sooner waits in the classifier's command slot or in the four-entry queue behind it, and host data frames behind it
+pass it, so ``hi_`` takes one descriptor per cycle while commands arrive every four cycles. ABTS and unsupported host
+frames wait until no command waits, so ``hi_`` loses a cycle for each cycle that such a frame waits. ``hi_ready`` is
+low in each cycle that follows an edge after which 5 commands taken on ``hi_`` wait for the splitter, and stays low
+until 3 or fewer wait. From an idle block, with a command offered in every cycle, ``hi_`` so takes 6 commands back to
+back, takes the next two 6 and 7 cycles after the sixth, and then two back to back every eight cycles, at every
+QUEUE_DEPTH. A host that then offers one command in the fourth cycle after the previous one was taken never meets the
+limit again, and ``hi_`` takes its write data in every other cycle. The east output takes its two sources (children and target data) in turn, so target data frames can come between the
 children of one command. A child's LBA wraps modulo 2^36, and a command whose last block lies past 2^36 - 1 is out of
 range. The decision on TASK SET FULL is taken on the IDs already fetched from the lists, so an ID that has just been
 released can be handed out again only a few cycles after it reached its list.

@@ -24,13 +24,17 @@ Units
    * - Link input
      - ``link_in`` (``u_link_hi``, ``u_link_ti``)
      - port register, registered ready, skid stage and a ``QUEUE_DEPTH`` entry queue
+   * - Command limit
+     - ``command_limit``
+     - counts the commands taken on ``hi_`` that the splitter has not yet taken, and holds ``hi_ready`` low from 5
+       of them until 3 are left
    * - Link output
      - ``link_out`` (``u_link_to``, ``u_link_ho``)
      - round-robin arbiter, queue and port register
    * - Classifier
      - ``classifier``
-     - sorts host descriptors into commands, write data and unsupported frames, and holds one command in a slot
-       while it waits for the splitter, so that write data pass it
+     - sorts host descriptors into commands, write data and unsupported frames, and holds waiting commands in a
+       slot and a four-entry queue behind it, so that write data pass them
    * - Volume lookup
      - ``volume_lookup``
      - host table match, volume table read, first and last extent index, range checks
@@ -240,6 +244,13 @@ The command path uses all 10 cycles of its bound. The command slot and the regis
 each take one, because a command must be able to wait without holding write data behind it, and a core reset must
 never reach the table's enable, write enable or address through gates alone. The return path keeps 2 of its 8 cycles
 for register stages that placement may need. A queue adds no cycle when it is empty.
+
+Commands that arrive faster than the splitter takes them collect in the command slot and its queue. A host that sends
+a burst and then goes on at one command every four cycles keeps that backlog for as long as it keeps that rate, so the
+queue must hold it apart from the write data. The command limit bounds the backlog at 5, which fits the slot and its
+four entries, and its gap of two between stop and restart keeps a host that has been stopped once below the limit
+from then on. It counts a command as it is taken on ``hi_``, from the header bytes at the pins (R_CTL and TYPE), because
+a count one cycle later would let a host that offers commands in every cycle take three at a time.
 
 The splitter takes at most one command every four cycles and then sends one child a cycle, so a split, mirrored
 command uses exactly four east slots and the east link can stay full. A command is taken in cycle 1 only when the

@@ -37,23 +37,78 @@ module classifier (
     wire is_abts = routing == 8'h81;
     wire is_unsupported = !is_command & !is_data & !is_abts;
 
-    // Hold a command in its own slot while it waits for the lookup, so that write data
-    // behind it on the link go on. Other frames stay behind it.
-    reg  command_held;
-    wire slot_free = !command_held | command_ready;
-    wire slot_load = host_valid & is_command & slot_free;
+    // Command fields as the lookup takes them
+    localparam FIELD_WIDTH = 102;
+    localparam QUEUE_ENTRIES = 4;
+
+    wire [FIELD_WIDTH-1:0] host_fields = {host_data[55:32], host_data[159:144], host_data[199:192], host_data[201:200],
+                                          host_data[217:202], host_data[253:218]};
+
+    // Hold commands in the command slot and a queue behind it while they wait for the lookup, so that write
+    // data behind them on the link go on. Other frames stay behind every waiting command.
+    reg        command_held;
+    reg  [2:0] queue_count;
+    reg  [1:0] queue_read;
+    reg  [1:0] queue_write;
+    wire       slot_free = !command_held | command_ready;
+    wire       queue_empty = (queue_count == 3'd0);
+    wire       queue_full = (queue_count == QUEUE_ENTRIES[2:0]);
+    wire       command_room = !queue_full | command_ready;
+    wire       command_take = host_valid & is_command & command_room;
+    wire       slot_direct = command_take & slot_free & queue_empty;
+    wire       queue_push = command_take & !slot_direct;
+    wire       queue_pop = slot_free & !queue_empty;
+    wire       slot_load = slot_direct | queue_pop;
+    wire       store_empty = slot_free & queue_empty;
 
     assign command_valid = command_held;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             command_held <= 1'b0;
+            queue_count <= 3'd0;
+            queue_read <= 2'd0;
+            queue_write <= 2'd0;
         end else begin
             command_held <= slot_load | (command_held & !command_ready);
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+            if (queue_push) begin
+                queue_write <= queue_write + 2'd1;
+            end
+            if (queue_pop) begin
+                queue_read <= queue_read + 2'd1;
+            end
         end
     end
 
-    wire slot_clk;
+    // Queue entries, each behind its own clock gate
+    wire [QUEUE_ENTRIES*FIELD_WIDTH-1:0] entry_fields;
+
+    genvar i;
+    generate
+        for (i = 0; i < QUEUE_ENTRIES; i = i + 1) begin : g_entry
+            wire                   entry_clk;
+            reg  [FIELD_WIDTH-1:0] entry;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (queue_push & (queue_write == i)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= host_fields;
+            end
+
+            assign entry_fields[i*FIELD_WIDTH +: FIELD_WIDTH] = entry;
+        end
+    endgenerate
+
+    // Load the slot from the queue head, or straight from the link when nothing waits
+    wire [FIELD_WIDTH-1:0] queue_head = entry_fields[queue_read*FIELD_WIDTH +: FIELD_WIDTH];
+    wire [FIELD_WIDTH-1:0] slot_fields = queue_empty ? host_fields : queue_head;
+    wire                   slot_clk;
 
     clock_gate u_slot_gate (
         .clk         (clk),
@@ -63,23 +118,18 @@ module classifier (
     );
 
     always @(posedge slot_clk) begin
-        command_s_id <= host_data[55:32];
-        command_ox_id <= host_data[159:144];
-        command_lun <= host_data[199:192];
-        command_direction <= host_data[201:200];
-        command_length <= host_data[217:202];
-        command_lba <= host_data[253:218];
+        {command_s_id, command_ox_id, command_lun, command_direction, command_length, command_lba} <= slot_fields;
     end
 
     // Steer write data
     assign data_valid = host_valid & is_data;
     assign data_data = host_data;
 
-    // Take everything else once the slot is free and drop it
-    assign host_ready = is_data ? data_ready : slot_free;
+    // Take everything else once no command waits and drop it
+    assign host_ready = is_data ? data_ready : (is_command ? command_room : store_empty);
     assign idle = !command_held;
 
-    assign event_host_unsupported = host_valid & is_unsupported & slot_free;
-    assign event_host_abts = host_valid & is_abts & slot_free;
+    assign event_host_unsupported = host_valid & is_unsupported & store_empty;
+    assign event_host_abts = host_valid & is_abts & store_empty;
 
 endmodule

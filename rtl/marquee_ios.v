@@ -83,13 +83,29 @@ module marquee_ios #(
     wire [255:0] target_in_data;
     wire         target_in_idle;
 
+    // Stop hi_ while too many commands wait for the lookup
+    wire         command_valid;
+    wire         command_ready;
+    wire         host_command_hold;
+
+    command_limit u_command_limit (
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .port_valid      (hi_valid),
+        .port_ready      (hi_ready),
+        .port_routing    (hi_data[31:24]),
+        .port_type       (hi_data[95:88]),
+        .command_started (command_valid & command_ready),
+        .hold_next       (host_command_hold)
+    );
+
     link_in #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_link_hi (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
-        .accept_enable (accept_enable),
+        .accept_enable (accept_enable & !host_command_hold),
         .port_valid    (hi_valid),
         .port_ready    (hi_ready),
         .port_data     (hi_data),
@@ -118,8 +134,6 @@ module marquee_ios #(
     );
 
     // Classifier
-    wire         command_valid;
-    wire         command_ready;
     wire [23:0]  command_s_id;
     wire [15:0]  command_ox_id;
     wire [7:0]   command_lun;

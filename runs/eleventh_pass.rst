@@ -1,0 +1,90 @@
+Eleventh pass: host link after a command burst, release 1.3
+===========================================================
+
+Release 1.2 (:doc:`tenth_pass`) passed one descriptor per cycle on ``hi_`` only while no command waited in the block.
+A host that sends a few commands back to back and then goes on at one command every four cycles leaves a backlog
+that the splitter, which takes one command every four cycles, never works off. This record gives the cause, the
+repair, the bench window that shows it, what the window still finds on ``ti_``, and the layout of the repaired RTL.
+
+Cause
+-----
+
+The classifier had room for one waiting command. After a burst the slot held a command in every cycle, each new
+command reached it one cycle before the splitter took the one in the slot, and it then held the write data behind it
+in the ``hi_`` link's queue for that cycle. The registered ready of the link turned that into a lost ``hi_`` cycle
+for each command. More commands of the burst waited in the link's queue at larger queue depths, so QUEUE_DEPTH 2 and 3
+lost more.
+
+Any store for waiting commands is filled by a host that offers commands in every cycle, and a host that then keeps
+to one command every four cycles keeps it full for as long as it keeps that rate. A ready that is registered and
+the same for every kind of descriptor cannot take the write data in such a state and still stop the next command,
+so the backlog must be brought under the store's size once, and kept there.
+
+Repair
+------
+
+* ``classifier``: the command slot has a four-entry queue behind it. A command goes into the slot when nothing
+  waits and into the queue otherwise, so write data pass every waiting command. ABTS and unsupported frames wait
+  until no command waits.
+* ``command_limit`` (new): counts the commands taken on ``hi_`` that the splitter has not yet taken, from R_CTL and
+  TYPE at the pins. ``hi_ready`` is low from 5 such commands until 3 or fewer are left. The count of 5 fits the slot
+  and its queue. The gap of two keeps a host that has been stopped once below the limit while it sends one command
+  every four cycles. Counted one cycle later, from the port register, a host that offers commands in every cycle
+  would be let through three at a time, and ``test=throughput``'s check of one command every four cycles after the
+  first stall read 4.375 cycles by hand count.
+
+The first child still leaves 10 cycles after its command is taken, because a command reaches the slot as before when
+nothing waits.
+
+Bench window
+------------
+
+``test=mixed_throughput`` has a third window. The block goes idle, the host offers one-block reads in every cycle
+until ``hi_ready`` first falls, and the window starts at the edge that takes the held read. Then a read comes in the
+fourth cycle after the previous command was taken and a write data frame in every other cycle, from four writes in
+turn that join 16 frames apart. ``ti_``'s part starts at its first target frame, 2 cycles later, since the idle block
+has no read data before then.
+
+.. list-table:: Third window, from ``make bench-depths`` (descriptors per cycle in 1,000 cycles)
+   :header-rows: 1
+
+   * - QUEUE_DEPTH
+     - Release 1.2 RTL: reads back to back, ``hi_``, ``ti_``
+     - Release 1.3 RTL: reads back to back, ``hi_``, ``ti_``
+   * - 1
+     - 4, 0.7450 (255 stall cycles), 1.0000
+     - 6, 1.0000, 0.9970 (3 stall cycles)
+   * - 2
+     - 5, 0.4970 (503), 1.0000
+     - 6, 1.0000, 0.9980 (2)
+   * - 3
+     - 6, 0.6180 (382), 1.0000
+     - 6, 1.0000, 0.9940 (6)
+
+Windows 1 and 2 read 1.0000 on both links with both RTLs. The release 1.2 figures are from the same bench on the RTL of
+``6801dc5``.
+
+What the window still finds
+---------------------------
+
+With the host link at full rate and write data of several writes interleaved, no host data frame reuses the parent
+entry that write steering keeps, so each one reads the parent table. That leaves the table's read port one cycle in
+four, the cycles in which ``hi_`` carries a command. The release step needs one read for each parent that it releases,
+and the reads of this window already complete one parent every four cycles. Each write that completes adds one more,
+so the release step's 8-entry queue fills after 8 writes have completed. The completion loop then holds, and ``ti_``
+loses a cycle. The trace at QUEUE_DEPTH 1 shows the three ``ti_`` stall cycles 782 to 784 cycles into the window with
+the loop's hold high and ``ho_valid`` low, which is the release queue, not the output. With the release 1.2 RTL the
+host link ran slower, so the port had room and ``ti_`` read 1.0000.
+
+This needs a change of the release step or of the parent table's ports, which was not made. The mixed throughput
+goal is missed and stands in ``signoff/pending``.
+
+With the four writes in the turn from the start (``make bench-lockstep``), their last frames come within four frames
+of each other. That run reads 0.9930, 0.9970 and 0.9960 at QUEUE_DEPTH 1, 2 and 3, on ``ti_`` at depths 1 and 3 and on
+``hi_`` at depth 2, where write steering's queue filled while several burst ends waited. It is not a sign-off run and
+is listed in ``signoff/pending``.
+
+The bench no longer fails ``test=mixed_throughput`` on the figure. It prints it, and the goal in
+``signoff/marquee_ios.limits.toml`` judges it, as for the command interval. A failing run stops the coverage and
+mutant checks, which are built on the bench's runs, and ``make bench-depths`` and ``make bench-lockstep`` now check
+the figure against 1.0 at every depth.
