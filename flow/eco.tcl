@@ -117,6 +117,33 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence $setup_moves
 if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,buffer
 }
+# Delay the clock pin of each clock gate whose enable still misses setup, by delay cells in series ahead of
+# it, while the paths from the registers below the gate keep 0.5 ns. On the eleventh pass the enable of write
+# steering's output gate came from the child live map in band C and missed by 0.65 ns after sizing, with
+# 3.8 ns of setup from the gate's 145 registers. The hold repair below mends the paths into them.
+set gate_delays 0
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set enable [get_pins [get_full_name $gate]/GATE]
+    if {[get_property $enable slack_max] >= 0} {
+        continue
+    }
+    set clock_pin [get_pins [get_full_name $gate]/CLK]
+    set registers [get_cells -of_objects [gate_register_pins [$block findInst [string map {/ \\/} [get_full_name $gate]]]]]
+    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1} {
+        set slack [get_property $enable slack_max]
+        set path [lindex [find_timing_paths -from $registers -path_delay max -group_path_count 1] 0]
+        set spare [expr {$path eq "" ? 1.0e3 : [get_property $path slack]}]
+        if {$slack >= 0.02 || $spare < 0.5} {
+            break
+        }
+        set name gate_delay_[incr gate_delays]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $clock_pin \
+            -location [pin_xy $clock_pin] -buffer_name $name -net_name ${name}_net
+        puts "delayed [get_full_name $clock_pin] by $name ($cell), enable slack [format %.3f $slack] ns before"
+    }
+    puts "enable [get_full_name $enable]: slack [format %.3f [get_property $enable slack_max]] ns"
+}
+
 set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */sg13g2_dlygate4sd3_1}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03
@@ -142,6 +169,7 @@ puts $handle "cells resized $resized"
 puts $handle "cells added [llength $added]"
 puts $handle "hold cells added $hold_added"
 puts $handle "port skew buffers added $port_skew_buffers"
+puts $handle "clock gate delay cells added $gate_delays"
 close $handle
 puts [exec cat $reports/eco_cells.txt]
 # Hold every unchanged cell, and let new and resized cells find a legal place with a site to spare on

@@ -57,10 +57,12 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 # Legalizing the repair's cells and routing the moved nets again cost setup in the second pass
 # (-0.504 ns before the repair, -0.745 ns after it and the antenna diodes). Repair once more on the
 # legalized and routed state, then legalize and route the changed nets again.
+# Buffer removal is left out inside the incremental route: in the eleventh pass its first move there
+# stopped the run with GRT-0228, an edge usage of 65535 on Metal3.
 estimate_parasitics -global_routing
 report_timing_summary groute_legalized
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 set_dont_use $delay_cells
@@ -111,7 +113,7 @@ if {[llength $chained]} {
     report_timing_summary groute_unchained
     global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
     set_dont_use $delay_cells
