@@ -362,7 +362,7 @@ and 97.2% of its branches (bars 90%).
 
 With ``--only mutants`` they catch 27 of the 30 mutants drawn over all modules (bar 26) and 19 of the 20 drawn in
 control logic (bar 14). The bench without its test-mode phases caught 25 of 30. The table write in test mode catches
-extent bank 1's functional enable left on in test mode (mutant 12), and the BIST with ``test_mode`` raised catches the
+extent bank 1's functional enable left on in test mode (mutant 13), and the BIST with ``test_mode`` raised catches the
 BIST controller's ``test_clear`` inverted (mutant 4), which clears the fail bits in every cycle but the first, so that
 the failed test reads as passed. Every run passes with each of the three survivors, for the reasons below.
 
@@ -372,18 +372,18 @@ the failed test reads as passed. Every run passes with each of the three survivo
    * - Mutant
      - Change
      - Why no run sees it
-   * - 15
+   * - 17
      - the completion table's BIST read enable stuck at 1 outside test mode
      - The extra reads on the BIST port fall in the write-only March element and in the hold cycles around a change
        of the BIST enable, where no read data are compared. After BIST the table is initialized before the core
        reads it.
-   * - 22
+   * - 23
      - the BIST controller's wait for ``hi_ready`` and ``ti_ready`` to fall left out
      - A trial run started BIST eight times on an idle block, with one command offered 18 to 25 cycles after the
        last byte of the BIST_START request. One was taken on the last edge at which ``hi_ready`` was high, and the run passed with and without the mutant, so the rest of the wait
        appears to hold BIST back until that command has drained. The trial adds 3 s of run time and catches nothing,
        so it is not part of the bench.
-   * - 27
+   * - 28
      - the splitter's idle flag no longer waits for its last child table write
      - BIST can then start while that write is under way, but the test writes every entry and the block initializes
        after it, so the entry does not outlive BIST.

@@ -26,21 +26,21 @@ hold patch database (`make picture PICTURE_ODB=build/flow/eco/hold/final.odb`, `
 
 ### RTL and bench
 
-Figures come from the release 1.2 RTL at `d625050` (`QUEUE_DEPTH` 1, the RTL's default): `signoff run
-signoff/marquee_ios.toml --only lock,design,bench` and `--only coverage,mutants`, `make bench-depths` and
-`make four-state` (at `f2400f4`, whose RTL differs from `d625050` only in the order of one declaration, proven
-equivalent).
+Figures come from the release 1.3 RTL at `7173b6d` (`QUEUE_DEPTH` 1, the RTL's default): `signoff run
+signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants`, `make bench-depths`, `make bench-lockstep` and
+`make four-state`.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Throughput | one host command every four cycles while passing one descriptor per cycle in each direction, the same at every queue depth from 1 to 3 | 4.00 cycles per command (`test=throughput`, split mirrored writes back to back); 1.000 descriptors per cycle on `hi_` and on `ti_` with a command every fourth cycle and write data between (`test=mixed_throughput`, lesser of the two links over two windows of 1,000 cycles); both at QUEUE_DEPTH 1 in the bench, and the same at QUEUE_DEPTH 2 and 3 | bench; `make bench-depths` | met |
+| Command rate | one host command every four cycles, the same at every queue depth from 1 to 3 | 3.99 cycles per command (`test=throughput`, split mirrored writes back to back) at QUEUE_DEPTH 1, 2 and 3 | bench; `make bench-depths` | met |
+| Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`, least of `hi_` and `ti_` over three windows of 1,000 cycles, the third right after a burst of commands from an idle block with the write data of four writes interleaved: 0.9970, 0.9980 and 0.9940 at QUEUE_DEPTH 1, 2 and 3. `hi_` reads 1.0000 in every window at every depth. `ti_` reads 1.0000 in the first two windows and loses 3, 2 and 6 cycles in the third. With the four writes ending together (`test=mixed_lockstep`): 0.9930, 0.9970 and 0.9960 | bench; `make bench-depths`; `make bench-lockstep` | missed on `ti_` (`signoff/pending`, `runs/eleventh_pass.rst`) |
 | Command latency, no contention | first child within 10 cycles | at most 10 | bench, every run | met, with no cycle to spare |
 | Return latency, no contention | within 8 cycles | at most 6 | bench, every run | met |
-| Bench | every run passes | 16 of 16 bench items (12 runs, 27.6 s) | bench | met; the gate-level bench passes 24 of 24 in the layout's sign-off run |
+| Bench | every run passes | 16 of 16 bench items (12 runs) | bench | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only coverage,mutants` | met |
 | Coverage | 90% lines and branches | 98.6% lines, 97.2% branches | `--only coverage,mutants` | met |
 | Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` | met |
-| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model`, `make -C model mutant` at `9f009fe` | met |
+| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model`, `make -C model mutant` at `9f009fe` (the classifier and the command limit are not in the models) | met |
 
 ### Layout
 
@@ -112,7 +112,8 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 | `make signoff` | the whole sign-off run on the hold patch build's database, which is the database that the figures above come from (`SIGNOFF_BUILD` names another build) |
 | `make views views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner from the signed-off database (`VIEW_BUILD`), and their read-back against the port budgets |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
-| `make bench-depths` | the runs `throughput` and `mixed_throughput` on copies of the RTL at QUEUE_DEPTH 1, 2 and 3 (`scripts/queue_depth_bench.sh`) |
+| `make bench-depths` | the runs `throughput` and `mixed_throughput` on copies of the RTL at QUEUE_DEPTH 1, 2 and 3 (`scripts/queue_depth_bench.sh`), failing a mixed figure under 1.0 |
+| `make bench-lockstep` | the run `mixed_lockstep` (outside the sign-off runs) at QUEUE_DEPTH 1, 2 and 3, failing a figure under 1.0 |
 | `make scan-sim four-state grid-maps rail-bound` | the project's own checks: scan shift (`SCAN_NETLIST`), four-state reset, electromigration and drop maps at 1.25 times (`SIGNOFF_IR`, `GRID_ODB`), and the current of each Metal1 rail span solved from the cells' power (`SIGNOFF_IR`, `SIGNOFF_POWER`), each with a `-cases` target whose bad inputs must fail |
 
 `.ci/run` installs what CI needs and calls `make test`.
