@@ -4,7 +4,8 @@ Eighth pass: setup at the slow corner and release 1.1
 The seventh pass (:doc:`seventh_pass`) met every sign-off check but setup, which missed by 0.053 ns at the slow
 corner at two endpoints from the ``to_ready`` port, and its grid maps left the Metal1 VDD rails at 84.2% of the
 125 C limit. This record gives the cause of the setup miss, the fix in the global-route stage, the trials that
-failed on the way, and the build from a clean clone that was signed off as the first build of release 1.1. The ninth
+failed on the way, and the build from a clean clone whose sign-off run passed, as the first build of release 1.1 (not signed off, since its
+grid maps failed). The ninth
 pass (:doc:`ninth_pass`) replaced it as release 1.1: built at one commit, with the grid that passes the grid maps.
 
 Setup at the slow corner

@@ -88,3 +88,57 @@ The bench no longer fails ``test=mixed_throughput`` on the figure. It prints it,
 ``signoff/marquee_ios.limits.toml`` judges it, as for the command interval. A failing run stops the coverage and
 mutant checks, which are built on the bench's runs, and ``make bench-depths`` and ``make bench-lockstep`` now check
 the figure against 1.0 at every depth.
+
+Build
+-----
+
+The stages ran in ``/work/main`` with ``build/`` linked to an empty folder: ``make final eco hold`` at 8 threads,
+the flow stages at ``7173b6d`` with the global-route change of ``d1b7116``, and the ECO and hold patch stages at
+``d1b7116``. Synthesis gives 58,600 cells, 45,943 without ABC's buffers (tenth pass 57,279 and 44,786), for the
+command queue and the command limit.
+
+.. list-table:: Stage figures, slow corner setup and fast corner hold in ns
+   :header-rows: 1
+
+   * - Stage
+     - Tenth pass
+     - Eleventh pass
+   * - clock tree
+     - -0.686, hold +0.086
+     - -0.739, hold +0.082
+   * - global route, written
+     - -0.154, hold -0.064; overflow 0
+     - -1.029, hold +0.042; overflow 0 (2 endpoints)
+   * - detailed route and antenna rounds
+     - 0 markers after 3 antenna rounds
+     - 0 markers after 3 antenna rounds (135, 10 and 2 diodes); detailed routing took 36 minutes
+   * - final, on the flow's extraction
+     - +0.288, hold +0.005
+     - -0.917, hold +0.004 (1 endpoint)
+   * - ECO stage
+     - 5 leaf buffers, 4 hold cells; +0.288
+     - 11 cells sized, 2 clock gate delay cells, 130 hold buffers, 15 diodes in 2 routing rounds; +0.006, hold
+       +0.003, 0 markers, 0 antenna nets
+   * - hold patch stage
+     - 8 delay cells; +0.287, hold +0.026
+     - 30 delay cells; +0.006, hold +0.020
+
+The first global-route run stopped with GRT-0228 (an edge usage of 65535 on Metal3) at the first move of the second
+setup repair inside the incremental route, a buffer removal. With buffer removal left out there, the stage wrote
+-1.029 ns on two endpoints.
+
+The one failing endpoint from global route on is the enable of write steering's output clock gate
+(``u_write_steering/u_out_gate``). It is ``copy_send``, which needs the child's live bit, so the path runs from the
+copy stage in band B through the 512-bit child live map in band C (cells at x 1,470 to 1,710 um) and back to the gate
+at x 906 um, and the gate's clock pin is 2.29 ns after ``clk`` while the copy registers are clocked at 4.35 ns. The
+live map's read mux is made of ``sg13g2_nand3_1``, the kit's only nand3, each driving 30 to 54 fF at 0.45 to 0.7 ns.
+Sizing in the ECO stage took it from -0.917 to -0.643 ns, and the buffer move found nothing. The ECO stage now puts
+delay cells ahead of such a gate's clock pin (``d1b7116``). Two (``dlygate4sd3_1`` and ``dlygate4sd1_1``) brought the
+enable to +0.081 ns before routing, and the paths from the 145 registers below the gate kept 3.0 ns. The hold repair
+that follows added 130 hold buffers on the paths into those registers.
+
+That repair cost two sign-off checks, both open in ``signoff/pending``. The registers below the gate are port
+registers, since ``to_ready`` reaches them through the output's free flag, and the delay put them 0.610 ns after the
+mean at the slow corner, against 0.5. The hold buffers' wires left two copy registers of write steering over 300 fF
+and 11 pins over the slew limit, which the ECO stage does not see, because it checks them before routing. A sizing
+pass after the hold repair was tried in a scratch build and found no pin over before routing, so it was dropped.

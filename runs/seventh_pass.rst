@@ -204,7 +204,7 @@ The ECO stage read setup -0.080 ns at the slow corner, hold -0.005 ns at the fas
        (``antenna_buffer_134663``), whose input gate of 0.73 um2 against the flip-flop's 0.23 um2 takes the same
        wire at under half the ratio
      - 0 markers, 0 antenna nets, setup -0.054, hold +0.009
-   * - third (``fc9b7a5``, the database signed off below)
+   * - third (``fc9b7a5``, the database of the sign-off run below)
      - on the second run's extraction of the same final database (``ECO_SPEF_DIR``), as the second, and a second
        ``repair_timing`` with the buffer move where sizing leaves a miss; the buffer move failed on the path's nets
        (RSZ-0075, ``makeBufferedNet failed for driver _42395_/Y``) and only resized

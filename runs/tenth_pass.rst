@@ -423,7 +423,7 @@ routing took 29.5 minutes on this machine (``route_detailed.log``). Lines of the
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS marquee_ios: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The hold patch database is signed off: SIGNOFF PASS with 29 checks passed and frozen, rebuilt, levels, faults and the
+The hold patch database passes the sign-off run: SIGNOFF PASS with 29 checks passed and frozen, rebuilt, levels, faults and the
 record not applicable (``--record`` wrote ``runs/signoff.csv`` and compared nothing). From its report
 (``runs/signoff_pass10_hold_excerpt.txt``): setup +0.287 ns at the slow corner (``u_write_steering/stage1_parent[0]_reg``
 to the enable of ``u_write_steering/u_slot0_gate``), +1.812 typical and +2.538 fast; hold +0.026 ns at the fast
