@@ -579,6 +579,22 @@ module tb_marquee_ios;
     bench.target_status(target, STATUS_GOOD, 0);
   endtask
 
+  // Offer a one-block read of volume 1, or else the next write data frame
+  task automatic mixed_offer(bit read, longint offer_edge, string window, ref host_exchange reads[$],
+                             ref descriptor_t write_data[$], ref int write_keys[$]);
+    exchange_plan plan;
+    if (read) begin
+      plan = new;
+      plan.child[0].silent = 1;
+      reads.push_back(bench.send_command(HOST_C, VOLUME_PLAIN, READ, 1,
+                                         bench.lba_inside(VOLUME_PLAIN, bench.random.below(3), 1), plan));
+    end else if (write_data.size() != 0) begin
+      bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), offer_edge);
+    end else begin
+      bench.fail($sformatf("bench: write data ran out before the end of %s", window));
+    end
+  endtask
+
   task automatic test_mixed_throughput(bit lockstep);
     string window_names[3] = '{"grid on the block's command spacing", "grid ahead of the block's command spacing",
                                "grid from the edge that ends a burst from idle"};
@@ -598,6 +614,7 @@ module tb_marquee_ios;
     int burst_reads;
     bit burst_done;
     longint target_start;
+    bit offer_read;
     int write_count;
     int hi_commands[3];
     int hi_frames[3];
@@ -692,21 +709,13 @@ module tb_marquee_ios;
 
       // Choose a command on the grid, else write data, until the last window ends
       if (bench.cycle >= window_start[1] + MIXED_WINDOW_CYCLES || (hi_valid && !hi_taken)) continue;
-      if (next_edge >= last_command + 3 || (!early_done && next_edge >= shift_edge && next_edge == last_command + 2)) begin
-        if (next_edge == last_command + 2) begin
-          bench.note("command offered three cycles after the one before");
-          early_commands++;
-          early_done = early_commands == MIXED_EARLY_LIMIT;
-        end
-        plan = new;
-        plan.child[0].silent = 1;
-        reads.push_back(bench.send_command(HOST_C, VOLUME_PLAIN, READ, 1,
-                                           bench.lba_inside(VOLUME_PLAIN, bench.random.below(3), 1), plan));
-      end else if (write_data.size() != 0) begin
-        bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), next_edge);
-      end else begin
-        bench.fail("bench: write data ran out before the end of the last window");
+      offer_read = next_edge >= last_command + 3 || (!early_done && next_edge >= shift_edge && next_edge == last_command + 2);
+      if (offer_read && next_edge == last_command + 2) begin
+        bench.note("command offered three cycles after the one before");
+        early_commands++;
+        early_done = early_commands == MIXED_EARLY_LIMIT;
       end
+      mixed_offer(offer_read, next_edge, "the last window", reads, write_data, write_keys);
     end
 
     if (early_commands == 0) bench.fail("bench: no command was offered early");
@@ -791,16 +800,7 @@ module tb_marquee_ios;
       if (hi_valid && !hi_taken) continue;
       if (window_start[2] >= 0 && target_start >= 0 && bench.cycle >= window_start[2] + MIXED_WINDOW_CYCLES &&
           bench.cycle >= target_start + MIXED_WINDOW_CYCLES) continue;
-      if (!burst_done || next_edge >= last_command + 3) begin
-        plan = new;
-        plan.child[0].silent = 1;
-        reads.push_back(bench.send_command(HOST_C, VOLUME_PLAIN, READ, 1,
-                                           bench.lba_inside(VOLUME_PLAIN, bench.random.below(3), 1), plan));
-      end else if (write_data.size() != 0) begin
-        bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), next_edge);
-      end else begin
-        bench.fail("bench: write data ran out before the end of window 3");
-      end
+      mixed_offer(!burst_done || next_edge >= last_command + 3, next_edge, "window 3", reads, write_data, write_keys);
     end
 
     // Send the rest of the write data and drain
