@@ -279,9 +279,10 @@ Not covered
 Results
 -------
 
-The runs below were made on the RTL of commit ``d625050`` (``QUEUE_DEPTH`` 1) with the bench that these results are
-committed with (``signoff run signoff/marquee_ios.toml --only lock,design,bench``). The checks that each repair of
-release 1.2 added failed on the RTL before it, as ``runs/tenth_pass.rst`` gives.
+The runs below were made on the RTL of commit ``7173b6d`` (``QUEUE_DEPTH`` 1) with the bench that these results are
+committed with, in the sign-off run of release 1.3 (``runs/eleventh_pass.rst``). The checks that each repair of
+release 1.2 added failed on the RTL before it, as ``runs/tenth_pass.rst`` gives, and the third window of
+``test=mixed_throughput`` read 0.7450 on ``hi_`` on the RTL of release 1.2.
 The three runs that read back volume entries (``test=core_reset``, ``test=ring_reset`` and ``test=errors``) failed on
 the RTL before commit ``d4061d9``, because VOLUME reads returned the random data written to bits 62:28, which the
 register map says read as zero::
@@ -298,27 +299,27 @@ register map says read as zero::
      - Notes
    * - ``test=workload``
      - pass
-     - 16,514
+     - 16,495
      - 2 commands (10), 2 returns (6)
      -
    * - ``test=throughput``
      - pass
-     - 13,938
-     - 2 commands (10), 3 returns (6)
-     - 4 commands back to back from idle, then 4.00 cycles between commands; every write got its response without a host transfer-ready
+     - 13,948
+     - 2 commands (10), 2 returns (6)
+     - 6 commands back to back from idle, then 3.88 cycles between commands on average over the next 8; every write got its response without a host transfer-ready
    * - ``test=mixed_throughput``
      - pass
-     - 15,329
+     - 16,566
      - 2 commands (10), 3 returns (6)
-     - 1.0000 descriptors per cycle on ``hi_`` and on ``ti_`` in both windows
+     - 0.9970 descriptors per cycle, on ``ti_`` in the third window (3 stall cycles); ``hi_`` 1.0000 in all three windows, ``ti_`` 1.0000 in the first two; the goal judges the figure
    * - ``test=core_reset``
      - pass
-     - 44,392
-     - 2 commands (10), 2 returns (6)
+     - 44,472
+     - 3 commands (10), 2 returns (6)
      - epoch through 126 and back to 1
    * - ``test=ring_reset``
      - pass
-     - 47,941
+     - 48,011
      - 2 commands (10), 2 returns (6)
      - writes cut up to ring cycle 16 were not carried out, later ones were
    * - ``test=completions``
@@ -328,12 +329,12 @@ register map says read as zero::
      -
    * - ``test=split_writes``
      - pass
-     - 24,213
+     - 24,058
      - 2 commands (10), 2 returns (6)
      -
    * - ``test=early_status``
      - pass
-     - 29,407
+     - 29,360
      - 24 commands (10), 3 returns (6)
      - the release came first in 4 of 13 races
    * - ``test=split_reads``
@@ -343,13 +344,13 @@ register map says read as zero::
      -
    * - ``test=errors``
      - pass
-     - 39,226
+     - 39,179
      - 3 commands (10), 2 returns (6)
      -
    * - ``test=bist``
      - pass
-     - 74,192
-     - 5 commands (10), 4 returns (6)
+     - 74,136
+     - 6 commands (10), 4 returns (6)
      - fail mask FFFh after 600 cycles of ``test_mode`` in BIST
    * - ``test=bist_reset``
      - pass
@@ -357,7 +358,7 @@ register map says read as zero::
      - 3 commands (10), 2 returns (6)
      -
 
-The twelve runs took 27.6 s together. With ``--only coverage`` on the same commit they reach 98.6% of the RTL's lines
+The twelve runs took 18.9 s together. With ``--only coverage`` on the same commit they reach 98.6% of the RTL's lines
 and 97.2% of its branches (bars 90%).
 
 With ``--only mutants`` they catch 27 of the 30 mutants drawn over all modules (bar 26) and 19 of the 20 drawn in

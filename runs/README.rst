@@ -489,3 +489,27 @@ file give the cause and the fix for the runs that decided something.
      - DRC 3 of 3, LVS 13 of 13, 0 router markers; own grid maps and rail span solve fail on Metal1
      -
      - :doc:`tenth_pass`
+   * - eleventh pass, global route with buffer removal in the incremental repairs (``7173b6d``)
+     - global route, stopped by GRT-0228 in the second repair
+     - -2.739 (-173.9) before that repair
+     -
+     - 0
+     -
+     -
+     - :doc:`eleventh_pass`
+   * - eleventh pass, ECO stage without the clock gate delay (``7173b6d``), kept aside
+     - GDS (ECO)
+     - -0.771 (-0.771)
+     -
+     -
+     - 0 router markers
+     -
+     - :doc:`eleventh_pass`
+   * - eleventh pass, flow at ``d1b7116`` (8 threads), hold patch database
+     - sign-off, 26 checks pass, clocks and electrical fail, descriptor rate goal open
+     - +0.006 (0)
+     - +0.129 / +0.020
+     - 0
+     - DRC 3 of 3, LVS 13 of 13, 0 router markers; own grid maps and rail span solve fail on Metal1
+     - 2,866,290 (global route)
+     - :doc:`eleventh_pass`

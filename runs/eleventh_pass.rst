@@ -142,3 +142,44 @@ registers, since ``to_ready`` reaches them through the output's free flag, and t
 mean at the slow corner, against 0.5. The hold buffers' wires left two copy registers of write steering over 300 fF
 and 11 pins over the slew limit, which the ECO stage does not see, because it checks them before routing. A sizing
 pass after the hold repair was tried in a scratch build and found no pin over before routing, so it was dropped.
+
+Sign-off
+--------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` on the hold patch database, started at ``b4e0669`` and again at
+``5409214`` once ``signoff/pending`` listed what the first run had found. The first run ended::
+
+   FAIL  electrical   11 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 0.6097 ns (at most 0.5), u_write_steering/out_seq_cnt[12]_reg/CLK
+           at 4.636, mean 4.027; 1 of 894 port registers over
+   PASS  drc          3 of 3 items passed, 2243 s
+   PASS  lvs          13 of 13 items passed, 1004 s
+   OPEN  goals        2 of 3 items passed
+   SIGNOFF FAIL marquee_ios (not signed off): 26 passed; failed: clocks, electrical; open: goals
+
+Setup is +0.006 ns at the slow corner (+1.739 typical, +2.494 fast), hold +0.020 ns at the fast corner (+0.066 typical,
++0.129 slow). Clock pin slew is 96.7 ps at typical, static drop 0.52% (VDD) and 0.50% (VSS), power 76.58 mW on
+``test=workload``. The gate-level bench passed 24 of 24 and the equivalence proof 6 of 6.
+
+Own checks on the hold patch database, each run once:
+
+- The floorplan and scan check reads 13 passed, 0 failed, 0 open.
+- The scan shift simulation of its netlist (``build/scan_sim/hold.v``) passes 16 of 16 chains, and
+  ``make scan-sim-cases`` fails its bad case as it should (chain 7 cut at position 200, 368 wrong bits).
+- ``make views views-check`` (``THREADS=2``) reads 27 passed. The slowest port paths at the slow corner are
+  ``ho_ready`` +1.123 ns, ``to_ready`` +1.129 ns and ``to_data[15]`` +1.161 ns.
+- ``make four-state`` passes (1,539 cycles) on the RTL.
+- ``make grid-maps`` fails on Metal1 (76.9% on VDD, 73.9% on VSS against 70%, ``runs/grid_maps_pass11.txt``), and
+  ``make rail-bound`` fails (129.5% on VDD, 170.0% on VSS, ``runs/rail_bound_pass11.txt``). Neither was traced on
+  this layout.
+
+Not done: the database was built in the working tree and not rebuilt from a clean clone, ``--release`` was not run,
+since it allows nothing open, and the Metal1 checks, the port register skew and the slew and capacitance misses are
+not mended.
+
+Between the two runs, ``make signoff`` started the ECO stage again at 12 threads, because restoring
+``flow/eco.tcl`` from the repository after the scratch build had given it a newer date. It was stopped during the ECO
+stage, before it wrote a database, and the dates of the ECO and hold patch outputs were set after their inputs', so
+that the second run read the same files as the first.

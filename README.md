@@ -4,23 +4,27 @@ Marquee-IOS is the virtual-volume I/O splitter of a SAN switch blade, built as o
 117.5 MHz. Host command descriptors enter on the west edge. The block looks up each command's volume and extents,
 cuts it at an extent boundary, copies writes to a mirror target and sends up to four child commands east. Target
 responses come back on the east edge and leave on the west edge, with the children's statuses merged into one host
-response. It holds about 57,000 standard cells after synthesis and twelve SRAM macros.
+response. It holds about 59,000 standard cells after synthesis and twelve SRAM macros.
 
 ![Layout](doc/layout.png)
 
-Release 1.2 repairs seven cases in which the RTL of release 1.1 broke the interface, the requirements or Fibre
-Channel, and meets the throughput target, one descriptor per cycle in each direction while commands arrive every four
-cycles (`runs/tenth_pass.rst`). Its RTL passes the bench, coverage, mutants, the four-state reset run and both
-protocol models. Its layout is the tenth pass, built from a clean clone at `d7cb2f2`, every stage: `make final eco
-hold` (flow stages to the final database, the ECO stage, which delays the clock gates of a link whose port registers
-come early, and the hold patch stage), then `make signoff THREADS=12 SIGNOFF_FLAGS=--record`. The sign-off run ended
-SIGNOFF PASS with 29 checks passed (setup +0.287 ns slow, hold +0.026 ns fast, port register skew 0.456 ns against
-0.5, DRC 3 of 3, LVS 13 of 13; `runs/tenth_pass.rst`, `runs/signoff_pass10_hold_excerpt.txt`), and the `--release`
-run on the same databases ended SIGNOFF PASS with 30 checks, the record included. Two of the project's own checks on
-the same run find Metal1 supply rails over 70% of their 125 C limit at 1.25 times (`make grid-maps`: 86.8% on VSS;
-`make rail-bound`: 92.2% on VDD), listed in `signoff/pending` and open. Release 1.1, the ninth pass
-(`runs/ninth_pass.rst`), is the signed-off layout of the RTL before the repairs. The picture shows the release 1.2
-hold patch database (`make picture PICTURE_ODB=build/flow/eco/hold/final.odb`, `flow/picture.py`).
+**The block is not signed off.** Release 1.3 keeps the host link at one descriptor per cycle after a burst of
+commands: waiting commands sit in a queue beside the write data, and a command limit stops `hi_` at 5 waiting
+commands until 3 are left (`runs/eleventh_pass.rst`). Its layout, the eleventh pass, was built with `make final eco
+hold` with the RTL and scripts of `d1b7116`, in the working tree, and `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` on its hold patch database passed 26 checks, DRC 3 of 3 and LVS 13 of 13 among them (setup
++0.006 ns and hold +0.020 ns). These stand open in `signoff/pending`:
+
+- the descriptor rate goal, 0.997 against 1.0 on `ti_` after a command burst with the write data of several writes
+  interleaved (the release step's share of the parent table's read port),
+- port register skew, 0.610 ns against 0.5 at the slow corner, and 3 pins over their capacitance limit and 11 over
+  their slew limit, both left by the ECO stage's delay of write steering's output clock gate, which closes setup,
+- the project's own Metal1 checks at 1.25 times and 125 C (`make grid-maps`: 76.9% on VDD against 70%; `make
+  rail-bound`: 170.0% on VSS), which failed on releases 1.1 and 1.2 as well.
+
+Releases 1.1 and 1.2 passed the sign-off command (SIGNOFF PASS, 29 checks, and `--release` with 30) but not the
+project's own rail checks, so neither was signed off. The picture shows the release 1.3 hold patch database (`make
+picture PICTURE_ODB=build/flow/eco/hold/final.odb`, `flow/picture.py`).
 
 ## Targets and results
 
@@ -36,7 +40,7 @@ signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants`, `make bench
 | Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`, least of `hi_` and `ti_` over three windows of 1,000 cycles, the third right after a burst of commands from an idle block with the write data of four writes interleaved: 0.9970, 0.9980 and 0.9940 at QUEUE_DEPTH 1, 2 and 3. `hi_` reads 1.0000 in every window at every depth. `ti_` reads 1.0000 in the first two windows and loses 3, 2 and 6 cycles in the third. With the four writes ending together (`test=mixed_lockstep`): 0.9930, 0.9970 and 0.9960 | bench; `make bench-depths`; `make bench-lockstep` | missed on `ti_` (`signoff/pending`, `runs/eleventh_pass.rst`) |
 | Command latency, no contention | first child within 10 cycles | at most 10 | bench, every run | met, with no cycle to spare |
 | Return latency, no contention | within 8 cycles | at most 6 | bench, every run | met |
-| Bench | every run passes | 16 of 16 bench items (12 runs) | bench | met |
+| Bench | every run passes | 16 of 16 bench items (12 runs, 18.9 s) | bench | met; the gate-level bench passes 24 of 24 in the layout's sign-off run |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only coverage,mutants` | met |
 | Coverage | 90% lines and branches | 98.6% lines, 97.2% branches | `--only coverage,mutants` | met |
 | Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` | met |
@@ -44,25 +48,25 @@ signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants`, `make bench
 
 ### Layout
 
-Release 1.1 is the ninth pass, the layout of the RTL before the repairs, built and signed off at `78a0863`
-(`runs/ninth_pass.rst`). The release 1.2 column is the tenth pass's hold patch database (`build/flow/eco/hold`) in
-the sign-off run `make signoff THREADS=12 SIGNOFF_FLAGS=--record` of a clean clone at `d7cb2f2`, unless a cell names
-another run.
+Release 1.2 is the tenth pass, built from a clean clone at `d7cb2f2` (`runs/tenth_pass.rst`). The release 1.3 column
+is the eleventh pass's hold patch database (`build/flow/eco/hold`) in the sign-off run `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` at `5409214`, unless a cell names another run.
 
-| Target | Specification | Release 1.1 (ninth pass) | Release 1.2 build (tenth pass) | State of release 1.2 |
+| Target | Specification | Release 1.2 (tenth pass) | Release 1.3 (eleventh pass) | State of release 1.3 |
 |---|---|---|---|---|
-| Cells | about 31,000 planned, 62,000 locked ceiling | 41,946 logic cells, 59,425 placed | 44,786 logic cells (57,279 with ABC's buffers) after synthesis | within the ceiling at synthesis |
-| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2, 55.1% utilization | same outline; 56% utilization at global route | met |
-| Setup, every corner, 8.51 ns | WNS at least 0 | +0.109 ns slow, +1.683 typical, +2.473 fast | +0.287 ns slow, +1.812 typical, +2.538 fast | met |
-| Hold, every corner | WNS at least 0 | +0.033 ns fast, +0.094 typical, +0.195 slow | +0.026 ns fast, +0.099 typical, +0.116 slow, after 8 delay cells of the hold patch stage | met |
-| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 76.4 ps; 0.450 ns | 112.3 ps; 0.456 ns at the slow corner (`to_data[10]`, the late leaf of `u_link_to`), 0 of 887 port registers over; clocks 16 of 16 | met, with 0.044 ns to spare |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits | every pin within its limits (electrical 19 of 19) | met |
-| Edges, halos, layers, taps, scan | as specified, 16 chains | 13 of 13 floorplan and scan checks; shift simulation 16 of 16 | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains | met |
-| Memory BIST | all twelve SRAMs, shown by netlist simulation | passes on RTL, synthesized and routed netlist | passes on RTL and on the synthesized and final netlists (gate-level bench, 24 of 24) | met |
-| Power, static IR drop | reported; 1.6% at peak power | 73.62 mW; 0.499% | 72.04 mW on `test=workload` (power 4 of 4); 0.48% (VDD, 5.70 mV) and 0.47% (VSS) | met |
-| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | worst drop 0.62%; Metal1 rails 61.9% (VDD) and 56.5% (VSS), every other layer and via under 19% | drop 0.59% (VDD) and 0.58% (VSS); Metal1 rails 71.8% (VDD, 6 segments over) and 86.8% (VSS, 5 over), every other layer and via at most 18.3% (`make grid-maps` on the sign-off run's ir results) | open: Metal1 (`grid_maps_metal1`), beside large clock buffers on rows that share a rail |
-| Routing, antenna, DRC, LVS | clean | 0 router markers, antenna clean, DRC 0, LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (density not checked), LVS 13 of 13 | met |
-| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 3 VDD spans over, worst 120.0%; 1 VSS span, 85.1% (`rail_span_bound`) | 5 VDD spans over, worst 92.2%; 4 VSS spans, worst 83.2% (`make rail-bound` on the same run) | open (`rail_span_bound`) |
+| Cells | about 31,000 planned, 62,000 locked ceiling | 44,786 logic cells (57,279 with ABC's buffers) after synthesis | 45,943 logic cells (58,600 with ABC's buffers) after synthesis, 65,163 placed | within the ceiling at synthesis |
+| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2; 56% utilization at global route | same outline; 57% utilization at global route | met |
+| Setup, every corner, 8.51 ns | WNS at least 0 | +0.287 ns slow, +1.812 typical, +2.538 fast | +0.006 ns slow, +1.739 typical, +2.494 fast, after two delay cells ahead of write steering's output clock gate | met, with 6 ps to spare |
+| Hold, every corner | WNS at least 0 | +0.026 ns fast, +0.099 typical, +0.116 slow | +0.020 ns fast, +0.066 typical, +0.129 slow, after 130 hold buffers of the ECO stage and 30 delay cells of the hold patch stage | met |
+| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 112.3 ps; 0.456 ns at the slow corner | 96.7 ps; 0.610 ns at the slow corner (`u_write_steering/out_seq_cnt[12]`, below the delayed output gate, which `to_ready` reaches), 1 of 894 port registers over; 0.381 ns typical, 0.264 ns fast; clocks 15 of 16 | missed at the slow corner (`signoff/pending`) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits (electrical 19 of 19) | 11 pins over the slew limit at the slow corner (worst `u_write_steering/copy_seq_cnt[14]_reg/SCD`, 2.91 ns against 2.507) and 3 over 300 fF (worst `u_write_steering/copy_parent[7]_reg/Q`, 440.8 fF slow); electrical 11 of 19 | missed (`signoff/pending`) |
+| Edges, halos, layers, taps, scan | as specified, 16 chains | placement 3 of 3 and grid 7 of 7; floorplan and scan check 13 of 13; shift simulation 16 of 16 | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains, and its bad case fails | met |
+| Memory BIST | all twelve SRAMs, shown by netlist simulation | passes on RTL and on the synthesized and final netlists (gate-level bench, 24 of 24) | the same, gate-level bench 24 of 24 | met |
+| Power, static IR drop | reported; 1.6% at peak power | 72.04 mW; 0.48% (VDD) and 0.47% (VSS) | 76.58 mW on `test=workload` (power 4 of 4); 0.52% (VDD, 6.20 mV) and 0.50% (VSS, 5.98 mV) | met |
+| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.59% and 0.58%; Metal1 rails 71.8% (VDD) and 86.8% (VSS) | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 76.9% (VDD, 2 segments over) and 73.9% (VSS, 4 over), every other layer and via at most 19.2% (`make grid-maps` on the sign-off run's ir results) | open: Metal1 (`grid_maps_metal1`) |
+| Routing, antenna, DRC, LVS | clean | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3, LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (862 rules, density not checked), LVS 13 of 13 | met |
+| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 5 VDD spans over, worst 92.2%; 4 VSS spans, worst 83.2% | 2 VDD spans over, worst 129.5%; 6 VSS spans, worst 170.0% (`make rail-bound` on the same run) | open (`rail_span_bound`) |
+| Port budgets, read back from the views | every port path within its budget | `to_ready` +1.570 ns, target out +0.686 ns (slow) | `make views views-check` on the hold patch database: 27 passed; slowest host in `ho_ready` +1.123 ns, target in `to_ready` +1.129 ns, target out `to_data[15]` +1.161 ns (slow) | met |
 
 The saturation window's link load is in `runs/saturation_load.rst` (release 1.1's bench): the target links carry a
 descriptor in 99.7% (out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every
@@ -75,7 +79,9 @@ the ring bridge takes the request's opcode, address and write data into core reg
 (`2131213`, `runs/ring_bridge.rst`), so the ring crossing ends at a register and the access logic runs on `clk`
 alone. Release 1.2 repairs seven cases in which the RTL broke the interface, the requirements or Fibre Channel, each
 with a bench check that fails on the earlier RTL, and meets the throughput target with one descriptor per cycle in
-each direction (`runs/tenth_pass.rst`). A later RTL change needs a reason from a report, a review or a failing test,
+each direction while no command waits (`runs/tenth_pass.rst`). Release 1.3 adds the command queue and the command
+limit, for the third window of `test=mixed_throughput`, which failed on the release 1.2 RTL (`runs/eleventh_pass.rst`).
+A later RTL change needs a reason from a report, a review or a failing test,
 and is listed with it in `runs/`.
 
 ## Releases
@@ -84,17 +90,17 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
-| 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone, every stage and the whole sign-off at `d7cb2f2` | SIGNOFF PASS (`--record`, 29 checks); `--release` SIGNOFF PASS (30 checks, the record included, at `c15ce0c` on the same databases); own grid maps and rail span solve open in `signoff/pending` | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset`; ECO stage delays the clock gates of a link whose port registers come early; hold patch stage on the routed ECO database |
-| 1.1 | ninth pass (`runs/ninth_pass.rst`): clean clone, every stage and the whole sign-off at `78a0863` | SIGNOFF PASS (`--record`, 29 checks); `--release` SIGNOFF PASS (30 checks, the record included); own rail span solve open in `signoff/pending` | SRAM input slew closed in the global-route stage; setup closed by taking out rebuffer chains and buffering slow clock gate enables at global route; ECO buffers the loads of an output with no larger drive; TopMetal1 straps 2.5 um at 12.5 um for each rail, with a stack for each rail end under part of a strap; floorplan check reads Metal1 pin access correctly |
-| 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | SIGNOFF PASS, `--release` SIGNOFF PASS; Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
+| 1.3 | eleventh pass (`runs/eleventh_pass.rst`): `make final eco hold` in the working tree with the RTL and scripts of `d1b7116`; sign-off at `5409214` | not signed off: 26 checks pass, clocks and electrical fail, the descriptor rate goal and the own grid maps and rail span solve are open in `signoff/pending`; `--release` not run, since it allows nothing open | command queue and command limit for the host link after a burst; third window of `test=mixed_throughput` and `test=mixed_lockstep`; bench figure judged by its goal; global route keeps buffers in its incremental repairs; ECO stage delays a clock gate whose enable misses setup |
+| 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone, every stage and the whole sign-off at `d7cb2f2` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c15ce0c` on the same databases), but the own grid maps and rail span solve failed | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset`; ECO stage delays the clock gates of a link whose port registers come early; hold patch stage on the routed ECO database |
+| 1.1 | ninth pass (`runs/ninth_pass.rst`): clean clone, every stage and the whole sign-off at `78a0863` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks), but the own rail span solve failed | SRAM input slew closed in the global-route stage; setup closed by taking out rebuffer chains and buffering slow clock gate enables at global route; ECO buffers the loads of an output with no larger drive; TopMetal1 straps 2.5 um at 12.5 um for each rail, with a stack for each rail end under part of a strap; floorplan check reads Metal1 pin access correctly |
+| 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | not signed off: SIGNOFF PASS and `--release` SIGNOFF PASS, but Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
 | 1.0 | sixth pass (`runs/sixth_pass.rst`): clean clone, `make final` at `0f2f9b3`, sign-off at `5d17d4e` on `build/flow` | SIGNOFF OPEN (3 SRAM input slews at slow), `--release` not run | first release |
 
-Release 1.1 is the database of the ninth pass's ECO build at `78a0863`. Release 1.2's database is the tenth pass's
-hold patch build (`build/flow/eco/hold`) at `d7cb2f2`, which `make signoff` rebuilds. Its RTL differs from `d625050`'s
-only in the order of one declaration in `rtl/link_out.v`, proven equivalent, and its synthesis netlist is byte for
-byte that of `d625050` (`runs/tenth_pass.rst`). The ECO and hold patch stages (`flow/eco.tcl`,
-`flow/eco_hold.tcl`) are part of the build. No ECO script or metal patch of an earlier database is needed by it or
-kept outside it.
+Release 1.3's database is the eleventh pass's hold patch build (`build/flow/eco/hold`). Every stage ran with the RTL
+and scripts of `d1b7116` (the stages before global route ran at `7173b6d`, whose RTL and flow files are the same), in
+the working tree and not in a clean clone, and the database was not rebuilt from one. The ECO and hold patch stages (`flow/eco.tcl`, `flow/eco_hold.tcl`) are part of the build. No ECO script or
+metal patch of an earlier database is needed by it or kept outside it. Release 1.2's database is the tenth pass's hold
+patch build at `d7cb2f2`, and release 1.1's the ninth pass's ECO build at `78a0863`.
 
 ## Building
 
