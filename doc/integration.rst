@@ -501,7 +501,7 @@ What is not signed off
 
 The block is not signed off while any row stands in ``signoff/pending``. Releases 1.1 and 1.2 passed the sign-off
 command (SIGNOFF PASS, 29 checks), but the project's own rail checks failed on both. Release 1.3's sign-off run
-passes 26 checks, with setup +0.006 ns at the slow corner and hold +0.020 ns at the fast corner
+ends SIGNOFF OPEN with 26 checks passed, with setup +0.006 ns at the slow corner and hold +0.020 ns at the fast corner
 (``runs/eleventh_pass.rst``), and these items stay open:
 
 .. list-table::

@@ -159,6 +159,10 @@ Sign-off
    OPEN  goals        2 of 3 items passed
    SIGNOFF FAIL marquee_ios (not signed off): 26 passed; failed: clocks, electrical; open: goals
 
+The second run gave the same figures and ended
+``SIGNOFF OPEN marquee_ios (not signed off): 26 passed; open: clocks, electrical, goals``
+(``runs/signoff_pass11_hold_excerpt.txt``). DRC took 2,625 s.
+
 Setup is +0.006 ns at the slow corner (+1.739 typical, +2.494 fast), hold +0.020 ns at the fast corner (+0.066 typical,
 +0.129 slow). Clock pin slew is 96.7 ps at typical, static drop 0.52% (VDD) and 0.50% (VSS), power 76.58 mW on
 ``test=workload``. The gate-level bench passed 24 of 24 and the equivalence proof 6 of 6.

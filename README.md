@@ -12,8 +12,9 @@ response. It holds about 59,000 standard cells after synthesis and twelve SRAM m
 commands: waiting commands sit in a queue beside the write data, and a command limit stops `hi_` at 5 waiting
 commands until 3 are left (`runs/eleventh_pass.rst`). Its layout, the eleventh pass, was built with `make final eco
 hold` with the RTL and scripts of `d1b7116`, in the working tree, and `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` on its hold patch database passed 26 checks, DRC 3 of 3 and LVS 13 of 13 among them (setup
-+0.006 ns and hold +0.020 ns). These stand open in `signoff/pending`:
+SIGNOFF_FLAGS=--record` at `5409214` on its hold patch database ended SIGNOFF OPEN with 26 checks passed, DRC 3 of
+3 and LVS 13 of 13 among them (setup +0.006 ns, hold +0.020 ns; `runs/signoff_pass11_hold_excerpt.txt`). These
+stand open in `signoff/pending`:
 
 - the descriptor rate goal, 0.997 against 1.0 on `ti_` after a command burst with the write data of several writes
   interleaved (the release step's share of the parent table's read port),
@@ -90,7 +91,7 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
-| 1.3 | eleventh pass (`runs/eleventh_pass.rst`): `make final eco hold` in the working tree with the RTL and scripts of `d1b7116`; sign-off at `5409214` | not signed off: 26 checks pass, clocks and electrical fail, the descriptor rate goal and the own grid maps and rail span solve are open in `signoff/pending`; `--release` not run, since it allows nothing open | command queue and command limit for the host link after a burst; third window of `test=mixed_throughput` and `test=mixed_lockstep`; bench figure judged by its goal; global route keeps buffers in its incremental repairs; ECO stage delays a clock gate whose enable misses setup |
+| 1.3 | eleventh pass (`runs/eleventh_pass.rst`): `make final eco hold` in the working tree with the RTL and scripts of `d1b7116`; sign-off at `5409214` | not signed off: SIGNOFF OPEN, 26 checks pass, clocks, electrical and the descriptor rate goal open, and the own grid maps and rail span solve fail, all in `signoff/pending`; `--release` not run, since it allows nothing open | command queue and command limit for the host link after a burst; third window of `test=mixed_throughput` and `test=mixed_lockstep`; bench figure judged by its goal; global route keeps buffers in its incremental repairs; ECO stage delays a clock gate whose enable misses setup |
 | 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone, every stage and the whole sign-off at `d7cb2f2` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c15ce0c` on the same databases), but the own grid maps and rail span solve failed | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset`; ECO stage delays the clock gates of a link whose port registers come early; hold patch stage on the routed ECO database |
 | 1.1 | ninth pass (`runs/ninth_pass.rst`): clean clone, every stage and the whole sign-off at `78a0863` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks), but the own rail span solve failed | SRAM input slew closed in the global-route stage; setup closed by taking out rebuffer chains and buffering slow clock gate enables at global route; ECO buffers the loads of an output with no larger drive; TopMetal1 straps 2.5 um at 12.5 um for each rail, with a stack for each rail end under part of a strap; floorplan check reads Metal1 pin access correctly |
 | 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | not signed off: SIGNOFF PASS and `--release` SIGNOFF PASS, but Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
