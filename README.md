@@ -117,7 +117,7 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 | `make eco` | on the routed database, as a build of its own (`build/flow/eco`): if setup, hold, slew, capacitance, clock pin slew, port register skew, router markers and antennas all pass on an extraction of the routed database, the database is copied unchanged; otherwise the clock gates of a link whose port registers come early are delayed together (`flow/port_skew.tcl`), slow clock leaves are split, drivers of slew and capacitance misses sized up (or their loads buffered where no larger drive exists), setup sized and hold repaired, pins still over the antenna ratio after a round of diodes buffered, and the changed nets routed again (`ECO_SPEF_DIR` names the parasitics of an earlier extraction or sign-off run) |
 | `make hold` | on the ECO build's routed database, as a build of its own (`build/flow/eco/hold`): a delay cell ahead of each endpoint under 0.02 ns of hold at any corner on the ECO build's extraction, and only the nets of the new cells routed again; the database is copied unchanged when no endpoint is under |
 | `make signoff` | the whole sign-off run on the hold patch build's database, which is the database that the figures above come from (`SIGNOFF_BUILD` names another build) |
-| `make views views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner from the signed-off database (`VIEW_BUILD`), and their read-back against the port budgets |
+| `make views views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner from the hold patch database (`VIEW_BUILD`), and their read-back against the port budgets |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
 | `make bench-depths` | the runs `throughput` and `mixed_throughput` on copies of the RTL at QUEUE_DEPTH 1, 2 and 3 (`scripts/queue_depth_bench.sh`), failing a mixed figure under 1.0 |
 | `make bench-lockstep` | the run `mixed_lockstep` (outside the sign-off runs) at QUEUE_DEPTH 1, 2 and 3, failing a figure under 1.0 |
