@@ -45,7 +45,7 @@ fourth cycle after the previous command was taken and a write data frame in ever
 turn that join 16 frames apart. ``ti_``'s part starts at its first target frame, 2 cycles later, since the idle block
 has no read data before then.
 
-.. list-table:: Third window, from ``make bench-depths`` (descriptors per cycle in 1,000 cycles)
+.. list-table:: Third window, from ``make bench-depths`` at ``7173b6d`` (descriptors per cycle in 1,000 cycles)
    :header-rows: 1
 
    * - QUEUE_DEPTH
@@ -167,7 +167,7 @@ Setup is +0.006 ns at the slow corner (+1.739 typical, +2.494 fast), hold +0.020
 +0.129 slow). Clock pin slew is 96.7 ps at typical, static drop 0.52% (VDD) and 0.50% (VSS), power 76.58 mW on
 ``test=workload``. The gate-level bench passed 24 of 24 and the equivalence proof 6 of 6.
 
-Own checks on the hold patch database, each run once:
+Own checks on the hold patch database, each run once at ``b4e0669`` (four-state at ``7173b6d``):
 
 - The floorplan and scan check reads 13 passed, 0 failed, 0 open.
 - The scan shift simulation of its netlist (``build/scan_sim/hold.v``) passes 16 of 16 chains, and

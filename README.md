@@ -67,7 +67,7 @@ SIGNOFF_FLAGS=--record` at `5409214`, unless a cell names another run.
 | Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.59% and 0.58%; Metal1 rails 71.8% (VDD) and 86.8% (VSS) | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 76.9% (VDD, 2 segments over) and 73.9% (VSS, 4 over), every other layer and via at most 19.2% (`make grid-maps` on the sign-off run's ir results) | open: Metal1 (`grid_maps_metal1`) |
 | Routing, antenna, DRC, LVS | clean | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3, LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (862 rules, density not checked), LVS 13 of 13 | met |
 | Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 5 VDD spans over, worst 92.2%; 4 VSS spans, worst 83.2% | 2 VDD spans over, worst 129.5%; 6 VSS spans, worst 170.0% (`make rail-bound` on the same run) | open (`rail_span_bound`) |
-| Port budgets, read back from the views | every port path within its budget | `to_ready` +1.570 ns, target out +0.686 ns (slow) | `make views views-check` on the hold patch database: 27 passed; slowest host in `ho_ready` +1.123 ns, target in `to_ready` +1.129 ns, target out `to_data[15]` +1.161 ns (slow) | met |
+| Port budgets, read back from the views | every port path within its budget | `to_ready` +1.570 ns, target out +0.686 ns (slow) | `make views views-check` on the hold patch database at `b4e0669`: 27 passed; slowest host in `ho_ready` +1.123 ns, target in `to_ready` +1.129 ns, target out `to_data[15]` +1.161 ns (slow) | met |
 
 The saturation window's link load is in `runs/saturation_load.rst` (release 1.1's bench): the target links carry a
 descriptor in 99.7% (out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every
