@@ -87,7 +87,7 @@ has taken it on ``ho_``, its last data frame reaches write steering as a burst e
 statuses only. One target event enters the loop in each cycle at most, in any cycle, so events on one parent come back
 to back, two cycles apart or further apart, and events of two parents interleave. One status in each run is repeated
 before the release step has taken its parent. The splitter takes a command at most once every four cycles, and write
-steering can hold the parent table's read port for up to 2 cycles while the release step waits.
+the release step can wait up to 2 cycles for a free cycle of the parent table's port.
 
 The model checks that the outstanding count never underflows, that each parent completes exactly once and only after
 its last status and its burst end, that the host transfer-ready is sent once, that every ID is in exactly one place
@@ -210,9 +210,10 @@ Each rule below was needed to write the models, and each must stand in the speci
 #. A list pops only an entry that was written on an earlier edge, so it never reads and writes one address together.
 #. A command is taken only when the prefetch queues already hold every ID that it needs. Otherwise it gets TASK SET
    FULL, even when the IDs are in the list memory and not yet prefetched.
-#. Write steering gives the parent table's read port to the release step after the release step has waited 3 cycles.
-   The model checks a wait of 2 cycles (``WAIT_BOUND`` in ``model/completion.m``). The RTL also gives the port when the
-   head frame reuses the entry of write steering's last read, which the model leaves out.
+#. The release step reads the parent entry on the parent table's port B in a cycle in which the splitter does not
+   write it. The splitter writes at most one cycle in four, so the RTL's wait is at most 1 cycle. The model lets the
+   release step wait 0, 1 or 2 cycles (``WAIT_BOUND`` in ``model/completion.m``), which includes every wait of the
+   RTL.
 #. The release step returns the child IDs first and the parent ID last.
 
 Counterexamples

@@ -62,8 +62,8 @@ Units
      - one bit for each parent and each child ID
    * - Release step
      - ``release_step``
-     - returns a finished parent's IDs once its host descriptors have been taken on ``ho_``, reading its entry when
-       no host data frame waits or after a bounded wait
+     - returns a finished parent's IDs once its host descriptors have been taken on ``ho_``, reading its entry on
+       the parent table's port B in a cycle in which the splitter does not write
    * - Ring node and bridge
      - ``ring_node``, ``ring_bridge``
      - the register ring in the ``ring_clk`` domain and its handshake into the core
@@ -106,8 +106,8 @@ Memories
    * - Parent table
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 2 (one 64-bit entry)
-     - write steering, release step
-     - splitter
+     - write steering (port A), release step (port B)
+     - splitter (port B)
    * - Child table
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 2 (one 64-bit entry)
@@ -119,7 +119,9 @@ Memories
      - completion merge
      - completion merge and clear
 
-On every two-port macro port A reads and port B writes.
+On every two-port macro port A reads and port B writes. Port B of the parent table also reads for the release step, in
+a cycle in which the splitter does not write; the splitter writes at most one cycle in four, so the release step waits
+at most one cycle for the port. In BIST port B only writes.
 
 .. list-table:: Parent table entry
    :header-rows: 1
@@ -233,12 +235,16 @@ The latencies below count ``clk`` cycles from the edge that accepts the descript
 
 Host write data read the parent entry with its address in cycle 0, access in cycle 1 and the entry registered into a
 two-entry queue), and a copy stage then sends one target frame a cycle, primary then mirror, first part first. The
-parent table's read port serves the head host data frame whenever one waits, accepted or not, and the release step
-when none waits, when the head frame names the same parent as write steering's last read, or once the release step
-has waited its bound of three cycles. A frame of the same parent takes the entry from a copy of that read, which is
-dropped by a write of the entry, by a flush of the parent, by an initialization and by a core reset. The table's address and enable so depend
-only on the link's valid flag and registered state, not on the accept decision; the read data are used only after an
-accepted read or a grant.
+parent table's port A serves write steering alone: the head host data frame reads its parent entry whenever one
+waits, accepted or not. A frame of the same parent as write steering's last read takes the entry from a copy of that
+read, which is dropped by a write of the entry, by a flush of the parent, by an initialization and by a core reset.
+The table's address and enable so depend only on the link's valid flag and the head's RX_ID, not on the accept
+decision; the read data are used only after an accepted read.
+
+The copy stage keeps a live bit for each of the four child IDs of the frame in hand. Each is read from the child live
+map as the frame loads and then changed by the same set and clear requests that change the map, so it equals the
+map's bit in every cycle, and the decision to send or drop a copy reads a register. That decision also enables the
+clock gate of the output register toward ``to_``.
 
 The command path uses all 10 cycles of its bound. The command slot and the registered controls of the volume table
 each take one, because a command must be able to wait without holding write data behind it, and a core reset must

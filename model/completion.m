@@ -802,7 +802,7 @@ begin
     side_retry.valid := false;
   endif;
 
-  -- release step: wait for the host descriptors ahead and a free cycle of the parent table read port
+  -- release step: wait for the host descriptors ahead and a free cycle of the parent table's port
   switch release.phase
   case RELEASE_IDLE:
     if release_queue.count > 0 then

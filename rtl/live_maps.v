@@ -24,8 +24,8 @@ module live_maps (
 
     input  wire [8:0] steering_parent_id,
     output wire       steering_parent_live,
-    input  wire [8:0] steering_child_id,
-    output wire       steering_child_live,
+    input  wire [35:0] steering_child_ids,
+    output wire [3:0]  steering_child_live,
 
     input  wire       release_clear_valid,
     input  wire [8:0] release_clear_id
@@ -103,6 +103,7 @@ module live_maps (
     assign parent_check_live = parent_live[parent_check_id];
     assign parent_side_live = parent_live[parent_side_id];
     assign steering_parent_live = parent_live[steering_parent_id];
-    assign steering_child_live = child_live[steering_child_id];
+    assign steering_child_live = {child_live[steering_child_ids[35:27]], child_live[steering_child_ids[26:18]],
+                                  child_live[steering_child_ids[17:9]], child_live[steering_child_ids[8:0]]};
 
 endmodule

@@ -454,13 +454,14 @@ module marquee_ios #(
     wire [8:0]   parent_read_address;
     wire [31:0]  parent_read_data_lo;
     wire [31:0]  parent_read_data_hi;
-    wire         release_read_request;
+    wire         release_read_enable;
     wire [8:0]   release_read_parent;
-    wire         release_read_grant;
+    wire [31:0]  release_read_data_lo;
+    wire [31:0]  release_read_data_hi;
     wire [8:0]   steering_parent_id;
     wire         steering_parent_live;
-    wire [8:0]   steering_child_id;
-    wire         steering_child_live;
+    wire [35:0]  steering_child_ids;
+    wire [3:0]   steering_child_live;
     wire         target_data_valid;
     wire         target_data_ready;
     wire [255:0] target_data_data;
@@ -472,6 +473,10 @@ module marquee_ios #(
     wire [8:0]   release_parent;
     wire         stale_part;
     wire         write_steering_idle;
+    wire [8:0]   child_check_id;
+    wire         child_clear_valid;
+    wire         release_clear_valid;
+    wire [8:0]   release_clear_id;
 
     write_steering u_write_steering (
         .clk                      (clk),
@@ -490,13 +495,16 @@ module marquee_ios #(
         .parent_write_enable      (parent_write_enable),
         .parent_write_address     (parent_write_address),
         .init_start               (init_start),
-        .release_read_request     (release_read_request),
-        .release_read_parent      (release_read_parent),
-        .release_read_grant       (release_read_grant),
         .parent_live_id           (steering_parent_id),
         .parent_live              (steering_parent_live),
-        .child_live_id            (steering_child_id),
+        .child_live_ids           (steering_child_ids),
         .child_live               (steering_child_live),
+        .child_set_valid          (child_set_valid),
+        .child_set_id             (child_set_id),
+        .child_clear_valid        (child_clear_valid),
+        .child_clear_id           (child_check_id),
+        .release_clear_valid      (release_clear_valid),
+        .release_clear_id         (release_clear_id),
         .target_valid             (target_data_valid),
         .target_ready             (target_data_ready),
         .target_data              (target_data_data),
@@ -524,9 +532,7 @@ module marquee_ios #(
     wire [8:0]   child_read_address;
     wire [31:0]  child_read_data_lo;
     wire [31:0]  child_read_data_hi;
-    wire [8:0]   child_check_id;
     wire         child_check_live;
-    wire         child_clear_valid;
     wire         merge_hold;
     wire         return_event_valid;
     wire [2:0]   return_event_kind;
@@ -652,8 +658,6 @@ module marquee_ios #(
     );
 
     // Live maps
-    wire         release_clear_valid;
-    wire [8:0]   release_clear_id;
 
     live_maps u_live_maps (
         .clk                  (clk),
@@ -675,7 +679,7 @@ module marquee_ios #(
         .parent_clear_id      (parent_clear_id),
         .steering_parent_id   (steering_parent_id),
         .steering_parent_live (steering_parent_live),
-        .steering_child_id    (steering_child_id),
+        .steering_child_ids   (steering_child_ids),
         .steering_child_live  (steering_child_live),
         .release_clear_valid  (release_clear_valid),
         .release_clear_id     (release_clear_id)
@@ -696,11 +700,11 @@ module marquee_ios #(
         .host_formed             (host_formed),
         .host_taken              (host_taken),
         .stale_part              (stale_part),
-        .read_request            (release_read_request),
+        .table_write             (parent_write_enable),
+        .read_enable             (release_read_enable),
         .read_parent             (release_read_parent),
-        .read_grant              (release_read_grant),
-        .parent_read_data_lo     (parent_read_data_lo),
-        .parent_read_data_hi     (parent_read_data_hi),
+        .parent_read_data_lo     (release_read_data_lo),
+        .parent_read_data_hi     (release_read_data_hi),
         .child_push_valid        (child_push_valid),
         .child_push_id           (child_push_id),
         .child_clear_valid       (release_clear_valid),
@@ -1177,7 +1181,9 @@ module marquee_ios #(
         .fail              (bist_fail_mask[5])
     );
 
-    sram_2p_512x32 u_parent_table_lo (
+    sram_2p_512x32 #(
+        .WRITE_PORT_READS (1)
+    ) u_parent_table_lo (
         .clk               (clk),
         .test_mode         (test_mode),
         .read_enable       (parent_read_enable),
@@ -1186,6 +1192,9 @@ module marquee_ios #(
         .write_enable      (parent_write_enable),
         .write_address     (parent_write_address),
         .write_data        (parent_write_data[31:0]),
+        .second_read_enable  (release_read_enable),
+        .second_read_address (release_read_parent),
+        .second_read_data    (release_read_data_lo),
         .bist_hold         (parent_table_lo_bist_hold),
         .bist_enable       (parent_table_lo_bist_enable),
         .bist_read_enable  (parent_table_lo_bist_read_enable),
@@ -1226,7 +1235,9 @@ module marquee_ios #(
         .fail              (bist_fail_mask[6])
     );
 
-    sram_2p_512x32 u_parent_table_hi (
+    sram_2p_512x32 #(
+        .WRITE_PORT_READS (1)
+    ) u_parent_table_hi (
         .clk               (clk),
         .test_mode         (test_mode),
         .read_enable       (parent_read_enable),
@@ -1235,6 +1246,9 @@ module marquee_ios #(
         .write_enable      (parent_write_enable),
         .write_address     (parent_write_address),
         .write_data        (parent_write_data[63:32]),
+        .second_read_enable  (release_read_enable),
+        .second_read_address (release_read_parent),
+        .second_read_data    (release_read_data_hi),
         .bist_hold         (parent_table_hi_bist_hold),
         .bist_enable       (parent_table_hi_bist_enable),
         .bist_read_enable  (parent_table_hi_bist_read_enable),
@@ -1243,6 +1257,8 @@ module marquee_ios #(
         .bist_write_data   (parent_table_hi_bist_write_data)
     );
 
+    wire [31:0]       unused_child_table_lo_port_b;
+    wire [31:0]       unused_child_table_hi_port_b;
     wire              child_table_lo_bist_hold;
     wire              child_table_lo_bist_enable;
     wire              child_table_lo_bist_read_enable;
@@ -1284,6 +1300,9 @@ module marquee_ios #(
         .write_enable      (child_write_enable),
         .write_address     (child_write_address),
         .write_data        (child_write_data[31:0]),
+        .second_read_enable  (1'b0),
+        .second_read_address (9'd0),
+        .second_read_data    (unused_child_table_lo_port_b),
         .bist_hold         (child_table_lo_bist_hold),
         .bist_enable       (child_table_lo_bist_enable),
         .bist_read_enable  (child_table_lo_bist_read_enable),
@@ -1333,6 +1352,9 @@ module marquee_ios #(
         .write_enable      (child_write_enable),
         .write_address     (child_write_address),
         .write_data        (child_write_data[63:32]),
+        .second_read_enable  (1'b0),
+        .second_read_address (9'd0),
+        .second_read_data    (unused_child_table_hi_port_b),
         .bist_hold         (child_table_hi_bist_hold),
         .bist_enable       (child_table_hi_bist_enable),
         .bist_read_enable  (child_table_hi_bist_read_enable),

@@ -14,9 +14,9 @@ module release_step (
     input  wire        host_taken,
     input  wire        stale_part,
 
-    output wire        read_request,
+    input  wire        table_write,
+    output wire        read_enable,
     output wire [8:0]  read_parent,
-    input  wire        read_grant,
     input  wire [31:0] parent_read_data_lo,
     input  wire [31:0] parent_read_data_hi,
 
@@ -41,7 +41,7 @@ module release_step (
     assign release_ready = queue_count != 4'd8;
 
     wire push = release_valid && release_ready;
-    wire pop = read_grant;
+    wire pop = read_enable;
 
     // Count host descriptors formed but not yet taken on ho_
     reg  [2:0] host_pending;
@@ -131,20 +131,23 @@ module release_step (
     reg       pending_ring;
     reg [8:0] pending_parent;
 
-    // Wait also while write steering's output register holds a part of a flushed parent
-    assign read_request = (queue_count != 4'd0) && !read_pending && at_most_two && slot_clear[read_pointer] && !stale_part;
+    // Wait also while write steering's output register holds a part of a flushed parent.
+    // The entry is read on the table's write port, in a cycle in which the splitter does
+    // not write; the splitter writes at most one cycle in four.
+    wire read_request = (queue_count != 4'd0) && !read_pending && at_most_two && slot_clear[read_pointer] && !stale_part;
+    assign read_enable = read_request && !table_write;
     assign read_parent = head[8:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
         end else begin
-            read_pending <= read_grant;
+            read_pending <= read_enable;
         end
     end
 
     always @(posedge clk) begin
-        if (read_grant) begin
+        if (read_enable) begin
             pending_ring <= head[9];
             pending_parent <= head[8:0];
         end

@@ -20,14 +20,16 @@ module write_steering (
     input  wire [8:0]   parent_write_address,
     input  wire         init_start,
 
-    input  wire         release_read_request,
-    input  wire [8:0]   release_read_parent,
-    output wire         release_read_grant,
-
     output wire [8:0]   parent_live_id,
     input  wire         parent_live,
-    output wire [8:0]   child_live_id,
-    input  wire         child_live,
+    output wire [35:0]  child_live_ids,
+    input  wire [3:0]   child_live,
+    input  wire         child_set_valid,
+    input  wire [8:0]   child_set_id,
+    input  wire         child_clear_valid,
+    input  wire [8:0]   child_clear_id,
+    input  wire         release_clear_valid,
+    input  wire [8:0]   release_clear_id,
 
     output reg          target_valid,
     input  wire         target_ready,
@@ -75,11 +77,7 @@ module write_steering (
     wire [1:0] occupancy = queue_count + {1'b0, stage1_valid};
     wire       room = (occupancy <= 2'd1) || ((occupancy == 2'd2) && head_load);
 
-    // Give the read port to the release step after a bounded wait
-    reg [1:0] release_wait;
-    wire      yield = release_read_request && (release_wait == 2'd3);
-
-    assign data_ready = room && !yield;
+    assign data_ready = room;
 
     wire accept = data_valid && data_ready;
 
@@ -93,26 +91,12 @@ module write_steering (
     wire held_flushed = flush_valid && (flush_parent == held_parent);
     wire reuse = entry_held && (rx_id[8:0] == held_parent) && !held_written && !held_flushed;
 
-    // The port goes to the release step when no frame waits, when the head frame reuses the
-    // kept entry, or once it has waited its bound; otherwise the head frame reads its parent
-    // entry, accepted or not. The choice uses only the link's valid, the head's RX_ID and
-    // registered state, so the table's address and enable are not behind the room and epoch
-    // decisions. A frame is accepted only when the release step does not hold the port for a
-    // read that the frame needs (data_ready is low on a yield), and read data are used only
-    // after an accepted read or a grant, so a read that is not accepted changes nothing.
-    assign release_read_grant = release_read_request && (yield || !data_valid || reuse);
-    assign parent_read_enable = data_valid || release_read_request;
-    assign parent_read_address = release_read_grant ? release_read_parent : rx_id[8:0];
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            release_wait <= 2'd0;
-        end else if (!release_read_request || release_read_grant) begin
-            release_wait <= 2'd0;
-        end else if (release_wait != 2'd3) begin
-            release_wait <= release_wait + 2'd1;
-        end
-    end
+    // The table's read port is write steering's alone. The head frame reads its parent entry,
+    // accepted or not, so the table's address and enable use only the link's valid and the
+    // head's RX_ID, not the room and epoch decisions. Read data are used only after an
+    // accepted read, so a read that is not accepted changes nothing.
+    assign parent_read_enable = data_valid;
+    assign parent_read_address = rx_id[8:0];
 
     // Stage 1: parent table access and parent live check
     always @(posedge clk or negedge rst_n) begin
@@ -196,9 +180,7 @@ module write_steering (
     wire slot0_clk;
     wire slot1_clk;
 
-    // The read data are taken in the cycle after the read, whatever the queue
-    // holds, so the release step can use the port in any cycle without a
-    // stalled frame losing its entry.
+    // The read data are taken in the cycle after the read, whatever the queue holds.
     clock_gate u_slot0_gate (
         .clk         (clk),
         .enable      (push && !write_pointer),
@@ -327,12 +309,46 @@ module write_steering (
         endcase
     end
 
-    assign child_live_id = copy_child;
+    // Live bits of the four children of the frame in hand. They are read from the child
+    // live map as the head frame loads, and then changed by the same set and clear requests,
+    // in the same order, that change the map's bits, so each equals the map's bit of its
+    // child in every cycle. The send decision then reads a register, not the 512-bit map.
+    assign child_live_ids = head_entry[35:0];
+
+    reg [3:0] copy_alive;
+
+    genvar child;
+    generate
+        for (child = 0; child < 4; child = child + 1) begin : child_alive
+            wire [8:0] load_id = head_entry[child*9 +: 9];
+            wire [8:0] kept_id = copy_children[child*9 +: 9];
+
+            wire load_set = child_set_valid && (child_set_id == load_id);
+            wire load_clear = (child_clear_valid && (child_clear_id == load_id)) ||
+                              (release_clear_valid && (release_clear_id == load_id));
+            wire kept_set = child_set_valid && (child_set_id == kept_id);
+            wire kept_clear = (child_clear_valid && (child_clear_id == kept_id)) ||
+                              (release_clear_valid && (release_clear_id == kept_id));
+
+            wire load_next = load_set || (child_live[child] && !load_clear);
+            wire kept_next = kept_set || (copy_alive[child] && !kept_clear);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    copy_alive[child] <= 1'b0;
+                end else if (init_start) begin
+                    copy_alive[child] <= 1'b0;
+                end else begin
+                    copy_alive[child] <= head_load ? load_next : kept_next;
+                end
+            end
+        end
+    endgenerate
 
     // Each copy takes a cycle, sent or dropped, so the end of a frame does
     // not wait on the live check. A flushed frame sends nothing and ends no burst.
     wire copy_hit = flush_valid && (copy_parent == flush_parent);
-    wire copy_live = child_live && !copy_flushed;
+    wire copy_live = copy_alive[copy_slot] && !copy_flushed;
     wire copy_ends_burst = copy_host_ends && !copy_flushed && !copy_hit;
     wire output_free = !target_valid || target_ready;
     wire burst_blocked = copy_last && copy_host_ends && !copy_flushed && burst_end_valid;
