@@ -3,6 +3,10 @@ source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 load_stage $results/cts.odb
 
+# Keep the strong clock buffers apart on the Metal1 rails
+source $::env(FLOW_DIR)/clock_spread.tcl
+spread_clock_drivers 150 12.5 40
+
 # Take the port budgets from the registers' mean arrival with wire parasitics
 estimate_parasitics -placement
 load_constraints
