@@ -279,10 +279,11 @@ Not covered
 Results
 -------
 
-The runs below were made on the RTL of commit ``7173b6d`` (``QUEUE_DEPTH`` 1) with the bench that these results are
-committed with, in the sign-off run of release 1.3 (``runs/eleventh_pass.rst``). The checks that each repair of
-release 1.2 added failed on the RTL before it, as ``runs/tenth_pass.rst`` gives, and the third window of
-``test=mixed_throughput`` read 0.7450 on ``hi_`` on the RTL of release 1.2.
+The runs below were made on the RTL of commit ``acd6a18`` (``QUEUE_DEPTH`` 1) with the bench that these results are
+committed with, by ``signoff run signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants -j 4``
+(``runs/twelfth_pass.rst``). The checks that each repair of release 1.2 added failed on the RTL before it, as
+``runs/tenth_pass.rst`` gives. The third window of ``test=mixed_throughput`` read 0.7450 on ``hi_`` on the RTL of
+release 1.2, and 0.9970 on ``ti_`` on the RTL of release 1.3 (``7173b6d``).
 The three runs that read back volume entries (``test=core_reset``, ``test=ring_reset`` and ``test=errors``) failed on
 the RTL before commit ``d4061d9``, because VOLUME reads returned the random data written to bits 62:28, which the
 register map says read as zero::
@@ -299,7 +300,7 @@ register map says read as zero::
      - Notes
    * - ``test=workload``
      - pass
-     - 16,495
+     - 16,655
      - 2 commands (10), 2 returns (6)
      -
    * - ``test=throughput``
@@ -309,9 +310,9 @@ register map says read as zero::
      - 6 commands back to back from idle, then 3.88 cycles between commands on average over the next 8; every write got its response without a host transfer-ready
    * - ``test=mixed_throughput``
      - pass
-     - 16,566
+     - 16,561
      - 2 commands (10), 3 returns (6)
-     - 0.9970 descriptors per cycle, on ``ti_`` in the third window (3 stall cycles); ``hi_`` 1.0000 in all three windows, ``ti_`` 1.0000 in the first two; the goal judges the figure
+     - 1.0000 descriptors per cycle, ``hi_`` and ``ti_`` with no stall or idle cycle in all three windows; the goal judges the figure
    * - ``test=core_reset``
      - pass
      - 44,472
@@ -319,7 +320,7 @@ register map says read as zero::
      - epoch through 126 and back to 1
    * - ``test=ring_reset``
      - pass
-     - 48,011
+     - 47,969
      - 2 commands (10), 2 returns (6)
      - writes cut up to ring cycle 16 were not carried out, later ones were
    * - ``test=completions``
@@ -329,12 +330,12 @@ register map says read as zero::
      -
    * - ``test=split_writes``
      - pass
-     - 24,058
+     - 24,199
      - 2 commands (10), 2 returns (6)
      -
    * - ``test=early_status``
      - pass
-     - 29,360
+     - 28,641
      - 24 commands (10), 3 returns (6)
      - the release came first in 4 of 13 races
    * - ``test=split_reads``
@@ -344,13 +345,13 @@ register map says read as zero::
      -
    * - ``test=errors``
      - pass
-     - 39,179
+     - 39,146
      - 3 commands (10), 2 returns (6)
      -
    * - ``test=bist``
      - pass
-     - 74,136
-     - 6 commands (10), 4 returns (6)
+     - 74,262
+     - 5 commands (10), 4 returns (6)
      - fail mask FFFh after 600 cycles of ``test_mode`` in BIST
    * - ``test=bist_reset``
      - pass
@@ -358,14 +359,14 @@ register map says read as zero::
      - 3 commands (10), 2 returns (6)
      -
 
-The twelve runs took 18.9 s together. With ``--only coverage`` on the same commit they reach 98.6% of the RTL's lines
-and 97.2% of its branches (bars 90%).
+The twelve runs took 20.8 s together (``--only lock,design,bench`` on the same commit). With ``--only coverage`` they
+reach 98.6% of the RTL's lines and 97.5% of its branches (bars 90%).
 
-With ``--only mutants`` they catch 27 of the 30 mutants drawn over all modules (bar 26) and 19 of the 20 drawn in
+With ``--only mutants`` they catch 26 of the 30 mutants drawn over all modules (bar 26) and 19 of the 20 drawn in
 control logic (bar 14). The bench without its test-mode phases caught 25 of 30. The table write in test mode catches
 extent bank 1's functional enable left on in test mode (mutant 13), and the BIST with ``test_mode`` raised catches the
 BIST controller's ``test_clear`` inverted (mutant 4), which clears the fail bits in every cycle but the first, so that
-the failed test reads as passed. Every run passes with each of the three survivors, for the reasons below.
+the failed test reads as passed. Every run passes with each of the four survivors, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +374,12 @@ the failed test reads as passed. Every run passes with each of the three survivo
    * - Mutant
      - Change
      - Why no run sees it
-   * - 17
+   * - 16
+     - the parent table's BIST hold left out of the enable of the release step's read on port B
+     - BIST starts only once the release step is idle, and a ring RELEASE is refused from the BIST request until the
+       block has been initialized after BIST, so no release read falls in the hold cycles. A read there would also be
+       correct with the mutant, and wrong without it.
+   * - 18
      - the completion table's BIST read enable stuck at 1 outside test mode
      - The extra reads on the BIST port fall in the write-only March element and in the hold cycles around a change
        of the BIST enable, where no read data are compared. After BIST the table is initialized before the core
@@ -389,7 +395,7 @@ the failed test reads as passed. Every run passes with each of the three survivo
      - BIST can then start while that write is under way, but the test writes every entry and the block initializes
        after it, so the entry does not outlive BIST.
 
-The control survivor (mutant 93) takes the asynchronous reset off ``stage4_child_live`` in the completion merge. The
+The control survivor (mutant 92, numbered 93 in the draws before commit ``acd6a18``) takes the asynchronous reset off ``stage4_child_live`` in the completion merge. The
 mutated register keeps its value when the core reset is asserted, and it is still loaded from ``stage3_child_live``
 on every clock edge at which ``hold`` is low. No output can show the change. The register is read only in
 ``stage4_writes`` and ``accepted``, and both AND it with ``stage4_valid``. That flag keeps its reset and is loaded in

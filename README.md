@@ -31,19 +31,19 @@ picture PICTURE_ODB=build/flow/eco/hold/final.odb`, `flow/picture.py`).
 
 ### RTL and bench
 
-Figures come from the release 1.3 RTL at `7173b6d` (`QUEUE_DEPTH` 1, the RTL's default): `signoff run
-signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants`, `make bench-depths`, `make bench-lockstep` and
-`make four-state`.
+Figures come from the RTL at `acd6a18` (`QUEUE_DEPTH` 1, the RTL's default): `signoff run
+signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants -j 4`, `make bench-depths` and `make
+bench-lockstep`. The four-state run is from `7173b6d`.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
 | Command rate | one host command every four cycles, the same at every queue depth from 1 to 3 | 3.99 cycles per command (`test=throughput`, split mirrored writes back to back) at QUEUE_DEPTH 1, 2 and 3 | bench; `make bench-depths` | met |
-| Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`, least of `hi_` and `ti_` over three windows of 1,000 cycles, the third right after a burst of commands from an idle block with the write data of four writes interleaved: 0.9970, 0.9980 and 0.9940 at QUEUE_DEPTH 1, 2 and 3. `hi_` reads 1.0000 in every window at every depth. `ti_` reads 1.0000 in the first two windows and loses 3, 2 and 6 cycles in the third. With the four writes ending together (`test=mixed_lockstep`): 0.9930, 0.9970 and 0.9960 | bench; `make bench-depths`; `make bench-lockstep` | missed on `ti_` (`signoff/pending`, `runs/eleventh_pass.rst`) |
+| Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`, least of `hi_` and `ti_` over three windows of 1,000 cycles, the third right after a burst of commands from an idle block with the write data of four writes interleaved: 1.0000 at QUEUE_DEPTH 1, 2 and 3, with no stall or idle cycle on either link in any window. With the four writes ending within four frames of each other (`test=mixed_lockstep`, not a sign-off run): 0.9960, 0.9970 and 0.9980, on `hi_` | bench; `make bench-depths`; `make bench-lockstep` | met for `test=mixed_throughput`; `test=mixed_lockstep` short (`signoff/pending`, `runs/twelfth_pass.rst`) |
 | Command latency, no contention | first child within 10 cycles | at most 10 | bench, every run | met, with no cycle to spare |
 | Return latency, no contention | within 8 cycles | at most 6 | bench, every run | met |
-| Bench | every run passes | 16 of 16 bench items (12 runs, 18.9 s) | bench | met; the gate-level bench passes 24 of 24 in the layout's sign-off run |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only coverage,mutants` | met |
-| Coverage | 90% lines and branches | 98.6% lines, 97.2% branches | `--only coverage,mutants` | met |
+| Bench | every run passes | 16 of 16 bench items (12 runs, 20.8 s) | bench | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (`doc/verification.rst` gives why each survivor passes) | `--only coverage,mutants` | met, at the bar |
+| Coverage | 90% lines and branches | 98.6% lines, 97.5% branches | `--only coverage,mutants` | met |
 | Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` | met |
 | Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model`, `make -C model mutant` at `9f009fe` (the classifier and the command limit are not in the models) | met |
 
