@@ -89,7 +89,21 @@ size_electrical_drivers 0.0
 
 # Buffer the loads of each driver output still over its limit, which has no larger drive. On the eighth
 # pass u_splitter/parent_set_id[8]_reg (sdfrbpq_2, the largest scan flop with a reset) drove 14 loads
-# over its capacitance limit.
+# over its capacitance limit. The buffer goes to the pin's own place, not the cell's centre: on the
+# twelfth pass a buffer for an SRAM's B_DOUT[31] was put at the macro's centre and legalized 350 um from
+# the pin, which left the pin at 73 fF against 64. The cells around that place may move to make room.
+proc pin_place {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        return [pin_xy $pin]
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+
+set load_places {}
 foreach name [electrical_pins 0.0] {
     set pin [get_pins -quiet $name]
     if {![llength $pin] || [get_property $pin direction] ne "output"} {
@@ -97,9 +111,11 @@ foreach name [electrical_pins 0.0] {
     }
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
     set buffer load_buffer_[incr load_buffers]
+    set place [pin_place $pin]
+    lappend load_places $place
     insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -load_pins $loads \
-        -location [pin_xy $pin] -buffer_name $buffer -net_name ${buffer}_net
-    puts "buffered [llength $loads] loads of $name with $buffer"
+        -location $place -buffer_name $buffer -net_name ${buffer}_net
+    puts "buffered [llength $loads] loads of $name with $buffer at $place"
 }
 puts "pins over their slew or capacitance limit after the load buffers: [llength [electrical_pins 0.0]]"
 
@@ -172,15 +188,27 @@ puts $handle "port skew buffers added $port_skew_buffers"
 puts $handle "clock gate delay cells added $gate_delays"
 close $handle
 puts [exec cat $reports/eco_cells.txt]
-# Hold every unchanged cell, and let new and resized cells find a legal place with a site to spare on
-# each side. A resized cell held in place overlapped its neighbour on the sixth pass and left a Metal2
+# Hold every unchanged cell but those within 20 um of a load buffer's place, and let new and resized
+# cells find a legal place with a site to spare on each side. A resized cell held in place overlapped its neighbour on the sixth pass and left a Metal2
 # spacing marker that no routing round removed.
 set locked {}
 set moved {}
+set units [$block getDbUnitsPerMicron]
+set free_reach [expr {20.0 * $units}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        set near_load 0
+        set box [$inst getBBox]
+        foreach place $load_places {
+            lassign $place x y
+            if {abs(($x * $units) - ([$box xMin] + [$box xMax]) / 2.0) < $free_reach &&
+                abs(($y * $units) - ([$box yMin] + [$box yMax]) / 2.0) < $free_reach} {
+                set near_load 1
+                break
+            }
+        }
+        if {[$inst getPlacementStatus] eq "PLACED" && !$near_load} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }

@@ -66,7 +66,7 @@ reason = "outside pins, asserted asynchronously and released through a reset syn
 # Ring bridge handshake and running flags
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_bridge/request", "u_ring_bridge/acknowledge", "u_registers/core_running_reg", "u_ring_bridge/ring_running"]
+from = ["u_ring_bridge/request_reg", "u_ring_bridge/acknowledge_reg", "u_registers/core_running_reg", "u_ring_bridge/ring_running_reg"]
 reason = "four-phase request and acknowledge, and each side's running flag, through two-flop synchronizers"
 
 # Ring bridge payloads
