@@ -7,16 +7,15 @@ west edge. You place it whole, land the chip grid on its north edge, and connect
 interface, the blade's processor (over the register ring) and the test controller. What the block does at its ports is
 specified in :doc:`interface`. This page gives what you need to place it, connect it and bring it up.
 
-The block is not signed off. Release 1.3's sign-off run fails port register skew and the slew and capacitance
-limits on a few pins, misses the descriptor rate goal on ``ti_``, and the project's own Metal1 rail checks fail, each
-listed in ``signoff/pending`` (What is not signed off, below).
+The block is not signed off. The project's own Metal1 rail checks fail on release 1.4's layout, and each miss is listed
+in ``signoff/pending`` (What is not signed off, below).
 
 The figures below come from the release build of release 1.1, the ninth pass of ``runs/ninth_pass.rst``: its
 ECO database (``build/flow/eco``) and the whole sign-off run on it (``build/signoff/marquee_ios``), both made at
-``78a0863``. A figure from a later pass names its run. Releases 1.2 and 1.3 change the RTL behind the same ports,
-pins, outline and grid scripts. Release 1.3's layout (the eleventh pass, ``runs/eleventh_pass.rst``, built with the
-RTL and scripts of ``d1b7116``) was measured for the port budgets, the port register arrivals, the static drop and
-the grid maps, which are given below where they differ. The tap currents, clock arrivals and wire figures below
+``78a0863``. A figure from a later pass names its run. Releases 1.2 to 1.4 change the RTL behind the same ports,
+pins, outline and grid scripts. Release 1.4's layout (the twelfth pass, ``runs/twelfth_pass.rst``, built with the
+RTL of ``acd6a18`` and the scripts of ``1c0255c``) was measured for the port budgets, the static drop and the grid
+maps, which are given below where they differ. The tap currents, clock arrivals and wire figures below
 were not measured again and are release 1.1's.
 
 Outline and placement
@@ -199,8 +198,8 @@ Static current scales linearly with power, so the table gives 1.25 times those c
 
 The block's own static drop at 1.25 times peak power is 7.49 mV on VDD and 7.27 mV on VSS (0.62% and 0.61% of
 1.2 V, ``runs/grid_maps_pass9.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
-adds to it, so budget your share of the drop on top of the block's 2%. Release 1.3's layout reads 7.75 mV on VDD
-and 7.48 mV on VSS (0.65% and 0.62%, ``runs/grid_maps_pass11.txt``).
+adds to it, so budget your share of the drop on top of the block's 2%. Release 1.4's layout reads 7.74 mV on VDD
+and 7.41 mV on VSS (0.65% and 0.62%, ``runs/grid_maps_pass12.txt``).
 
 Timing model
 ------------
@@ -274,11 +273,9 @@ within these, or the budgets no longer hold.
 
 Every port path meets its budget in the release build's sign-off run. Read back from the timing models, the
 tightest are ``to_ready`` (+1.273 ns at the slow corner) and ``target out`` (``to_data[1]``, +1.288 ns), see
-``runs/views.rst``. In release 1.3's views (``make views views-check`` on the hold patch database, 27 passed) the
-slowest at the slow corner are ``ho_ready`` (+1.123 ns), ``to_ready`` (+1.129 ns) and ``target out`` (``to_data[15]``,
-+1.161 ns). In release 1.3 the 145 registers below write steering's output clock gate, which ``to_ready`` reaches,
-are clocked up to 0.610 ns after the mean arrival at the slow corner (0.381 ns typical), against the 0.5 ns that
-the port registers are held to. Their port paths are timed with that arrival and meet their budgets.
+``runs/views.rst``. In release 1.4's views (``make views views-check`` on the hold patch database, 27 passed) the
+tightest at the slow corner are ``target out`` (``to_data[9]``, +0.794 ns), ``host in`` (``hi_data[30]``, +1.338 ns)
+and ``target in`` (``to_ready``, +1.370 ns).
 
 Clocks and resets
 -----------------
@@ -499,42 +496,29 @@ netlist and passed (16 of 16), as it did on the ECO database of release 1.1. Onl
 What is not signed off
 ----------------------
 
-The block is not signed off while any row stands in ``signoff/pending``. Releases 1.1 and 1.2 passed the sign-off
-command (SIGNOFF PASS, 29 checks), but the project's own rail checks failed on both. Release 1.3's sign-off run
-ends SIGNOFF OPEN with 26 checks passed, with setup +0.006 ns at the slow corner and hold +0.020 ns at the fast corner
-(``runs/eleventh_pass.rst``), and these items stay open:
+The block is not signed off while any row stands in ``signoff/pending``. Releases 1.1, 1.2 and 1.4 passed the sign-off
+command (SIGNOFF PASS, 29 checks), but the project's own rail checks failed on each, and release 1.3 failed the
+command. Release 1.4's sign-off run has setup +0.099 ns at the slow corner and hold +0.023 ns at the fast corner
+(``runs/twelfth_pass.rst``), and these items stay open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Tenth pass (release 1.2)
      - Eleventh pass (release 1.3)
+     - Twelfth pass (release 1.4)
      - Cause
-   * - Descriptor rate, ``test=mixed_throughput``
-     - 1.0000 (two windows, no command waiting at their start)
-     - 0.997 at QUEUE_DEPTH 1 (0.998 and 0.994 at 2 and 3), on ``ti_`` in the window after a command burst; ``hi_``
-       1.0000
-     - with interleaved write data the parent table's read port is left to the release step one cycle in four, and
-       its queue fills once 8 writes have completed
-   * - Port register skew, slow corner
-     - 0.456 ns
-     - 0.610 ns against 0.5 (``u_write_steering/out_seq_cnt[12]``)
-     - the ECO stage delays write steering's output clock gate, whose enable comes through the child live map, to
-       meet setup, and ``to_ready`` reaches the registers below it
-   * - Slew and capacitance
-     - every pin within its limits
-     - 11 pins over the slew limit, 3 over 300 fF, on write steering's copy registers
-     - the ECO stage's 130 hold buffers on the paths into those registers, checked only before routing
    * - Metal1 rail segments at 125 C, grid maps
-     - 71.8% (VDD, 6 segments over 70%) and 86.8% (VSS, 5 over) (``runs/grid_maps_pass10.txt``)
-     - 76.9% (VDD, 2 over) and 73.9% (VSS, 4 over) (``runs/grid_maps_pass11.txt``)
-     - not traced on this layout; on the tenth pass, by reasoning from the cells near the worst points,
-       ``sg13g2_buf_16`` clock and repair buffers on the two rows that share a rail
+     - 76.9% (VDD, 2 segments over 70%) and 73.9% (VSS, 4 over) (``runs/grid_maps_pass11.txt``)
+     - 61.9% (VDD) and 71.2% (VSS, 4 over) (``runs/grid_maps_pass12.txt``)
+     - two or three ``sg13g2_buf_16`` clock buffers on one rail span in release 1.3, which the global-route stage now
+       keeps apart; in release 1.4 the worst segment lies beside one such buffer with flip-flops on the same rail
    * - Metal1 rail spans at 125 C, own solve
-     - 5 VDD spans over, worst 92.2%; 4 VSS spans, worst 83.2% (``runs/rail_bound_pass10.txt``)
      - 2 VDD spans over, worst 129.5%; 6 VSS spans, worst 170.0% (``runs/rail_bound_pass11.txt``)
-     - not traced; the solve reads each stack's voltage at the nearest cell terminal, which at a span with few cells
-       lies in another span
+     - 4 VDD spans over, worst 77.2%, or 71.8% without the end-to-end term; VSS worst 63.4%
+       (``runs/rail_bound_pass12.txt``)
+     - the worst span holds no cell, so its current is all the end-to-end term, which the solve takes from the
+       voltages at the nearest cell terminals and which is in doubt; the worst span without it lies beside a clock
+       buffer
 
 One more point is open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps).

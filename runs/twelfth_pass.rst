@@ -79,7 +79,50 @@ around them (``flow/clock_spread.tcl``, ``e074d6a``).
 Build
 -----
 
-The stages ran in ``/work/main`` with ``build/flow12s`` at 8 threads: synthesis to the clock tree with the RTL of
-``acd6a18`` and the scripts before ``e074d6a``, which the tree stage does not read, and global route on with the
-scripts of ``e074d6a``. A second build from the same tree database without the spread stopped in global route,
-because ``flow/groute.tcl`` was changed while that run was reading it.
+The stages ran in ``/work/main`` in ``build/flow12s`` at 8 threads: synthesis to the clock tree with the RTL of
+``acd6a18`` (the scripts of those stages are unchanged since), global route to the final database with the scripts of
+``e074d6a``, and the ECO and hold patch stages with the scripts of ``1c0255c`` (``make BUILD=build/flow12s
+ECO_BUILD=build/flow12s/eco2 hold``). A build from the same tree database without the spread stopped in global
+route, because ``flow/groute.tcl`` was edited while that run was reading it, so the spread has no side-by-side
+result.
+
+Synthesis gives 48,584 cells without ABC's buffers (eleventh pass 45,943), the four read ports of the child live
+map and the live bits' compares among them. ABC inserted 52,510 buffers (12,657 in the eleventh pass), which the flow
+removes before placement: the tree database holds 65,836 instances (eleventh pass 65,163). Why ABC buffered four times
+as much was not traced.
+
+.. list-table:: Stage figures, slow corner setup and fast corner hold in ns
+   :header-rows: 1
+
+   * - Stage
+     - Eleventh pass
+     - Twelfth pass
+   * - clock tree
+     - -0.739, hold +0.082
+     - +0.057, hold +0.093
+   * - global route, written
+     - -1.029, hold +0.042; overflow 0 (2 endpoints)
+     - -0.524, hold +0.082; overflow 0 (1 endpoint, ``scan_en`` to an antenna diode's input under a maximum delay;
+       the worst ``clk`` path -0.133 into ``u_child_table_hi``)
+   * - detailed route and antenna rounds
+     - 0 markers after 3 antenna rounds (135, 10 and 2 diodes)
+     - 0 markers after 3 antenna rounds (111, 5 and 1 diodes)
+   * - final, on the flow's extraction
+     - -0.917, hold +0.004 (1 endpoint)
+     - -0.067, hold +0.030 (1 endpoint, ``u_splitter/reject_valid_reg`` to ``u_child_table_hi/u_sram/A_MEN``)
+   * - ECO stage
+     - 11 cells sized, 2 clock gate delay cells, 130 hold buffers; +0.006, hold +0.003
+     - 2 cells sized, 3 load buffers, 3 port skew buffers, 2 hold buffers, no clock gate delay; +0.099, hold
+       +0.023, 0 markers, 0 antenna nets
+   * - hold patch stage
+     - 30 delay cells; +0.006, hold +0.020
+     - nothing under 0.02 ns, database copied unchanged
+
+The first ECO run (``build/flow12s/eco``, scripts of ``e074d6a``) read +0.101 ns and hold +0.023 ns, and its
+sign-off run found two SRAM outputs over their 64 fF limit, ``u_parent_table_lo/u_sram/B_DOUT[31]`` at 73.19 fF and
+``u_parent_table_hi/u_sram/A_DOUT[5]`` at 65.84 fF (slow). The ECO stage had buffered both, but at the macro's centre,
+and the detailed placer moved the buffer 350 um away to the first free site. The ECO stage now puts the buffer at the
+pin and lets the cells within 20 um of it move (``1c0255c``). The same run failed crossings, because synthesis no
+longer names the nets of the ring bridge's ``request_reg`` and ``acknowledge_reg`` after them, which the
+``[[crossing]]`` entry named. The entry now names the registers. That run was stopped after its IR drop check,
+before DRC.

@@ -8,24 +8,25 @@ response. It holds about 59,000 standard cells after synthesis and twelve SRAM m
 
 ![Layout](doc/layout.png)
 
-**The block is not signed off.** Release 1.3 keeps the host link at one descriptor per cycle after a burst of
-commands: waiting commands sit in a queue beside the write data, and a command limit stops `hi_` at 5 waiting
-commands until 3 are left (`runs/eleventh_pass.rst`). Its layout, the eleventh pass, was built with `make final eco
-hold` with the RTL and scripts of `d1b7116`, in the working tree, and `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` at `5409214` on its hold patch database ended SIGNOFF OPEN with 26 checks passed, DRC 3 of
-3 and LVS 13 of 13 among them (setup +0.006 ns, hold +0.020 ns; `runs/signoff_pass11_hold_excerpt.txt`). These
-stand open in `signoff/pending`:
+**The block is not signed off.** Release 1.4, the twelfth pass, passes the sign-off command: `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` at `4664e5d` on its hold patch database ended SIGNOFF PASS with 29 checks, DRC 3
+of 3 and LVS 13 of 13 among them (setup +0.099 ns, hold +0.023 ns; `runs/signoff_pass12_excerpt.txt`). The
+project's own Metal1 checks at 1.25 times peak power and 125 C still fail, and both stand in `signoff/pending`:
 
-- the descriptor rate goal, 0.997 against 1.0 on `ti_` after a command burst with the write data of several writes
-  interleaved (the release step's share of the parent table's read port),
-- port register skew, 0.610 ns against 0.5 at the slow corner, and 3 pins over their capacitance limit and 11 over
-  their slew limit, both left by the ECO stage's delay of write steering's output clock gate, which closes setup,
-- the project's own Metal1 checks at 1.25 times and 125 C (`make grid-maps`: 76.9% on VDD against 70%; `make
-  rail-bound`: 170.0% on VSS), which failed on releases 1.1 and 1.2 as well.
+- `make grid-maps`: 4 VSS rail segments over 70% of the limit, worst 71.2%,
+- `make rail-bound`: 4 VDD rail spans over 70%, worst 77.2% (71.8% without the solve's end-to-end term, which is in
+  doubt).
 
-Releases 1.1 and 1.2 passed the sign-off command (SIGNOFF PASS, 29 checks, and `--release` with 30) but not the
-project's own rail checks, so neither was signed off. The picture shows the release 1.3 hold patch database (`make
-picture PICTURE_ODB=build/flow/eco/hold/final.odb`, `flow/picture.py`).
+Release 1.4 reads the parent entry for the release step on port B of the parent table, so `ti_` keeps one descriptor
+per cycle after a command burst with the write data of several writes interleaved. Write steering keeps its
+children's live bits in registers, so the enable of its output clock gate meets setup without a delay of that gate,
+which had broken the port register skew and the slew and capacitance limits in release 1.3. The global-route stage
+moves the strongest clock buffers apart along the Metal1 rails (`runs/twelfth_pass.rst`). The layout was built in the
+working tree and not rebuilt from a clean clone. The picture shows its hold patch database (`make picture
+PICTURE_ODB=build/flow12s/eco2/hold/final.odb BUILD=build/flow12s`, `flow/picture.py`).
+
+Releases 1.1 and 1.2 passed the sign-off command as well but not the project's own rail checks, and release 1.3
+failed it, so no release has been signed off.
 
 ## Targets and results
 
@@ -49,25 +50,25 @@ bench-lockstep`. The four-state run is from `7173b6d`.
 
 ### Layout
 
-Release 1.2 is the tenth pass, built from a clean clone at `d7cb2f2` (`runs/tenth_pass.rst`). The release 1.3 column
-is the eleventh pass's hold patch database (`build/flow/eco/hold`) in the sign-off run `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` at `5409214`, unless a cell names another run.
+Release 1.3 is the eleventh pass (`runs/eleventh_pass.rst`). The release 1.4 column is the twelfth pass's hold patch
+database (`build/flow12s/eco2/hold`) in the sign-off run `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
+`4664e5d`, unless a cell names another run.
 
-| Target | Specification | Release 1.2 (tenth pass) | Release 1.3 (eleventh pass) | State of release 1.3 |
+| Target | Specification | Release 1.3 (eleventh pass) | Release 1.4 (twelfth pass) | State of release 1.4 |
 |---|---|---|---|---|
-| Cells | about 31,000 planned, 62,000 locked ceiling | 44,786 logic cells (57,279 with ABC's buffers) after synthesis | 45,943 logic cells (58,600 with ABC's buffers) after synthesis, 65,163 placed | within the ceiling at synthesis |
-| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2; 56% utilization at global route | same outline; 57% utilization at global route | met |
-| Setup, every corner, 8.51 ns | WNS at least 0 | +0.287 ns slow, +1.812 typical, +2.538 fast | +0.006 ns slow, +1.739 typical, +2.494 fast, after two delay cells ahead of write steering's output clock gate | met, with 6 ps to spare |
-| Hold, every corner | WNS at least 0 | +0.026 ns fast, +0.099 typical, +0.116 slow | +0.020 ns fast, +0.066 typical, +0.129 slow, after 130 hold buffers of the ECO stage and 30 delay cells of the hold patch stage | met |
-| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 112.3 ps; 0.456 ns at the slow corner | 96.7 ps; 0.610 ns at the slow corner (`u_write_steering/out_seq_cnt[12]`, below the delayed output gate, which `to_ready` reaches), 1 of 894 port registers over; 0.381 ns typical, 0.264 ns fast; clocks 15 of 16 | missed at the slow corner (`signoff/pending`) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits (electrical 19 of 19) | 11 pins over the slew limit at the slow corner (worst `u_write_steering/copy_seq_cnt[14]_reg/SCD`, 2.91 ns against 2.507) and 3 over 300 fF (worst `u_write_steering/copy_parent[7]_reg/Q`, 440.8 fF slow); electrical 11 of 19 | missed (`signoff/pending`) |
+| Cells | about 31,000 planned, 62,000 locked ceiling | 45,943 logic cells (58,600 with ABC's buffers) after synthesis, 65,163 placed | 48,570 cells, buffers and ties aside (the size check; 101,082 with ABC's buffers, which the flow removes before placement), 65,836 placed | within the ceiling |
+| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2; 57% utilization at global route | same outline; 58% utilization at global route | met |
+| Setup, every corner, 8.51 ns | WNS at least 0 | +0.006 ns slow, +1.739 typical, +2.494 fast, after two delay cells ahead of write steering's output clock gate | +0.099 ns slow (`u_link_ti/read_pointer[1]` to `u_child_table_hi` A_MEN), +1.699 typical, +2.517 fast | met |
+| Hold, every corner | WNS at least 0 | +0.020 ns fast, +0.066 typical, +0.129 slow | +0.023 ns fast, +0.074 typical, +0.141 slow, after 2 hold buffers of the ECO stage | met |
+| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 96.7 ps; 0.610 ns at the slow corner, 1 of 894 port registers over | 94.7 ps; 0.280 ns slow, 0.207 typical, 0.174 fast, 0 of 891 port registers over; clocks 16 of 16 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 11 pins over the slew limit and 3 over 300 fF; electrical 11 of 19 | every pin within its limits (worst SRAM output `u_extent_bank_0` A_DOUT[9] 62.6 fF against 64, slow); electrical 19 of 19 | met |
 | Edges, halos, layers, taps, scan | as specified, 16 chains | placement 3 of 3 and grid 7 of 7; floorplan and scan check 13 of 13; shift simulation 16 of 16 | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains, and its bad case fails | met |
-| Memory BIST | all twelve SRAMs, shown by netlist simulation | passes on RTL and on the synthesized and final netlists (gate-level bench, 24 of 24) | the same, gate-level bench 24 of 24 | met |
-| Power, static IR drop | reported; 1.6% at peak power | 72.04 mW; 0.48% (VDD) and 0.47% (VSS) | 76.58 mW on `test=workload` (power 4 of 4); 0.52% (VDD, 6.20 mV) and 0.50% (VSS, 5.98 mV) | met |
-| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.59% and 0.58%; Metal1 rails 71.8% (VDD) and 86.8% (VSS) | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 76.9% (VDD, 2 segments over) and 73.9% (VSS, 4 over), every other layer and via at most 19.2% (`make grid-maps` on the sign-off run's ir results) | open: Metal1 (`grid_maps_metal1`) |
-| Routing, antenna, DRC, LVS | clean | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3, LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (862 rules, density not checked), LVS 13 of 13 | met |
-| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 5 VDD spans over, worst 92.2%; 4 VSS spans, worst 83.2% | 2 VDD spans over, worst 129.5%; 6 VSS spans, worst 170.0% (`make rail-bound` on the same run) | open (`rail_span_bound`) |
-| Port budgets, read back from the views | every port path within its budget | `to_ready` +1.570 ns, target out +0.686 ns (slow) | `make views views-check` on the hold patch database at `b4e0669`: 27 passed; slowest host in `ho_ready` +1.123 ns, target in `to_ready` +1.129 ns, target out `to_data[15]` +1.161 ns (slow) | met |
+| Memory BIST | all twelve SRAMs, shown by netlist simulation | gate-level bench 24 of 24 | gate-level bench 24 of 24 | met |
+| Power, static IR drop | reported; 1.6% at peak power | 76.58 mW; 0.52% (VDD) and 0.50% (VSS) | 75.87 mW on `test=workload` (power 4 of 4); 0.52% (VDD, 6.19 mV) and 0.49% (VSS, 5.93 mV) | met |
+| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.65% and 0.62%; Metal1 rails 76.9% (VDD, 2 segments over) and 73.9% (VSS, 4 over) | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 61.9% (VDD) and 71.2% (VSS, 4 segments over), every other layer and via at most 19.3% (`make grid-maps` on the sign-off run's ir results, `runs/grid_maps_pass12.txt`) | open: Metal1 on VSS (`grid_maps_metal1`) |
+| Routing, antenna, DRC, LVS | clean | 0 router markers; DRC 3 of 3, LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (862 rules, density not checked), LVS 13 of 13 | met |
+| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 2 VDD spans over, worst 129.5%; 6 VSS spans, worst 170.0% | 4 VDD spans over, worst 77.2% on a span with no cells, whose current is all the solve's end-to-end term; 71.8% without that term; VSS worst 63.4% (`make rail-bound` on the same run, `runs/rail_bound_pass12.txt`) | open: VDD (`rail_span_bound`) |
+| Port budgets, read back from the views | every port path within its budget | 27 passed; `ho_ready` +1.123 ns, `to_ready` +1.129 ns, `to_data[15]` +1.161 ns (slow) | `make views views-check` on the hold patch database: 27 passed; tightest target out `to_data[9]` +0.794 ns, host in `hi_data[30]` +1.338 ns, target in `to_ready` +1.370 ns (slow) | met |
 
 The saturation window's link load is in `runs/saturation_load.rst` (release 1.1's bench): the target links carry a
 descriptor in 99.7% (out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every
@@ -82,7 +83,8 @@ alone. Release 1.2 repairs seven cases in which the RTL broke the interface, the
 with a bench check that fails on the earlier RTL, and meets the throughput target with one descriptor per cycle in
 each direction while no command waits (`runs/tenth_pass.rst`). Release 1.3 adds the command queue and the command
 limit, for the third window of `test=mixed_throughput`, which failed on the release 1.2 RTL (`runs/eleventh_pass.rst`).
-A later RTL change needs a reason from a report, a review or a failing test,
+Release 1.4 moves the release step's reads to port B of the parent table, for `ti_` in that window, and registers
+write steering's live check, for its one failing setup path (`runs/twelfth_pass.rst`). A later RTL change needs a reason from a report, a review or a failing test,
 and is listed with it in `runs/`.
 
 ## Releases
@@ -91,17 +93,19 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
+| 1.4 | twelfth pass (`runs/twelfth_pass.rst`): `make final` to the tree stage with the RTL of `acd6a18`, global route on with the scripts of `e074d6a`, ECO and hold patch stages with those of `1c0255c` (`build/flow12s/eco2/hold`), in the working tree; sign-off at `4664e5d` | not signed off: SIGNOFF PASS (`--record`, 29 checks), but the own grid maps and rail span solve fail on Metal1, both in `signoff/pending`; `--release` not run | release step reads on port B of the parent table; copy stage's live bits in registers; global route spreads strong clock buffers along the rails; ECO stage puts a load buffer at its pin; ring bridge crossing named by its registers |
 | 1.3 | eleventh pass (`runs/eleventh_pass.rst`): `make final eco hold` in the working tree with the RTL and scripts of `d1b7116`; sign-off at `5409214` | not signed off: SIGNOFF OPEN, 26 checks pass, clocks, electrical and the descriptor rate goal open, and the own grid maps and rail span solve fail, all in `signoff/pending`; `--release` not run, since it allows nothing open | command queue and command limit for the host link after a burst; third window of `test=mixed_throughput` and `test=mixed_lockstep`; bench figure judged by its goal; global route keeps buffers in its incremental repairs; ECO stage delays a clock gate whose enable misses setup |
 | 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone, every stage and the whole sign-off at `d7cb2f2` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c15ce0c` on the same databases), but the own grid maps and rail span solve failed | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset`; ECO stage delays the clock gates of a link whose port registers come early; hold patch stage on the routed ECO database |
 | 1.1 | ninth pass (`runs/ninth_pass.rst`): clean clone, every stage and the whole sign-off at `78a0863` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks), but the own rail span solve failed | SRAM input slew closed in the global-route stage; setup closed by taking out rebuffer chains and buffering slow clock gate enables at global route; ECO buffers the loads of an output with no larger drive; TopMetal1 straps 2.5 um at 12.5 um for each rail, with a stack for each rail end under part of a strap; floorplan check reads Metal1 pin access correctly |
 | 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | not signed off: SIGNOFF PASS and `--release` SIGNOFF PASS, but Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
 | 1.0 | sixth pass (`runs/sixth_pass.rst`): clean clone, `make final` at `0f2f9b3`, sign-off at `5d17d4e` on `build/flow` | SIGNOFF OPEN (3 SRAM input slews at slow), `--release` not run | first release |
 
-Release 1.3's database is the eleventh pass's hold patch build (`build/flow/eco/hold`). Every stage ran with the RTL
-and scripts of `d1b7116` (the stages before global route ran at `7173b6d`, whose RTL and flow files are the same), in
-the working tree and not in a clean clone, and the database was not rebuilt from one. The ECO and hold patch stages (`flow/eco.tcl`, `flow/eco_hold.tcl`) are part of the build. No ECO script or
-metal patch of an earlier database is needed by it or kept outside it. Release 1.2's database is the tenth pass's hold
-patch build at `d7cb2f2`, and release 1.1's the ninth pass's ECO build at `78a0863`.
+Release 1.4's database is the twelfth pass's hold patch build (`build/flow12s/eco2/hold`, copied unchanged from its
+ECO build, since no endpoint was under 0.02 ns of hold). The stages ran in the working tree, not in a clean clone,
+with the commits named in the table; no later commit changes a file that those stages read. The ECO and hold patch
+stages (`flow/eco.tcl`, `flow/eco_hold.tcl`) are part of the build, and no ECO script or metal patch of an earlier
+database is needed by it or kept outside it. Release 1.3's database is the eleventh pass's hold patch build at
+`d1b7116`, release 1.2's the tenth pass's at `d7cb2f2`, and release 1.1's the ninth pass's ECO build at `78a0863`.
 
 ## Building
 
@@ -113,8 +117,8 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis to placement with the floorplan check, its bad cases and the early sign-off |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid and placement into `build/flow/` |
-| `make stitch cts groute route final` | scan stitching, clock tree, global routing (with the split of slow clock leaves and the repairs), detailed routing (`route_detailed`, then the antenna rounds in `route`), fill and GDS |
-| `make eco` | on the routed database, as a build of its own (`build/flow/eco`): if setup, hold, slew, capacitance, clock pin slew, port register skew, router markers and antennas all pass on an extraction of the routed database, the database is copied unchanged; otherwise the clock gates of a link whose port registers come early are delayed together (`flow/port_skew.tcl`), slow clock leaves are split, drivers of slew and capacitance misses sized up (or their loads buffered where no larger drive exists), setup sized and hold repaired, pins still over the antenna ratio after a round of diodes buffered, and the changed nets routed again (`ECO_SPEF_DIR` names the parasitics of an earlier extraction or sign-off run) |
+| `make stitch cts groute route final` | scan stitching, clock tree, global routing (with the spread of strong clock buffers along the Metal1 rails, the split of slow clock leaves and the repairs), detailed routing (`route_detailed`, then the antenna rounds in `route`), fill and GDS |
+| `make eco` | on the routed database, as a build of its own (`build/flow/eco`): if setup, hold, slew, capacitance, clock pin slew, port register skew, router markers and antennas all pass on an extraction of the routed database, the database is copied unchanged; otherwise the clock gates of a link whose port registers come early are delayed together (`flow/port_skew.tcl`), slow clock leaves are split, drivers of slew and capacitance misses sized up (or their loads buffered at the pin where no larger drive exists), setup sized and hold repaired, pins still over the antenna ratio after a round of diodes buffered, and the changed nets routed again (`ECO_SPEF_DIR` names the parasitics of an earlier extraction or sign-off run) |
 | `make hold` | on the ECO build's routed database, as a build of its own (`build/flow/eco/hold`): a delay cell ahead of each endpoint under 0.02 ns of hold at any corner on the ECO build's extraction, and only the nets of the new cells routed again; the database is copied unchanged when no endpoint is under |
 | `make signoff` | the whole sign-off run on the hold patch build's database, which is the database that the figures above come from (`SIGNOFF_BUILD` names another build) |
 | `make views views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner from the hold patch database (`VIEW_BUILD`), and their read-back against the port budgets |
