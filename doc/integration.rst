@@ -274,7 +274,7 @@ within these, or the budgets no longer hold.
 Every port path meets its budget in the release build's sign-off run. Read back from the timing models, the
 tightest are ``to_ready`` (+1.273 ns at the slow corner) and ``target out`` (``to_data[1]``, +1.288 ns), see
 ``runs/views.rst``. In release 1.4's views (``make views views-check`` on the hold patch database, 27 passed) the
-tightest at the slow corner are ``target out`` (``to_data[9]``, +0.794 ns), ``host in`` (``hi_data[30]``, +1.338 ns)
+tightest at the slow corner are ``target out`` (``to_data[9]``, +0.795 ns), ``host in`` (``hi_data[30]``, +1.337 ns)
 and ``target in`` (``to_ready``, +1.370 ns).
 
 Clocks and resets

@@ -477,6 +477,13 @@ apart, and the ninth pass (``runs/ninth_pass.rst``) reads 62% (VDD) and 57% (VSS
 rail-bound``) still puts a few spans over 70% (worst 120% on VDD); the record gives the reasons to think that it
 overstates them, and a better solve was not built. The grid is sized again from each measured power.
 
+The rail current is set by the strongest clock buffers, which draw up to 80 uA each where a ``sg13g2_buf_16`` drives a
+net over 200 um across. Two or three of them on one rail span put the eleventh pass at 77% (VDD, grid maps) and 130%
+(rail solve). The global-route stage therefore keeps every clock ``buf_16`` on a net of 150 um or more at least one
+strap pitch (12.5 um) from any other on a rail that they share. The twelfth pass (``runs/twelfth_pass.rst``) then
+reads 62% (VDD) and 71% (VSS) in the grid maps, with the worst segment beside a single buffer whose current reaches
+the via stack at its end.
+
 Test
 ----
 

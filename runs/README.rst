@@ -513,3 +513,27 @@ file give the cause and the fix for the runs that decided something.
      - DRC 3 of 3, LVS 13 of 13, 0 router markers; own grid maps and rail span solve fail on Metal1
      - 2,866,290 (global route)
      - :doc:`eleventh_pass`
+   * - twelfth pass, tree database without the clock buffer spread (``acd6a18``)
+     - global route, stopped when ``flow/groute.tcl`` was edited during the run
+     - -4.896 (-382.6) before the repairs
+     - +0.089 / -0.089
+     -
+     -
+     -
+     - :doc:`twelfth_pass`
+   * - twelfth pass, first ECO database (scripts of ``e074d6a``)
+     - sign-off, stopped after IR drop; crossings failed (net names), 2 SRAM outputs over 64 fF
+     - +0.101 (0)
+     - +0.141 / +0.023
+     - 0
+     - 0 router markers
+     -
+     - :doc:`twelfth_pass`
+   * - twelfth pass, RTL of ``acd6a18``, global route on at ``e074d6a``, ECO at ``1c0255c`` (8 threads), hold patch database
+     - sign-off, SIGNOFF PASS, 29 checks pass
+     - +0.099 (0)
+     - +0.141 / +0.023
+     - 0
+     - DRC 3 of 3, LVS 13 of 13, 0 router markers; own grid maps and rail span solve fail on Metal1
+     - 2,885,655 (global route)
+     - :doc:`twelfth_pass`

@@ -126,3 +126,82 @@ pin and lets the cells within 20 um of it move (``1c0255c``). The same run faile
 longer names the nets of the ring bridge's ``request_reg`` and ``acknowledge_reg`` after them, which the
 ``[[crossing]]`` entry named. The entry now names the registers. That run was stopped after its IR drop check,
 before DRC.
+
+Sign-off
+--------
+
+``make signoff BUILD=build/flow12s ECO_BUILD=build/flow12s/eco2 THREADS=12 SIGNOFF_FLAGS=--record`` at ``4664e5d`` on
+the hold patch database ended::
+
+   PASS  electrical   19 of 19 items passed, 194 s
+   PASS  slack        39 of 39 items passed, 198 s
+   PASS  clocks       16 of 16 items passed, 484 s
+   PASS  lvs          13 of 13 items passed, 1257 s
+   PASS  drc          3 of 3 items passed, 2657 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS marquee_ios: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(``runs/signoff_pass12_excerpt.txt``). Setup is +0.099 ns at the slow corner (+1.699 typical, +2.517 fast), hold
++0.023 ns at the fast corner (+0.074 typical, +0.141 slow). Port register skew is 0.280 ns at the slow corner with no
+register over, clock pin slew 94.7 ps at typical, static drop 0.52% (VDD) and 0.49% (VSS), power 75.87 mW on
+``test=workload``. The gate-level bench passed 24 of 24 and the equivalence proof 6 of 6.
+
+.. list-table:: Sign-off items that release 1.3 left open
+   :header-rows: 1
+
+   * - Item
+     - Eleventh pass
+     - Twelfth pass
+   * - descriptor rate goal
+     - 0.997
+     - 1
+   * - port register skew, slow corner
+     - 0.610 ns, 1 register over
+     - 0.280 ns, none over
+   * - slew and capacitance
+     - 11 and 3 pins over
+     - none over (worst SRAM output 62.6 fF against 64)
+
+Own checks, each on the hold patch database ``build/flow12s/eco2/hold``:
+
+- The floorplan and scan check reads 13 passed, 0 failed, 0 open.
+- The scan shift simulation of its netlist passes 16 of 16 chains, and ``make scan-sim-cases`` fails its bad case
+  (chain 7 cut, 368 wrong bits).
+- ``make views views-check`` (``VIEW_BUILD=build/flow12s/eco2/hold``, 4 threads) reads 27 passed. The tightest port
+  paths at the slow corner are ``to_data[9]`` +0.795 ns, ``hi_data[30]`` +1.337 ns and ``to_ready`` +1.370 ns.
+- ``make four-state`` passes (1,539 cycles) on the RTL of ``acd6a18``, and ``make model`` passes both models.
+- ``make grid-maps`` fails on Metal1 VSS, 4 segments over 70%, worst 71.2% at 1019.5, 1413.7 um (VDD 61.9%), and
+  ``make rail-bound`` fails on VDD, 4 spans over, worst 77.2% (``runs/grid_maps_pass12.txt``,
+  ``runs/rail_bound_pass12.txt``).
+
+.. list-table:: Metal1 at 1.25 times peak power and 125 C, against 70%
+   :header-rows: 1
+
+   * - Check
+     - Eleventh pass
+     - Twelfth pass
+   * - grid maps, VDD
+     - 76.9% (2 segments over)
+     - 61.9%
+   * - grid maps, VSS
+     - 73.9% (4 over)
+     - 71.2% (4 over)
+   * - rail solve, VDD
+     - 129.5% (2 spans over)
+     - 77.2% (4 over), 71.8% without the end-to-end term
+   * - rail solve, VSS
+     - 170.0% (6 over)
+     - 63.4%
+
+The spread took the rails shared by several strong clock buffers out of the worst places. What is left sits beside a
+single buffer. The worst VSS segment lies at the right end of ``clkbuf_3_7_1_u_write_steering/out_clk`` (1,007.0 to
+1,019.0 um on the row at 1,413.7 um), with flip-flops on the same rail, and the worst VDD span without the
+end-to-end term lies beside ``clkbuf_4_9_1_clk``. A buffer whose pins end at a via stack sends nearly all its current
+through the short rail segment next to that stack. The spread keeps strong buffers apart from each other but not clear
+of the stacks, which is the next change to make. The worst VDD span of the solve holds no cell at all: its 67.85 uA
+is the end-to-end term alone, while the ir results' largest segment on that rail carries 40.07 uA, so that figure
+is in doubt as before. Both checks stay in ``signoff/pending``, and the block is not signed off.
+
+Not done: the database was built in the working tree and not rebuilt from a clean clone, the views of the first
+read-back were taken from the first ECO database by mistake and were made again from the hold patch database, and the
+Metal1 misses are not mended.

@@ -68,7 +68,7 @@ database (`build/flow12s/eco2/hold`) in the sign-off run `make signoff THREADS=1
 | Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.65% and 0.62%; Metal1 rails 76.9% (VDD, 2 segments over) and 73.9% (VSS, 4 over) | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 61.9% (VDD) and 71.2% (VSS, 4 segments over), every other layer and via at most 19.3% (`make grid-maps` on the sign-off run's ir results, `runs/grid_maps_pass12.txt`) | open: Metal1 on VSS (`grid_maps_metal1`) |
 | Routing, antenna, DRC, LVS | clean | 0 router markers; DRC 3 of 3, LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (862 rules, density not checked), LVS 13 of 13 | met |
 | Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 2 VDD spans over, worst 129.5%; 6 VSS spans, worst 170.0% | 4 VDD spans over, worst 77.2% on a span with no cells, whose current is all the solve's end-to-end term; 71.8% without that term; VSS worst 63.4% (`make rail-bound` on the same run, `runs/rail_bound_pass12.txt`) | open: VDD (`rail_span_bound`) |
-| Port budgets, read back from the views | every port path within its budget | 27 passed; `ho_ready` +1.123 ns, `to_ready` +1.129 ns, `to_data[15]` +1.161 ns (slow) | `make views views-check` on the hold patch database: 27 passed; tightest target out `to_data[9]` +0.794 ns, host in `hi_data[30]` +1.338 ns, target in `to_ready` +1.370 ns (slow) | met |
+| Port budgets, read back from the views | every port path within its budget | 27 passed; `ho_ready` +1.123 ns, `to_ready` +1.129 ns, `to_data[15]` +1.161 ns (slow) | `make views views-check VIEW_BUILD=build/flow12s/eco2/hold`: 27 passed; tightest target out `to_data[9]` +0.795 ns, host in `hi_data[30]` +1.337 ns, target in `to_ready` +1.370 ns (slow) | met |
 
 The saturation window's link load is in `runs/saturation_load.rst` (release 1.1's bench): the target links carry a
 descriptor in 99.7% (out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every
