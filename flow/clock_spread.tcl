@@ -11,7 +11,7 @@ proc spread_clock_drivers {span gap reach} {
     set site_width [[[lindex $rows 0] getSite] getWidth]
     set row_height [[[lindex $rows 0] getSite] getHeight]
 
-    # Index the rows by height
+    # Index the row segments by their lower edge
     set row_at [dict create]
     foreach row $rows {
         set box [$row getBBox]
