@@ -530,7 +530,7 @@ file give the cause and the fix for the runs that decided something.
      -
      - :doc:`twelfth_pass`
    * - twelfth pass, RTL of ``acd6a18``, global route on at ``e074d6a``, ECO at ``1c0255c`` (8 threads), hold patch database
-     - sign-off, SIGNOFF PASS, 29 checks pass
+     - sign-off, SIGNOFF PASS, 29 checks pass; ``--release`` 30 pass
      - +0.099 (0)
      - +0.141 / +0.023
      - 0

@@ -144,7 +144,9 @@ the hold patch database ended::
 (``runs/signoff_pass12_excerpt.txt``). Setup is +0.099 ns at the slow corner (+1.699 typical, +2.517 fast), hold
 +0.023 ns at the fast corner (+0.074 typical, +0.141 slow). Port register skew is 0.280 ns at the slow corner with no
 register over, clock pin slew 94.7 ps at typical, static drop 0.52% (VDD) and 0.49% (VSS), power 75.87 mW on
-``test=workload``. The gate-level bench passed 24 of 24 and the equivalence proof 6 of 6.
+``test=workload``. The gate-level bench passed 24 of 24 and the equivalence proof 6 of 6. ``signoff run --release
+-j 10`` on the same database at ``c007ecc`` ended ``SIGNOFF PASS marquee_ios: 30 passed``, its record check comparing
+the 21 figures with ``runs/signoff.csv``.
 
 .. list-table:: Sign-off items that release 1.3 left open
    :header-rows: 1
