@@ -4,7 +4,8 @@ Marquee-IOS is the virtual-volume I/O splitter of a SAN switch blade, built as o
 117.5 MHz. Host command descriptors enter on the west edge. The block looks up each command's volume and extents,
 cuts it at an extent boundary, copies writes to a mirror target and sends up to four child commands east. Target
 responses come back on the east edge and leave on the west edge, with the children's statuses merged into one host
-response. It holds about 59,000 standard cells after synthesis and twelve SRAM macros.
+response. It holds about 48,600 logic cells after synthesis, 65,800 once placed with its clock tree and repairs, and
+twelve SRAM macros.
 
 ![Layout](doc/layout.png)
 
@@ -35,7 +36,7 @@ failed it, so no release has been signed off.
 
 Figures come from the RTL at `acd6a18` (`QUEUE_DEPTH` 1, the RTL's default): `signoff run
 signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants -j 4`, `make bench-depths` and `make
-bench-lockstep`. The four-state run is from `7173b6d`.
+bench-lockstep` and `make four-state`.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
@@ -47,7 +48,7 @@ bench-lockstep`. The four-state run is from `7173b6d`.
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (`doc/verification.rst` gives why each survivor passes) | `--only coverage,mutants` | met, at the bar |
 | Coverage | 90% lines and branches | 98.6% lines, 97.5% branches | `--only coverage,mutants` | met |
 | Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` | met |
-| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model`, `make -C model mutant` at `9f009fe` (the classifier and the command limit are not in the models) | met |
+| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model` at `acd6a18`, `make -C model mutant` at `9f009fe` (the classifier and the command limit are not in the models) | met |
 
 ### Layout
 
