@@ -189,8 +189,8 @@ puts $handle "clock gate delay cells added $gate_delays"
 close $handle
 puts [exec cat $reports/eco_cells.txt]
 # Hold every unchanged cell but those within 20 um of a load buffer's place, and let new and resized
-# cells find a legal place with a site to spare on each side. A resized cell held in place overlapped its neighbour on the sixth pass and left a Metal2
-# spacing marker that no routing round removed.
+# cells find a legal place with a site to spare on each side. A resized cell held in place overlapped
+# its neighbour on the sixth pass and left a Metal2 spacing marker that no routing round removed.
 set locked {}
 set moved {}
 set units [$block getDbUnitsPerMicron]

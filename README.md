@@ -104,8 +104,8 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 Release 1.4's database is the twelfth pass's hold patch build (`build/flow12s/eco2/hold`, copied unchanged from its
 ECO build, since no endpoint was under 0.02 ns of hold). The stages ran in the working tree, not in a clean clone,
-with the commits named in the table. A later commit changes only a comment in `flow/clock_spread.tcl` among the
-files that those stages read. The ECO and hold patch
+with the commits named in the table. Later commits change only comments in `flow/clock_spread.tcl` and
+`flow/eco.tcl` among the files that those stages read. The ECO and hold patch
 stages (`flow/eco.tcl`, `flow/eco_hold.tcl`) are part of the build, and no ECO script or metal patch of an earlier
 database is needed by it or kept outside it. Release 1.3's database is the eleventh pass's hold patch build at
 `d1b7116`, release 1.2's the tenth pass's at `d7cb2f2`, and release 1.1's the ninth pass's ECO build at `78a0863`.
