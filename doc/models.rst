@@ -71,11 +71,11 @@ reads its parent's live bit there, and a clear made by the merge on the same edg
 holds the live maps, the parent and child tables, the release queue and release step, and both ID lists as circular
 queues in two-port memories with their prefetch queues.
 
-Write steering's burst-end register, the side slot beside it and the retry register are in the model too. A burst end
+Write steering's burst-end output register, the side slot beside it and the retry register are in the model too. A burst end
 takes the loop in a cycle whose event at the live check is read data or empty, with its own access and merge
 registers, and reads its parent's live bit from the second port with the same forwarding. If its merge would complete
 the parent, it writes the entry back unchanged and is inserted again ahead of target frames. A burst end that has
-waited 3 cycles is inserted at once. An inserted burst end reads its parent from the child table. The host output
+waited 3 cycles with the side registers free is inserted at once. An inserted burst end reads its parent from the child table. The host output
 path is held as the output stage, a link queue of 1 entry, the ``ho_`` port register and the registered taken flag.
 ``ho_ready`` is chosen freely in every cycle, so ``ho_`` can stall for any number of cycles, and a full path holds
 the whole return path as the RTL does. A parent goes into the release queue one cycle after its response is formed,
@@ -101,8 +101,9 @@ been released is reported as a deadlock.
 The model leaves out RELEASE over the ring, the merged status value, protocol errors, reset epochs, the port register
 and child table access cycles of the return path, TASK SET FULL rejects on ``ho_``, and the parts that write steering
 and the east output still hold when a parent goes to the release step, together with write steering's drop of a
-waiting burst end for that parent. The host's last data frame reaches write steering only when no burst end waits
-there. With 2 parent IDs, and the host's last frame following the transfer-ready, the output path never holds more
+waiting burst end for that parent. It also leaves out write steering's queue of burst ends behind the output
+register, because only the first command writes. The host's last data frame reaches write steering only when no burst
+end waits there. With 2 parent IDs, and the host's last frame following the transfer-ready, the output path never holds more
 than 2 descriptors from statuses alone, so the hold of the return path is reached only with read data.
 ``make -C model data`` adds one read data frame from slot 0 of the second command, which reaches the hold and puts
 the side slot beside read data. It takes about 5 minutes, so ``make -C model`` leaves it out. ``make -C model full``

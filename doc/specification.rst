@@ -267,9 +267,13 @@ write lands on the same edge as the read of the event two cycles behind. It forw
 newest first, and ignores a read that met a write to the same address. Read data events use neither the
 completion table nor the loop, so a burst-end event from write steering takes the loop in a cycle whose event is read
 data or empty, reading the parent's live bit from a second port of the live map, and the target link loses no cycle
-to it. A burst end that would complete its parent, or that has waited 3 cycles for such a slot, and each release from
-the ring enter the loop in a cycle that the return mapper leaves free for them. The release step queues up to 8
-parents.
+to it. The side slot takes a burst end at most every three cycles, because its access, merge and retry registers
+hold one at a time. A burst end that would complete its parent, or that has waited 3 cycles with those registers
+free, and each release from the ring enter the loop in a cycle that the return mapper leaves free for them. The last
+frames of several writes can reach write steering in consecutive cycles, so write steering holds up to 5 burst ends
+(its output register and a queue of 4 behind it) in the order their frames were copied. The copy stage waits at the
+last copy of a burst only while all 5 are full. A parent that goes to the release step loses its burst ends from the
+register and the queue alike. The release step queues up to 8 parents.
 
 Clocks, resets and modes
 ------------------------

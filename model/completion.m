@@ -777,11 +777,12 @@ begin
     endswitch;
   endif;
 
-  -- burst end: count the wait, leave by the side slot or by insertion
+  -- burst end: count the wait while the side registers are free, leave by the side slot or by insertion
   if side_take | (inserting & !side_retry.valid) then
     undefine burst_end;
     burst_end.valid := false;
-  elsif burst_end.valid & burst_end.wait < BURST_WAIT then
+  elsif burst_end.valid & burst_end.wait < BURST_WAIT
+      & !side_access.valid & !side_merge.valid & !side_retry.valid then
     burst_end.wait := burst_end.wait + 1;
   endif;
   if host_end > 0 then

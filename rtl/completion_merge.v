@@ -79,7 +79,10 @@ module completion_merge (
     // A burst end rides beside a read data event or in an empty slot, since
     // neither uses the completion table. It falls back to an inserted event
     // after waiting its bound, or when its merge would complete the parent,
-    // because the response needs the child entry and the output stage.
+    // because the response needs the child entry and the output stage. Only
+    // cycles whose slot holds a table event count toward the bound, so burst
+    // ends queued back to back take the side slot in turn and cost the target
+    // link no cycle.
     reg       side_retry;
     reg [8:0] side_retry_child;
     reg [1:0] burst_wait;
@@ -97,7 +100,7 @@ module completion_merge (
             burst_wait <= 2'd0;
         end else if (!burst_end_valid || burst_end_ready) begin
             burst_wait <= 2'd0;
-        end else if (!burst_insert) begin
+        end else if (!burst_insert && !side_busy) begin
             burst_wait <= burst_wait + 2'd1;
         end
     end

@@ -351,7 +351,8 @@ module write_steering (
     wire copy_live = copy_alive[copy_slot] && !copy_flushed;
     wire copy_ends_burst = copy_host_ends && !copy_flushed && !copy_hit;
     wire output_free = !target_valid || target_ready;
-    wire burst_blocked = copy_last && copy_host_ends && !copy_flushed && burst_end_valid;
+    wire burst_full;
+    wire burst_blocked = copy_last && copy_host_ends && !copy_flushed && burst_full;
     wire step_go = copy_valid && output_free && !burst_blocked;
     wire copy_finish = step_go && copy_last;
     wire copy_send = step_go && copy_live;
@@ -492,25 +493,90 @@ module write_steering (
         out_d_id
     };
 
-    // Tell the completion merge that the host burst has ended
-    wire      burst_hit = flush_valid && (burst_end_parent == flush_parent);
+    // Tell the completion merge that the host burst has ended. Burst ends wait in a queue
+    // of four behind the output register, in the order their frames finished, because the
+    // merge takes one only every three cycles or so while the last frames of several writes
+    // can come back to back. A flush drops the burst ends of its parent wherever they wait.
+    reg [8:0] burst_queue_child [0:3];
+    reg [8:0] burst_queue_parent [0:3];
+    reg [3:0] burst_queue_live;
+    reg [1:0] burst_write_pointer;
+    reg [1:0] burst_read_pointer;
+    reg [2:0] burst_count;
 
+    wire burst_hit = flush_valid && (burst_end_parent == flush_parent);
+    wire burst_push = copy_finish && copy_ends_burst;
+    wire burst_free = !burst_end_valid || burst_end_ready || burst_hit;
+    wire burst_pop = burst_free && (burst_count != 3'd0);
+    wire burst_direct = burst_push && burst_free && (burst_count == 3'd0);
+    wire burst_enqueue = burst_push && !burst_direct;
+
+    assign burst_full = burst_count == 3'd4;
+
+    wire [8:0] burst_head_child = burst_queue_child[burst_read_pointer];
+    wire [8:0] burst_head_parent = burst_queue_parent[burst_read_pointer];
+    wire       burst_head_live = burst_queue_live[burst_read_pointer] && !(flush_valid && (burst_head_parent == flush_parent));
+
+    // Load the output register from the queue head, else straight from the copy stage
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             burst_end_valid <= 1'b0;
-        end else if (copy_finish && copy_ends_burst) begin
+        end else if (burst_pop) begin
+            burst_end_valid <= burst_head_live;
+        end else if (burst_direct) begin
             burst_end_valid <= 1'b1;
-        end else if (burst_end_ready || burst_hit) begin
+        end else if (burst_free) begin
             burst_end_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (copy_finish && copy_ends_burst) begin
+        if (burst_pop) begin
+            burst_end_child <= burst_head_child;
+            burst_end_parent <= burst_head_parent;
+        end else if (burst_direct) begin
             burst_end_child <= copy_children[8:0];
             burst_end_parent <= copy_parent;
         end
     end
+
+    // Queue behind the output register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_write_pointer <= 2'd0;
+            burst_read_pointer <= 2'd0;
+            burst_count <= 3'd0;
+        end else begin
+            burst_write_pointer <= burst_write_pointer + {1'b0, burst_enqueue};
+            burst_read_pointer <= burst_read_pointer + {1'b0, burst_pop};
+            burst_count <= burst_count + {2'd0, burst_enqueue} - {2'd0, burst_pop};
+        end
+    end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : burst_queue
+            wire load = burst_enqueue && (burst_write_pointer == entry);
+            wire hit = flush_valid && (burst_queue_parent[entry] == flush_parent);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    burst_queue_live[entry] <= 1'b0;
+                end else if (load) begin
+                    burst_queue_live[entry] <= 1'b1;
+                end else if (hit) begin
+                    burst_queue_live[entry] <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (load) begin
+                    burst_queue_child[entry] <= copy_children[8:0];
+                    burst_queue_parent[entry] <= copy_parent;
+                end
+            end
+        end
+    endgenerate
 
     // Count the steering outcomes
     always @(posedge clk or negedge rst_n) begin
@@ -529,6 +595,7 @@ module write_steering (
         end
     end
 
-    assign idle = !stage1_valid && (queue_count == 2'd0) && !copy_valid && !target_valid && !burst_end_valid;
+    assign idle = !stage1_valid && (queue_count == 2'd0) && !copy_valid && !target_valid && !burst_end_valid &&
+                  (burst_count == 3'd0);
 
 endmodule
