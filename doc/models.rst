@@ -75,7 +75,7 @@ Write steering's burst-end output register, the side slot beside it and the retr
 takes the loop in a cycle whose event at the live check is read data or empty, with its own access and merge
 registers, and reads its parent's live bit from the second port with the same forwarding. If its merge would complete
 the parent, it writes the entry back unchanged and is inserted again ahead of target frames. A burst end that has
-waited 3 cycles with the side registers free is inserted at once. An inserted burst end reads its parent from the child table. The host output
+waited 7 cycles without a retry waiting is inserted at once. An inserted burst end reads its parent from the child table. The host output
 path is held as the output stage, a link queue of 1 entry, the ``ho_`` port register and the registered taken flag.
 ``ho_ready`` is chosen freely in every cycle, so ``ho_`` can stall for any number of cycles, and a full path holds
 the whole return path as the RTL does. A parent goes into the release queue one cycle after its response is formed,
@@ -101,8 +101,9 @@ been released is reported as a deadlock.
 The model leaves out RELEASE over the ring, the merged status value, protocol errors, reset epochs, the port register
 and child table access cycles of the return path, TASK SET FULL rejects on ``ho_``, and the parts that write steering
 and the east output still hold when a parent goes to the release step, together with write steering's drop of a
-waiting burst end for that parent. It also leaves out write steering's queue of burst ends behind the output
-register, because only the first command writes. The host's last data frame reaches write steering only when no burst
+waiting burst end for that parent. Only the first command writes, so the model holds one burst end. It does not
+check write steering's queue of burst ends behind the output register, two burst ends in the side registers at once,
+or a second burst end reaching the full retry register. The host's last data frame reaches write steering only when no burst
 end waits there. With 2 parent IDs, and the host's last frame following the transfer-ready, the output path never holds more
 than 2 descriptors from statuses alone, so the hold of the return path is reached only with read data.
 ``make -C model data`` adds one read data frame from slot 0 of the second command, which reaches the hold and puts

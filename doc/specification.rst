@@ -262,18 +262,20 @@ The splitter takes at most one command every four cycles and then sends one chil
 command uses exactly four east slots and the east link can stay full. A command is taken in cycle 1 only when the
 splitter is sure to have room for its children, because the SRAM reads in flight cannot be stalled.
 
-The completion loop reads an entry in cycle 3, registers it in cycle 4 and writes it back at the end of cycle 4, so its
-write lands on the same edge as the read of the event two cycles behind. It forwards from both of its last two merges,
-newest first, and ignores a read that met a write to the same address. Read data events use neither the
+The completion loop reads an entry in cycle 3, registers it in cycle 4 and writes it back at the end of cycle 4, so
+its write lands on the same edge as the read of the event two cycles behind. It forwards from both of its last two
+merges, newest first, and ignores a read that met a write to the same address. Read data events use neither the
 completion table nor the loop, so a burst-end event from write steering takes the loop in a cycle whose event is read
-data or empty, reading the parent's live bit from a second port of the live map, and the target link loses no cycle
-to it. The side slot takes a burst end at most every three cycles, because its access, merge and retry registers
-hold one at a time. A burst end that would complete its parent, or that has waited 3 cycles with those registers
-free, and each release from the ring enter the loop in a cycle that the return mapper leaves free for them. The last
-frames of several writes can reach write steering in consecutive cycles, so write steering holds up to 5 burst ends
-(its output register and a queue of 4 behind it) in the order their frames were copied. The copy stage waits at the
-last copy of a burst only while all 5 are full. A parent that goes to the release step loses its burst ends from the
-register and the queue alike. The release step queues up to 8 parents.
+data or empty, reading the parent's live bit from a second port of the live map, and the target link loses no cycle to
+it. The burst end has access and merge registers of its own, so one can take the side slot in every such cycle. A
+burst end that would complete its parent, or that has waited 7 cycles for such a slot, and each release from the ring
+enter the loop in a cycle that the return mapper leaves free for them. The first kind waits in a retry register, and
+no burst end takes the side slot or counts a cycle of its wait while that register is full. The register cannot
+overflow, because a merge fills it only in a cycle in which the loop moves, and in that cycle the return mapper also
+takes the burst end already waiting there. The last frames of several writes can reach write steering in consecutive
+cycles, so write steering holds up to 5 burst ends (its output register and a queue of 4 behind it) in the order their
+frames were copied. The copy stage waits at the last copy of a burst only while all 5 are full. A parent that goes to
+the release step loses its burst ends from the register and the queue alike. The release step queues up to 8 parents.
 
 Clocks, resets and modes
 ------------------------

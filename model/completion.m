@@ -14,7 +14,7 @@ const
   WRITERS: 1;
   CHILD_FETCH: 2;
   WAIT_BOUND: 2;
-  BURST_WAIT: 3;
+  BURST_WAIT: 7;
   HOST_QUEUE: 1;
   HOST_PATH: HOST_QUEUE + 2;
   DATA_EVENTS: 0;
@@ -296,7 +296,7 @@ end;
 function SideTake(): boolean;
 begin
   return burst_end.valid & !BurstInsert() & !Hold() & (!at_check.valid | at_check.kind = DATA)
-    & !side_access.valid & !side_merge.valid & !side_retry.valid;
+    & !side_retry.valid;
 end;
 
 function HostAhead(): HostLeft;
@@ -777,12 +777,11 @@ begin
     endswitch;
   endif;
 
-  -- burst end: count the wait while the side registers are free, leave by the side slot or by insertion
+  -- burst end: count the wait while no retry waits, leave by the side slot or by insertion
   if side_take | (inserting & !side_retry.valid) then
     undefine burst_end;
     burst_end.valid := false;
-  elsif burst_end.valid & burst_end.wait < BURST_WAIT
-      & !side_access.valid & !side_merge.valid & !side_retry.valid then
+  elsif burst_end.valid & burst_end.wait < BURST_WAIT & !side_retry.valid then
     burst_end.wait := burst_end.wait + 1;
   endif;
   if host_end > 0 then

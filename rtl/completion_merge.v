@@ -79,29 +79,32 @@ module completion_merge (
     // A burst end rides beside a read data event or in an empty slot, since
     // neither uses the completion table. It falls back to an inserted event
     // after waiting its bound, or when its merge would complete the parent,
-    // because the response needs the child entry and the output stage. Only
-    // cycles whose slot holds a table event count toward the bound, so burst
-    // ends queued back to back take the side slot in turn and cost the target
-    // link no cycle.
+    // because the response needs the child entry and the output stage.
+    // The side access and merge registers are a pipeline of their own, so a
+    // burst end can take the side slot in every such cycle. The retry register
+    // never overflows, because a merge can fill it only when the loop moves,
+    // and then the return mapper also takes the retry already waiting there.
+    // Cycles with a retry waiting do not count toward the bound of 7, which is
+    // long enough that burst ends queued back to back beside a run of statuses
+    // still take the side slot and cost the target link no cycle.
     reg       side_retry;
     reg [8:0] side_retry_child;
-    reg [1:0] burst_wait;
+    reg [2:0] burst_wait;
     reg       stage3_side;
     reg       stage4_side;
 
-    wire burst_insert = burst_end_valid && (burst_wait == 2'd3);
-    wire side_busy = stage3_side || stage4_side || side_retry;
+    wire burst_insert = burst_end_valid && (burst_wait == 3'd7);
     wire side_slot = !event_valid || (event_kind == KIND_DATA);
-    wire side_ready = burst_end_valid && !burst_insert && !side_busy && side_slot;
+    wire side_ready = burst_end_valid && !burst_insert && !side_retry && side_slot;
     wire side_take = side_ready && !hold;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            burst_wait <= 2'd0;
+            burst_wait <= 3'd0;
         end else if (!burst_end_valid || burst_end_ready) begin
-            burst_wait <= 2'd0;
-        end else if (!burst_insert && !side_busy) begin
-            burst_wait <= burst_wait + 2'd1;
+            burst_wait <= 3'd0;
+        end else if (!burst_insert && !side_retry) begin
+            burst_wait <= burst_wait + 3'd1;
         end
     end
 
@@ -562,6 +565,7 @@ module completion_merge (
         end
     end
 
-    assign idle = !stage3_valid && !stage4_valid && !host_valid && !release_valid && !side_busy;
+    assign idle = !stage3_valid && !stage4_valid && !host_valid && !release_valid && !stage3_side && !stage4_side &&
+                  !side_retry;
 
 endmodule

@@ -495,8 +495,9 @@ module write_steering (
 
     // Tell the completion merge that the host burst has ended. Burst ends wait in a queue
     // of four behind the output register, in the order their frames finished, because the
-    // merge takes one only every three cycles or so while the last frames of several writes
-    // can come back to back. A flush drops the burst ends of its parent wherever they wait.
+    // merge takes them only beside read data or in empty slots, while the last frames of
+    // several writes can come back to back. A flush drops the burst ends of its parent
+    // wherever they wait.
     reg [8:0] burst_queue_child [0:3];
     reg [8:0] burst_queue_parent [0:3];
     reg [3:0] burst_queue_live;
