@@ -563,6 +563,7 @@ module tb_marquee_ios;
   localparam int MIXED_EARLY_LIMIT = 3;
   localparam int MIXED_INTERLEAVE_WRITES = 4;
   localparam int MIXED_STAGGER_FRAMES = 16;
+  localparam int MIXED_SHORT_BLOCKS = 16;
 
   // Answer a one-block read with three or four data frames and its status, so that ti_ always has a frame waiting
   task automatic mixed_answer_read(target_child target);
@@ -595,34 +596,58 @@ module tb_marquee_ios;
     end
   endtask
 
+  // Open unsplit writes to volume 2 and wait for every host transfer-ready, with the data held back
+  task automatic mixed_open_writes(int count, int blocks, ref host_exchange writes[$]);
+    exchange_plan plan;
+    bench.note($sformatf("opening %0d writes of %0d blocks to volume 2", count, blocks));
+    for (int n = 0; n < count; n++) begin
+      plan = new;
+      plan.hold_data = 1;
+      plan.frame_bytes = 512;
+      writes.push_back(bench.send_command(n % 2 == 0 ? HOST_A : HOST_B, VOLUME_WIDE, WRITE, blocks,
+                                          bench.lba_inside(VOLUME_WIDE, n % 2, blocks), plan));
+      while (bench.command_queue.size() > 4) @(posedge clk);
+    end
+    wait_quiet(30000, 1);
+    foreach (writes[n]) begin
+      if (writes[n].held_data.size() != blocks)
+        bench.fail($sformatf("write of host OX_ID %04h holds %0d data frames after its transfer-ready, expected %0d",
+                             writes[n].ox_id, writes[n].held_data.size(), blocks));
+    end
+  endtask
+
   task automatic test_mixed_throughput(bit lockstep);
-    string window_names[3] = '{"grid on the block's command spacing", "grid ahead of the block's command spacing",
-                               "grid from the edge that ends a burst from idle"};
+    string window_names[4] = '{"grid on the block's command spacing", "grid ahead of the block's command spacing",
+                               "grid from the edge that ends a burst from idle",
+                               "grid with four short writes in turn, ending together"};
     host_exchange writes[$];
+    host_exchange short_writes[$];
     host_exchange reads[$];
     descriptor_t write_data[$];
     int write_keys[$];
     descriptor_t frames_of[int][$];
     int waiting_writes[$];
     int turns[$];
-    exchange_plan plan;
-    longint window_start[3];
+    longint window_start[4];
+    int windows;
     longint shift_edge;
     longint last_command;
     int early_commands;
     bit early_done;
     int burst_reads;
+    int short_burst_reads;
     bit burst_done;
     longint target_start;
     bit offer_read;
     int write_count;
-    int hi_commands[3];
-    int hi_frames[3];
-    int hi_stalls[3];
-    int hi_idle[3];
-    int ti_taken[3];
-    int ti_stalls[3];
-    int ti_idle[3];
+    int short_count;
+    int hi_commands[4];
+    int hi_frames[4];
+    int hi_stalls[4];
+    int hi_idle[4];
+    int ti_taken[4];
+    int ti_stalls[4];
+    int ti_idle[4];
     real figure;
     string worst;
     bring_up();
@@ -635,21 +660,9 @@ module tb_marquee_ios;
 
     // Open enough writes for the whole phase, each with its host transfer-ready received
     write_count = (MIXED_RAMP_CYCLES + MIXED_SETTLE_CYCLES + 3 * MIXED_WINDOW_CYCLES) * 3 / 4 / MIXED_WRITE_BLOCKS + 2;
-    bench.note($sformatf("opening %0d writes of %0d blocks to volume 2", write_count, MIXED_WRITE_BLOCKS));
     bench.host_open_limit = 600;
-    for (int n = 0; n < write_count; n++) begin
-      plan = new;
-      plan.hold_data = 1;
-      plan.frame_bytes = 512;
-      writes.push_back(bench.send_command(n % 2 == 0 ? HOST_A : HOST_B, VOLUME_WIDE, WRITE, MIXED_WRITE_BLOCKS,
-                                          bench.lba_inside(VOLUME_WIDE, n % 2, MIXED_WRITE_BLOCKS), plan));
-      while (bench.command_queue.size() > 4) @(posedge clk);
-    end
-    wait_quiet(30000, 1);
+    mixed_open_writes(write_count, MIXED_WRITE_BLOCKS, writes);
     foreach (writes[n]) begin
-      if (writes[n].held_data.size() != MIXED_WRITE_BLOCKS)
-        bench.fail($sformatf("write of host OX_ID %04h holds %0d data frames after its transfer-ready, expected %0d",
-                             writes[n].ox_id, writes[n].held_data.size(), MIXED_WRITE_BLOCKS));
       foreach (writes[n].held_data[k]) begin
         write_data.push_back(writes[n].held_data[k]);
         write_keys.push_back(writes[n].serial);
@@ -804,13 +817,92 @@ module tb_marquee_ios;
     end
 
     // Send the rest of the write data and drain
-    bench.note($sformatf("windows over, sending the last %0d write data frames", write_data.size()));
+    bench.note($sformatf("window 3 over, sending the last %0d write data frames", write_data.size()));
     while (write_data.size() != 0) bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), bench.cycle);
     wait_quiet();
 
+    // Measure window 4 in test=mixed_throughput only, so that test=mixed_lockstep keeps its own figure
+    windows = lockstep ? 3 : 4;
+    if (windows == 4) begin
+
+      // Open short writes, enough for window 4 and the settling before it
+      short_count = ((MIXED_SETTLE_CYCLES + MIXED_WINDOW_CYCLES) * 3 / 4 / MIXED_SHORT_BLOCKS + 5) / MIXED_INTERLEAVE_WRITES
+                    * MIXED_INTERLEAVE_WRITES;
+      mixed_open_writes(short_count, MIXED_SHORT_BLOCKS, short_writes);
+
+      // Take their frames four writes at a time, one frame of each in turn, so that four writes end in four
+      // consecutive data cycles once every 64 data frames
+      for (int group = 0; group < short_count; group += MIXED_INTERLEAVE_WRITES) begin
+        for (int frame = 0; frame < MIXED_SHORT_BLOCKS; frame++) begin
+          for (int n = group; n < group + MIXED_INTERLEAVE_WRITES; n++) begin
+            write_data.push_back(short_writes[n].held_data[frame]);
+            write_keys.push_back(short_writes[n].serial);
+          end
+        end
+      end
+      foreach (short_writes[n]) short_writes[n].held_data.delete();
+      bench.note($sformatf("%0d write data frames, taken from %0d writes of %0d blocks in turn that start together",
+                           write_data.size(), MIXED_INTERLEAVE_WRITES, MIXED_SHORT_BLOCKS));
+      bench.note("write data frames are offered in every cycle without a command");
+
+      // Offer reads in every cycle until hi_ready first falls, then the grid, and start window 4 after settling
+      bench.note("one-block reads offered on hi_ in every cycle");
+      window_start[3] = -1;
+      short_burst_reads = 0;
+      burst_done = 0;
+      while (window_start[3] < 0 || bench.cycle < window_start[3] + MIXED_WINDOW_CYCLES || reads.size() != 0) begin
+        longint next_edge;
+        bit hi_taken;
+        @(negedge clk);
+        next_edge = bench.cycle + 1;
+        hi_taken = hi_valid && hi_ready;
+        if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) last_command = next_edge;
+        if (!burst_done && hi_taken) short_burst_reads++;
+        if (!burst_done && hi_valid && !hi_ready) begin
+          burst_done = 1;
+          bench.note($sformatf("hi_ready first low at cycle %0d, after %0d reads taken back to back", next_edge, short_burst_reads));
+        end
+        if (!burst_done && short_burst_reads > BURST_TAKEN_LIMIT)
+          bench.fail($sformatf("hi_ took %0d reads in a row without lowering hi_ready", short_burst_reads));
+
+        // Count the transfers of window 4
+        if (window_start[3] >= 0 && next_edge >= window_start[3] && next_edge < window_start[3] + MIXED_WINDOW_CYCLES) begin
+          if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) hi_commands[3]++;
+          else if (hi_taken) hi_frames[3]++;
+          if (hi_valid && !hi_ready) hi_stalls[3]++;
+          if (!hi_valid) hi_idle[3]++;
+          if (ti_valid && ti_ready) ti_taken[3]++;
+          if (ti_valid && !ti_ready) ti_stalls[3]++;
+          if (!ti_valid) ti_idle[3]++;
+        end
+
+        // Answer the reads whose child has reached its target
+        while (reads.size() != 0 && bench.target_of(reads[0], 0) != null) begin
+          mixed_answer_read(bench.target_of(reads[0], 0));
+          void'(reads.pop_front());
+        end
+
+        // Choose a read in the burst, then a command on the grid or else write data until window 4 ends
+        if (hi_valid && !hi_taken) continue;
+        if (window_start[3] >= 0 && bench.cycle >= window_start[3] + MIXED_WINDOW_CYCLES) continue;
+        offer_read = !burst_done || next_edge >= last_command + 3;
+        if (!offer_read && window_start[3] < 0) begin
+          window_start[3] = next_edge + MIXED_SETTLE_CYCLES;
+          bench.note($sformatf("first write data frame offered at cycle %0d, window 4 of %0d cycles from cycle %0d",
+                               next_edge, MIXED_WINDOW_CYCLES, window_start[3]));
+        end
+        mixed_offer(offer_read, next_edge, "window 4", reads, write_data, write_keys);
+      end
+
+      // Send the rest of the write data and drain
+      bench.note($sformatf("window 4 over, sending the last %0d write data frames", write_data.size()));
+      while (write_data.size() != 0) bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), bench.cycle);
+      wait_quiet();
+    end
+
     // Report each link in each window, and the lesser rate of all
     figure = 2.0;
-    foreach (window_start[w]) begin
+    for (int w = 0; w < windows; w++) begin
       real hi_rate;
       real ti_rate;
       hi_rate = real'(hi_commands[w] + hi_frames[w]) / real'(MIXED_WINDOW_CYCLES);
@@ -818,6 +910,8 @@ module tb_marquee_ios;
       bench.note($sformatf("window %0d, %s:", w + 1, window_names[w]));
       if (w == 1) bench.note($sformatf("  commands offered early before it: %0d", early_commands));
       if (w == 2) bench.note($sformatf("  reads taken back to back before it: %0d", burst_reads));
+      if (w == 3) bench.note($sformatf("  reads taken back to back before it: %0d, then %0d writes of %0d blocks, four at a time",
+                                       short_burst_reads, short_count, MIXED_SHORT_BLOCKS));
       bench.note($sformatf("  hi_ %0.4f a cycle: %0d commands and %0d data frames in %0d cycles, %0d stall and %0d idle cycles",
                            hi_rate, hi_commands[w], hi_frames[w], MIXED_WINDOW_CYCLES, hi_stalls[w], hi_idle[w]));
       bench.note($sformatf("  ti_ %0.4f a cycle: %0d target frames in %0d cycles, %0d stall and %0d idle cycles",
