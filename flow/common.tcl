@@ -430,7 +430,7 @@ proc electrical_pins {margin} {
 # repair_design meets a load pin's limit only by buffering the wire, which does nothing for a short
 # net behind a single-strength gate, such as the SRAM inputs of the completion loop. A driver that
 # has no larger drive (o21ai_1) gets a buffer beside it for the load pins instead.
-proc size_up_drivers {margin} {
+proc size_up_drivers {margin refresh} {
     set drivers {}
     foreach name [electrical_pins $margin] {
         set pin [get_pins -quiet $name]
@@ -470,6 +470,9 @@ proc size_up_drivers {margin} {
             puts "no larger drive for $instance ($master) at [dict get $drivers $instance]"
             continue
         }
+        # Estimate the swapped cells' nets again first, since insert_buffer stops on parasitics
+        # left invalid by replace_cell (EST-0104) when they come from placement or global routing
+        eval $refresh
         set name [format "slew_buffer_%d" [incr ::slew_buffers]]
         insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_2] 0] -load_pins $loads \
             -location [pin_xy [get_pins -of_objects [get_cells $instance] -filter "direction==output"]] \
@@ -482,9 +485,9 @@ proc size_up_drivers {margin} {
 set ::slew_buffers 0
 
 # Size drivers until no pin comes within the margin of its limit, at most three steps
-proc size_electrical_drivers {margin} {
+proc size_electrical_drivers {margin {refresh ""}} {
     for {set step 1} {$step <= 3} {incr step} {
-        if {![size_up_drivers $margin]} {
+        if {![size_up_drivers $margin $refresh]} {
             break
         }
     }

@@ -47,7 +47,7 @@ repair_design -slew_margin 15 -cap_margin 15
 # on the sixth pass five SRAM inputs behind single-strength gates within 100 um of them kept 0.64 to
 # 0.69 ns against the slow corner's 0.595 ns from here to sign-off. A tenth of the limit is kept in
 # hand for detailed routing and the antenna diodes.
-size_electrical_drivers 0.1
+size_electrical_drivers 0.1 {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
@@ -164,8 +164,8 @@ if {[llength $slow_enables]} {
 # Protect long nets from antenna charge with diodes, then size again for the diodes' load
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 estimate_parasitics -global_routing
+size_electrical_drivers 0.1 {estimate_parasitics -global_routing}
 global_route -start_incremental
-size_electrical_drivers 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_sized.rpt
 check_placement -verbose
