@@ -126,13 +126,17 @@ Runs
        reads are then offered in every cycle until ``hi_ready`` first falls. The third window starts on ``hi_`` at the
        edge that takes the held read and on ``ti_`` at its first target frame, since the idle block has no read data
        to return before then. Its write data frames come from four writes in turn, which join the turn 16 frames
-       apart, so that their last frames come 64 frames apart. Prints the reads taken back to back and the least of the
-       six rates of descriptors taken on ``hi_`` and ``ti_``, and fails when it is below 1.0.
+       apart, so that their last frames come 64 frames apart. The fourth window follows 56 unmirrored writes of 16
+       blocks, opened and asked for after the third. Reads are offered in every cycle until ``hi_ready`` first falls
+       and then on the grid, and the write data frames come from four writes at a time, one frame of each in turn,
+       so that four writes end in four consecutive data cycles once every 64 data frames. It starts 100 cycles after
+       the first data frame. Prints the reads taken back to back and the least of the eight rates of descriptors
+       taken on ``hi_`` and ``ti_``, and fails when it is below 1.0.
      - descriptor rate goal
    * - ``test=mixed_lockstep``
-     - ``test=mixed_throughput`` with the four writes of the third window in the turn from its start, so that their
-       last frames come within four frames of each other. Not one of the sign-off runs. ``make bench-lockstep`` runs
-       it at QUEUE_DEPTH 1, 2 and 3.
+     - ``test=mixed_throughput`` without its fourth window, and with the four writes of the third window in the turn
+       from its start, so that their last frames come within four frames of each other. Not one of the sign-off
+       runs. ``make bench-lockstep`` runs it at QUEUE_DEPTH 1, 2 and 3.
      - write completions together
    * - ``test=core_reset``
      - A core reset in mid-traffic with a ring write under way. Checks ready and valid low during the reset, status 01h
@@ -159,7 +163,10 @@ Runs
        The bench checks that each script reached ``ti_`` with the spacing it asked for. Then 512 reads held open, one
        completed while ``ho_ready`` is low, a new read that must get TASK SET FULL, ABTS and RELEASE of the completed
        parent (dropped and counted by 25), and after ``ho_ready`` rises the response, the IDs back and a new read that
-       completes.
+       completes. Then eight rounds with seven IDs free: six one-block writes end their bursts back to back while
+       ``ho_`` holds the loop, the fifth is aborted and released, and read statuses (4 in rounds 1 to 4, 6 in rounds 5
+       to 8) hold the loop again after the release. The release is checked to return the IDs, and a new write that
+       takes the parent ID, whose child asks and ends with CHECK CONDITION, must not be answered before its data.
      - R1, R7
    * - ``test=split_writes``
      - Split mirrored writes with frames across the boundary and frames that end on it, children that ask for less,
@@ -279,11 +286,18 @@ Not covered
 Results
 -------
 
-The runs below were made on the RTL of commit ``acd6a18`` (``QUEUE_DEPTH`` 1) with the bench that these results are
+The runs below were made on the RTL of commit ``552d321`` (``QUEUE_DEPTH`` 1) with the bench that these results are
 committed with, by ``signoff run signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants -j 4``
-(``runs/twelfth_pass.rst``). The checks that each repair of release 1.2 added failed on the RTL before it, as
+(``runs/thirteenth_pass.rst``). The checks that each repair of release 1.2 added failed on the RTL before it, as
 ``runs/tenth_pass.rst`` gives. The third window of ``test=mixed_throughput`` read 0.7450 on ``hi_`` on the RTL of
-release 1.2, and 0.9970 on ``ti_`` on the RTL of release 1.3 (``7173b6d``).
+release 1.2, and 0.9970 on ``ti_`` on the RTL of release 1.3 (``7173b6d``). Its fourth window read 0.9520, 0.9480 and
+0.9520 on ``hi_`` at QUEUE_DEPTH 1, 2 and 3 on the RTL of release 1.4 (``2e4ccab``), and the check that a released
+parent's waiting burst end never reaches its next owner (``test=completions``) catches the mutant that holds one
+queue entry's live flag at 1. The mutation run lists it as caught by that run without its message, and the same
+mutant on the RTL of ``fc35215`` ended::
+
+    BENCH FAIL: ho_: host response before the parent completed (host OX_ID 0537, held for the host's last data frame: 1) (at 166485.4 ns, cycle 19564, test completions)
+
 The three runs that read back volume entries (``test=core_reset``, ``test=ring_reset`` and ``test=errors``) failed on
 the RTL before commit ``d4061d9``, because VOLUME reads returned the random data written to bits 62:28, which the
 register map says read as zero::
@@ -300,7 +314,7 @@ register map says read as zero::
      - Notes
    * - ``test=workload``
      - pass
-     - 16,655
+     - 16,528
      - 2 commands (10), 2 returns (6)
      -
    * - ``test=throughput``
@@ -310,9 +324,9 @@ register map says read as zero::
      - 6 commands back to back from idle, then 3.88 cycles between commands on average over the next 8; every write got its response without a host transfer-ready
    * - ``test=mixed_throughput``
      - pass
-     - 16,561
+     - 18,145
      - 2 commands (10), 3 returns (6)
-     - 1.0000 descriptors per cycle, ``hi_`` and ``ti_`` with no stall or idle cycle in all three windows; the goal judges the figure
+     - 1.0000 descriptors per cycle, ``hi_`` and ``ti_`` with no stall or idle cycle in all four windows; the goal judges the figure
    * - ``test=core_reset``
      - pass
      - 44,472
@@ -320,12 +334,12 @@ register map says read as zero::
      - epoch through 126 and back to 1
    * - ``test=ring_reset``
      - pass
-     - 47,969
+     - 47,955
      - 2 commands (10), 2 returns (6)
      - writes cut up to ring cycle 16 were not carried out, later ones were
    * - ``test=completions``
      - pass
-     - 18,808
+     - 34,554
      - 8 commands (10), 2 returns (6)
      -
    * - ``test=split_writes``
@@ -335,7 +349,7 @@ register map says read as zero::
      -
    * - ``test=early_status``
      - pass
-     - 28,641
+     - 28,387
      - 24 commands (10), 3 returns (6)
      - the release came first in 4 of 13 races
    * - ``test=split_reads``
@@ -345,13 +359,13 @@ register map says read as zero::
      -
    * - ``test=errors``
      - pass
-     - 39,146
+     - 39,099
      - 3 commands (10), 2 returns (6)
      -
    * - ``test=bist``
      - pass
-     - 74,262
-     - 5 commands (10), 4 returns (6)
+     - 74,084
+     - 5 commands (10), 5 returns (6)
      - fail mask FFFh after 600 cycles of ``test_mode`` in BIST
    * - ``test=bist_reset``
      - pass
@@ -359,8 +373,8 @@ register map says read as zero::
      - 3 commands (10), 2 returns (6)
      -
 
-The twelve runs took 20.8 s together (``--only lock,design,bench`` on the same commit). With ``--only coverage`` they
-reach 98.6% of the RTL's lines and 97.5% of its branches (bars 90%).
+The twelve runs simulated for 18.3 s together. With ``--only coverage`` they reach 98.6% of the RTL's lines and
+97.7% of its branches (bars 90%).
 
 With ``--only mutants`` they catch 26 of the 30 mutants drawn over all modules (bar 26) and 19 of the 20 drawn in
 control logic (bar 14). The bench without its test-mode phases caught 25 of 30. The table write in test mode catches
@@ -390,7 +404,7 @@ the failed test reads as passed. Every run passes with each of the four survivor
        last byte of the BIST_START request. One was taken on the last edge at which ``hi_ready`` was high, and the run passed with and without the mutant, so the rest of the wait
        appears to hold BIST back until that command has drained. The trial adds 3 s of run time and catches nothing,
        so it is not part of the bench.
-   * - 28
+   * - 29
      - the splitter's idle flag no longer waits for its last child table write
      - BIST can then start while that write is under way, but the test writes every entry and the block initializes
        after it, so the entry does not outlive BIST.

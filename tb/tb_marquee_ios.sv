@@ -1371,6 +1371,7 @@ module tb_marquee_ios;
     wait_quiet();
 
     release_after_response();
+    release_against_waiting_burst_ends();
     finish_run();
   endtask
 
@@ -2272,6 +2273,132 @@ module tb_marquee_ios;
     if (!next.answered) bench.fail("read after the IDs came back was never answered");
     bench.note($sformatf("next read took parent ID %0d (released read had %0d)", next.parent_id, held.parent_id));
     answer_held_reads(pile);
+  endtask
+
+  // A burst end that waits in write steering when its parent is released never reaches the parent's next owner
+  task automatic release_against_waiting_burst_ends();
+    host_exchange pile[$];
+    bench.note("RELEASE of a write whose burst end waits in write steering");
+    hold_reads(512 - 7, pile);
+
+    // Sweep the number of statuses behind the release. The queue entry that holds the victim's burst end moves on by
+    // one in each round, so every entry meets each number.
+    for (int round = 0; round < 8; round++) burst_end_round(round, round < 4 ? 4 : 6, pile);
+    answer_held_reads(pile);
+  endtask
+
+  // Six writes end their bursts while the loop is held, the fifth is released, and a new write takes its IDs
+  task automatic burst_end_round(int round, int statuses, ref host_exchange pile[$]);
+    host_exchange writes[$];
+    host_exchange more[$];
+    host_exchange victim;
+    host_exchange source;
+    host_exchange owner;
+    exchange_plan plan;
+    target_child reader;
+    target_child target;
+    bit [63:0] status_word;
+    bit [31:0] value;
+    bit back;
+
+    // Leave seven IDs free for the round
+    read_status(status_word);
+    if (int'(status_word[41:32]) > 7) begin
+      hold_reads(int'(status_word[41:32]) - 7, more);
+      foreach (more[n]) pile.push_back(more[n]);
+    end
+
+    // Open six one-block writes and a read whose target sends only what the bench scripts
+    for (int n = 0; n < 6; n++) begin
+      plan = new;
+      plan.hold_data = 1;
+      plan.frame_bytes = 512;
+      plan.child[0].hold_status = 1;
+      writes.push_back(bench.send_command(n % 2 == 0 ? HOST_A : HOST_B, VOLUME_PLAIN, WRITE, 1, bench.lba_inside(VOLUME_PLAIN, n % 4, 1), plan));
+    end
+    plan = new;
+    plan.child[0].silent = 1;
+    source = bench.send_command(HOST_C, VOLUME_PLAIN, READ, 16, bench.lba_inside(VOLUME_PLAIN, 2, 16), plan);
+    foreach (writes[n]) begin
+      for (int k = 0; k < 5000 && writes[n].held_data.size() == 0; k++) @(posedge clk);
+      if (writes[n].held_data.size() == 0) bench.fail("bench: a write of the burst end round never got its host transfer-ready");
+    end
+    wait_quiet(30000, 1);
+    read_status(status_word);
+    if (status_word[41:32] != 0 || status_word[51:42] != 0) bench.fail("STATUS does not show the ID lists empty before the burst end round");
+    victim = writes[4];
+    reader = bench.target_of(source, 0);
+
+    // Hold the loop with read data waiting on ho_
+    bench.ho_ready_percent = 0;
+    wait_cycles(2);
+    for (int n = 0; n < 4; n++) bench.script(bench.make_read_data(reader, 512 * n, 512), 1);
+    while (bench.script_data.size() != 0) @(posedge clk);
+    wait_cycles(20);
+
+    // End the six bursts back to back, the victim fifth, then abort the victim
+    foreach (writes[n]) begin
+      bench.host_pool.push(writes[0].serial, writes[n].held_data[0], bench.cycle);
+      writes[n].held_data.delete();
+    end
+    while (bench.host_pool.size() != 0 || hi_valid) @(posedge clk);
+    ring_write(ADDRESS_COUNTER + EVENT_HOST_ABTS, 64'h0);
+    send_abts(victim);
+    value = 0;
+    for (int n = 0; n < 8 && value == 0; n++) read_counter_raw(EVENT_HOST_ABTS, value);
+    if (value != 1) bench.fail($sformatf("counter 12 reads %0d after the ABTS of the released write, not 1", value));
+    bench.ring_read_done(ADDRESS_COUNTER + EVENT_HOST_ABTS, 64'(value), 8'h00);
+    bench.close_exchange(victim);
+    target = bench.target_of(victim, 0);
+    target.held_statuses.delete();
+
+    // The RELEASE waits at the held loop, so give the ring request time to reach the core. Then run the loop for five
+    // cycles, enough for the read data ahead of the release to leave on ho_, while read statuses behind the release
+    // fill ho_ again and hold the loop before the burst ends ahead of the victim's have all gone.
+    fork
+      ring_write(ADDRESS_RELEASE, {55'(bench.random.next()), 9'(victim.parent_id)});
+      begin
+        wait_cycles(150);
+        for (int n = 0; n < statuses; n++) bench.script_held(pile.pop_front(), 0, 0, 1);
+        wait_cycles(10);
+        bench.ho_ready_percent = 100;
+        wait_cycles(5);
+        bench.ho_ready_percent = 0;
+      end
+    join
+
+    // Send a new write once the victim's IDs are back, with the loop still held
+    wait_free_ids(1, 1, 6, back);
+    if (!back) bench.fail($sformatf("round %0d: IDs of the released write not back while ho_ held only descriptors formed after its release", round));
+    plan = new;
+    plan.hold_data = 1;
+    plan.frame_bytes = 512;
+    plan.child[0].end_after_ask = 1;
+    plan.child[0].status = STATUS_CHECK_CONDITION;
+    owner = bench.send_command(HOST_C, VOLUME_PLAIN, WRITE, 1, bench.lba_inside(VOLUME_PLAIN, 1, 1), plan);
+    for (int n = 0; n < 2000 && !owner.accepted; n++) @(posedge clk);
+    wait_cycles(80);
+
+    // Its child asks and ends at once, so the response must wait for the host's last data frame
+    bench.ho_ready_percent = 100;
+    for (int n = 0; n < 2000 && owner.held_data.size() == 0 && !owner.answered; n++) @(posedge clk);
+    wait_cycles(100);
+    if (owner.answered) bench.fail($sformatf("write host OX_ID %04h answered before its last data frame", owner.ox_id));
+    if (owner.parent_id != victim.parent_id)
+      bench.fail($sformatf("bench: new write got parent ID %0d, only %0d was free", owner.parent_id, victim.parent_id));
+    bench.note($sformatf("round %0d: %0d statuses behind the release, parent ID %0d handed out again and its response held",
+                         round, statuses, owner.parent_id));
+    bench.release_host_data(owner);
+
+    // Answer the other writes and the read
+    foreach (writes[n]) begin
+      if (writes[n] == victim) continue;
+      target = bench.target_of(writes[n], 0);
+      bench.target_send(target, target.held_statuses.pop_front(), n);
+    end
+    reader.status_sent = 1;
+    bench.target_send(reader, bench.make_target_status(reader, STATUS_GOOD), 0);
+    wait_quiet(30000, 1);
   endtask
 
   // Parts of a released write still queued for the east output never reach a new exchange at that target
