@@ -161,11 +161,16 @@ if {[llength $slow_enables]} {
     report_timing_summary groute_enables
 }
 
-# Protect long nets from antenna charge with diodes, then size again for the diodes' load
+# Protect long nets from antenna charge with diodes, then size again for the diodes' load. The
+# sizing reads placement parasitics, because after the antenna round the resizer stopped on
+# global-routing ones (EST-0104) in the thirteenth pass. A stop here is reported and left to the
+# ECO stage, which sizes every pin over its limit on the routed extraction.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-estimate_parasitics -global_routing
-size_electrical_drivers 0.1 {estimate_parasitics -global_routing}
+estimate_parasitics -placement
 global_route -start_incremental
+if {[catch {size_electrical_drivers 0.1 {estimate_parasitics -placement}} message]} {
+    puts "FLOW WARNING: sizing after the antenna round stopped: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_sized.rpt
 check_placement -verbose
