@@ -113,8 +113,8 @@ has every command writing. It runs far past the five-minute budget and was not r
 Results
 -------
 
-The figures below come from ``make -C model``, ``make -C model mutant`` and ``make -C model data``, each with
-4 threads.
+The figures below come from ``make -C model``, ``make -C model mutant`` and ``make -C model data`` on the models of
+commit ``552d321``, each with 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -128,17 +128,17 @@ The figures below come from ``make -C model``, ``make -C model mutant`` and ``ma
      - passed
      - 1,644,870
      - 5,471,779
-     - 35 s
+     - 23 s
    * - ``completion``
      - passed
-     - 1,063,325
-     - 3,594,848
-     - 103 s
+     - 1,054,241
+     - 3,585,814
+     - 38 s
    * - ``completion-data``
      - passed
-     - 2,957,505
-     - 10,937,468
-     - 285 s
+     - 2,932,530
+     - 10,916,161
+     - 215 s
    * - ``completion-full``
      - not run
      -
@@ -146,39 +146,39 @@ The figures below come from ``make -C model``, ``make -C model mutant`` and ``ma
      -
    * - ``completion-forward-one``
      - counterexample
-     - 68,793
-     - 112,070
-     - 3 s
+     - 51,055
+     - 71,478
+     - 1 s
    * - ``completion-no-clear-forward``
      - counterexample
-     - 2,271
-     - 2,618
-     - under 1 s
+     - 25,689
+     - 34,437
+     - 1 s
    * - ``completion-side-no-forward``
      - counterexample
-     - 184,290
-     - 508,008
-     - 12 s
+     - 214,938
+     - 573,971
+     - 9 s
    * - ``completion-side-no-retry``
      - counterexample (deadlock)
-     - 692,432
-     - 2,255,121
-     - 61 s
+     - 343,563
+     - 1,097,703
+     - 21 s
    * - ``completion-release-early``
      - counterexample
-     - 122,611
-     - 333,168
-     - 7 s
+     - 140,537
+     - 384,530
+     - 6 s
    * - ``exchange-no-hold``
      - counterexample
-     - 14,323
-     - 38,314
+     - 14,167
+     - 37,362
      - under 1 s
    * - ``exchange-late-release``
      - counterexample
-     - 22,862
-     - 62,239
-     - 1 s
+     - 22,636
+     - 61,455
+     - under 1 s
 
 The whole of ``make -C model`` takes about 2.7 minutes, including generation and compilation. With several threads
 the checker can report a different counterexample of the same fault from one run to the next.

@@ -34,21 +34,21 @@ failed it, so no release has been signed off.
 
 ### RTL and bench
 
-Figures come from the RTL at `acd6a18` (`QUEUE_DEPTH` 1, the RTL's default): `signoff run
-signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants -j 4`, `make bench-depths` and `make
+Figures come from the RTL at `552d321` with the bench of `822afaa` (`QUEUE_DEPTH` 1, the RTL's default): `signoff
+run signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants -j 4`, `make bench-depths`, `make
 bench-lockstep` and `make four-state`.
 
 | Target | Specification | Result | Run | State |
 |---|---|---|---|---|
-| Command rate | one host command every four cycles, the same at every queue depth from 1 to 3 | 3.99 cycles per command (`test=throughput`, split mirrored writes back to back) at QUEUE_DEPTH 1, 2 and 3 | bench; `make bench-depths` | met |
-| Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`, least of `hi_` and `ti_` over three windows of 1,000 cycles, the third right after a burst of commands from an idle block with the write data of four writes interleaved: 1.0000 at QUEUE_DEPTH 1, 2 and 3, with no stall or idle cycle on either link in any window. With the four writes ending within four frames of each other (`test=mixed_lockstep`, not a sign-off run): 0.9960, 0.9970 and 0.9980, on `hi_` | bench; `make bench-depths`; `make bench-lockstep` | met for `test=mixed_throughput`; `test=mixed_lockstep` short (`signoff/pending`, `runs/twelfth_pass.rst`) |
+| Command rate | one host command every four cycles, the same at every queue depth from 1 to 3 | 3.99 cycles per command (`test=throughput`, split mirrored writes back to back) at QUEUE_DEPTH 1, 2 and 3. In the fourth window of `test=mixed_throughput`, with four writes ending together once every 64 data frames, 250 commands in 1,000 cycles at each depth (release 1.4's RTL: 244, 243 and 242) | bench; `make bench-depths` | met |
+| Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`, least of `hi_` and `ti_` over four windows of 1,000 cycles: 1.0000 at QUEUE_DEPTH 1, 2 and 3, with no stall or idle cycle on either link in any window. The third window follows a burst of commands from an idle block with the write data of four writes interleaved, and in the fourth four writes of 16 blocks end in four consecutive data cycles once every 64 data frames (release 1.4's RTL: 0.9520, 0.9480 and 0.9520 on `hi_`). `test=mixed_lockstep`, four writes of 64 blocks ending within four frames of each other (not a sign-off run): 1.0000 at each depth | bench; `make bench-depths`; `make bench-lockstep` | met |
 | Command latency, no contention | first child within 10 cycles | at most 10 | bench, every run | met, with no cycle to spare |
 | Return latency, no contention | within 8 cycles | at most 6 | bench, every run | met |
-| Bench | every run passes | 16 of 16 bench items (12 runs, 20.8 s) | bench | met |
+| Bench | every run passes | 16 of 16 bench items (12 runs, 18.3 s of simulation) | bench | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (`doc/verification.rst` gives why each survivor passes) | `--only coverage,mutants` | met, at the bar |
-| Coverage | 90% lines and branches | 98.6% lines, 97.5% branches | `--only coverage,mutants` | met |
+| Coverage | 90% lines and branches | 98.6% lines, 97.7% branches | `--only coverage,mutants` | met |
 | Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` | met |
-| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample | `make model` at `acd6a18`, `make -C model mutant` at `9f009fe` (the classifier and the command limit are not in the models) | met |
+| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample; the models hold one burst end, so write steering's queue of burst ends is not in them | `make model` and `make -C model mutant` at `552d321` (the classifier and the command limit are not in the models) | met |
 
 ### Layout
 
