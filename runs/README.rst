@@ -537,3 +537,11 @@ file give the cause and the fix for the runs that decided something.
      - DRC 3 of 3, LVS 13 of 13, 0 router markers; own grid maps and rail span solve fail on Metal1
      - 2,885,655 (global route)
      - :doc:`twelfth_pass`
+   * - thirteenth pass, RTL of ``552d321``, scripts of ``3931887`` (8 threads), final database
+     - final; the ECO stage stopped at its placement check (DPL-0033), not run again
+     - +0.091 (0)
+     - +0.207 / -0.011
+     - 0
+     - 0 router markers after 3 antenna rounds
+     - 2,927,185 (global route)
+     - :doc:`thirteenth_pass`

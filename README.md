@@ -19,6 +19,12 @@ project's own Metal1 checks at 1.25 times peak power and 125 C still fail, and b
 - `make rail-bound`: 4 VDD rail spans over 70%, worst 77.2% (71.8% without the solve's end-to-end term, which is in
   doubt).
 
+The RTL has changed since release 1.4's layout. At `552d321` write steering queues up to five burst ends and the
+completion merge takes one beside read data in every free cycle, so `hi_` and `ti_` keep one descriptor per cycle
+when the last frames of several writes come together. The layout of that RTL (the thirteenth pass,
+`runs/thirteenth_pass.rst`) reached the final database but stopped in the ECO stage, so it has no sign-off run, and
+the layout figures below are release 1.4's, of the RTL before it (`signoff/pending`, `layout_552d321`).
+
 Release 1.4 reads the parent entry for the release step on port B of the parent table, so `ti_` keeps one descriptor
 per cycle after a command burst with the write data of several writes interleaved. Write steering keeps its
 children's live bits in registers, so the enable of its output clock gate meets setup without a delay of that gate,
@@ -86,7 +92,9 @@ with a bench check that fails on the earlier RTL, and meets the throughput targe
 each direction while no command waits (`runs/tenth_pass.rst`). Release 1.3 adds the command queue and the command
 limit, for the third window of `test=mixed_throughput`, which failed on the release 1.2 RTL (`runs/eleventh_pass.rst`).
 Release 1.4 moves the release step's reads to port B of the parent table, for `ti_` in that window, and registers
-write steering's live check, for its one failing setup path (`runs/twelfth_pass.rst`). A later RTL change needs a reason from a report, a review or a failing test,
+write steering's live check, for its one failing setup path (`runs/twelfth_pass.rst`). The queue of burst ends
+and the side slot in every free cycle (`fc35215`, `552d321`) are for the fourth window of `test=mixed_throughput`,
+which fails on the release 1.4 RTL (`runs/thirteenth_pass.rst`), and have no signed-off layout yet. A later RTL change needs a reason from a report, a review or a failing test,
 and is listed with it in `runs/`.
 
 ## Releases
@@ -95,6 +103,7 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
+| 1.5 (not built) | thirteenth pass (`runs/thirteenth_pass.rst`): clean clone, RTL of `552d321`, stages to the final database with the scripts of `3931887`; the ECO stage stopped at its placement check (mended in `01d4c06`, not run again) | none | queue of burst ends in write steering; side slot in every free cycle and an insertion bound of 7; fourth window of `test=mixed_throughput`; rounds of `test=completions` on a released parent's waiting burst end |
 | 1.4 | twelfth pass (`runs/twelfth_pass.rst`): `make final` to the tree stage with the RTL of `acd6a18`, global route on with the scripts of `e074d6a`, ECO and hold patch stages with those of `1c0255c` (`build/flow12s/eco2/hold`), in the working tree; sign-off at `4664e5d` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c007ecc` on the same database), but the own grid maps and rail span solve fail on Metal1, both in `signoff/pending` | release step reads on port B of the parent table; copy stage's live bits in registers; global route spreads strong clock buffers along the rails; ECO stage puts a load buffer at its pin; ring bridge crossing named by its registers |
 | 1.3 | eleventh pass (`runs/eleventh_pass.rst`): `make final eco hold` in the working tree with the RTL and scripts of `d1b7116`; sign-off at `5409214` | not signed off: SIGNOFF OPEN, 26 checks pass, clocks, electrical and the descriptor rate goal open, and the own grid maps and rail span solve fail, all in `signoff/pending`; `--release` not run, since it allows nothing open | command queue and command limit for the host link after a burst; third window of `test=mixed_throughput` and `test=mixed_lockstep`; bench figure judged by its goal; global route keeps buffers in its incremental repairs; ECO stage delays a clock gate whose enable misses setup |
 | 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone, every stage and the whole sign-off at `d7cb2f2` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c15ce0c` on the same databases), but the own grid maps and rail span solve failed | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset`; ECO stage delays the clock gates of a link whose port registers come early; hold patch stage on the routed ECO database |
