@@ -360,12 +360,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # Take the padding off the new and resized cells before the final check. Their neighbours stay locked
 # while they are legalized, so in the thirteenth pass 10 of 14 hold buffers ended beside one, and the
 # router had already reached every pin with no marker.
-set padded {}
-foreach cell $moved {
-    lappend padded {*}[get_cells -quiet [get_full_name $cell]]
-}
-if {[llength $padded]} {
-    set_placement_padding -instances $padded -left 0 -right 0
+if {[llength $moved]} {
+    set_placement_padding -instances $moved -left 0 -right 0
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

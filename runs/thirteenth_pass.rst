@@ -3,35 +3,36 @@ Thirteenth pass: burst ends of writes that end together
 
 A host may send the data of its open writes in any order between exchanges, so the last frames of several writes can
 come within a few cycles of each other. Release 1.4 (:doc:`twelfth_pass`) lost ``hi_`` cycles each time they did, and
-fewer than one command every four cycles was taken. This pass mends that and lays the block out again.
+fewer than one command every four cycles was taken. This pass mends that. Its layout did not reach sign-off.
 
 Cause
 -----
 
 Write steering held one burst end at a time. The copy stage cannot finish the last copy of a frame that ends a host
-burst while that register is full, and the completion merge took a burst end beside read data at most once every
-three cycles, since its side access, merge and retry registers were counted busy together, or inserted it after a
-wait of 3 cycles. Burst ends so left write steering 3 to 5 cycles apart. When the last frames of several writes came
-closer together than that, the copy stage stopped, write steering's two-entry queue filled and ``data_ready`` fell,
-and the ``hi_`` link queue, which holds commands and data together, stopped ``hi_``.
+burst while that register is full, and the completion merge took a burst end beside read data at most once every three
+cycles, since its side access, merge and retry registers were counted busy together, or inserted it after a wait of 3
+cycles. Burst ends so left write steering 3 to 5 cycles apart. When the last frames of several writes came closer
+together than that, the copy stage stopped, write steering's two-entry queue filled and ``data_ready`` fell, and the
+``hi_`` link queue, which holds commands and data together, stopped ``hi_``.
 
 Fix
 ---
 
-Write steering now holds up to 5 burst ends, its output register and a queue of 4 behind it, in the order their
-frames were copied (``fc35215``). A flush clears the live flag of every queued burst end of its parent, and a dead
-entry is dropped as it reaches the register, so a released parent's burst end never reaches the parent's next owner.
+Write steering now holds up to 5 burst ends, its output register and a queue of 4 behind it, in the order their frames
+were copied (``fc35215``). A flush clears the live flag of every queued burst end of its parent, and a dead entry is
+dropped as it reaches the register, so a released parent's burst end never reaches the parent's next owner.
 
-With the queue alone, ``hi_`` carried 1.0000, but ``test=mixed_lockstep`` read 0.9990 on ``ti_`` at QUEUE_DEPTH 1,
-and the fourth window of ``test=mixed_throughput`` 0.9940, 0.9920 and 0.9980 on ``ti_``. Queued burst ends waited on
-the side registers, and each that reached its bound was inserted, which takes a target link cycle. Counting only the
+With the queue alone, ``hi_`` carried 1.0000, but ``test=mixed_lockstep`` read 0.9990 on ``ti_`` at QUEUE_DEPTH 1, and
+the fourth window of ``test=mixed_throughput`` 0.9940, 0.9920 and 0.9980 on ``ti_``. Queued burst ends waited on the
+side registers, and each that reached its bound was inserted, which takes a target link cycle. Counting only the
 cycles with the side registers free (``fc35215``) left 0.9990, 0.9980 and 0.9990, because queued burst ends still
-reached the loop after their writes' statuses or after a run of statuses. The completion merge now lets a burst end take the side slot in every cycle whose event is read data or empty, since the access and
-merge registers form a pipeline of their own. Only a waiting retry blocks it. A merge can fill the retry register
-only in a cycle in which the loop moves, and the return mapper then also takes the retry already there, so the
-register cannot overflow. The insertion bound is now 7 cycles, counted while no retry waits (``552d321``). The
-protocol model matches, but it holds one burst end, so neither the queue nor two burst ends in the side registers
-at once is checked by it. ``make model``, ``make -C model mutant`` and ``make -C model data`` pass on that commit.
+reached the loop after their writes' statuses or after a run of statuses. The completion merge now lets a burst end
+take the side slot in every cycle whose event is read data or empty, since the access and merge registers form a
+pipeline of their own. Only a waiting retry blocks it. A merge can fill the retry register only in a cycle in which
+the loop moves, and the return mapper then also takes the retry already there, so the register cannot overflow. The
+insertion bound is now 7 cycles, counted while no retry waits (``552d321``). The protocol model matches, but it holds
+one burst end, so neither the queue nor two burst ends in the side registers at once is checked by it. ``make model``,
+``make -C model mutant`` and ``make -C model data`` pass on that commit.
 
 .. list-table:: ``make bench-depths`` and ``make bench-lockstep``, descriptors per cycle, least over the windows
    :header-rows: 1
@@ -63,8 +64,8 @@ at once is checked by it. ``make model``, ``make -C model mutant`` and ``make -C
 
 The fourth window of ``test=mixed_throughput`` (``7ee2057``) opens 56 writes of 16 blocks and takes their frames four
 writes at a time, one frame of each in turn, so that four writes end in four consecutive data cycles once every 64
-data frames. It is part of the run whose figure the descriptor rate goal reads. All columns use the bench of ``7ee2057``. At ``552d321`` every window reads 1.0000 on
-both links at every depth, with 250 commands in each window.
+data frames. It is part of the run whose figure the descriptor rate goal reads. All columns use the bench of
+``7ee2057``. At ``552d321`` every window reads 1.0000 on both links at every depth, with 250 commands in each window.
 
 A mutation run on ``fc35215`` left the queue's live flag of one entry held at 1 as a survivor (25 of 30 caught). The
 rounds added to ``test=completions`` (``822afaa``) release a write while its burst end waits behind others with the
@@ -76,12 +77,13 @@ Layout
 
 The stages ran in a clean clone at 8 threads (``build/flow13``): synthesis to the clock tree with the RTL of
 ``552d321``, and global route to the final database with the scripts of ``3931887``. Synthesis gives 49,371 cells
-without ABC's buffers (twelfth pass 48,584). The global-route stage stopped twice with ``[ERROR EST-0104]
-inconsistent parasitics state`` in the sizing after the antenna round, first at a slow-gate buffer after three
-``replace_cell`` swaps (``943bc5a`` then estimated parasitics again before each buffer) and then after one swap. That
-sizing now reads placement parasitics inside the incremental route, and a stop of the resizer there is printed and
-left to the ECO stage (``3931887``). The stages before global route do not call these procedures, so their databases
-were kept, with their dates renewed, and the third try ran through.
+without ABC's buffers (twelfth pass 48,584). The global-route stage stopped twice with ``[ERROR EST-0104] inconsistent
+parasitics state`` in the sizing after the antenna round. The first stop came after three ``replace_cell`` swaps
+inside the incremental route. With the sizing moved ahead of the incremental route and the parasitics estimated again
+before each slew buffer (``943bc5a``), the second came after one swap. That sizing now reads placement parasitics
+inside the incremental route, and a stop of the resizer there is printed and left to the ECO stage (``3931887``). The
+stages before global route do not call these procedures, so their databases were kept, with their dates renewed, and
+the third try ran through.
 
 .. list-table:: Stage figures, slow corner setup and fast corner hold in ns
    :header-rows: 1
@@ -103,9 +105,8 @@ were kept, with their dates renewed, and the third try ran through.
      - +0.091, hold -0.011 (1 endpoint); 5 clock pins over 0.150 ns, west port registers up to +0.638 ns from
        their mean at the slow corner
 
-The ECO stage then stopped at its final placement check, after three routing rounds that had ended with 0 markers
-and 0 antenna nets. Its 14 hold buffers had been padded by one site while they were legalized, and 10 ended beside a
-locked neighbour (``DPL-0011`` padding check failed, ``DPL-0033``). The ECO stage now takes the padding off before
-the final check (``01d4c06``). That stage, the hold patch stage and the sign-off run were not run again, so this
-RTL has no routed and signed-off database yet. Release 1.4's layout (:doc:`twelfth_pass`) holds the RTL before this
-pass.
+The ECO stage then stopped at its final placement check, after three routing rounds that had ended with 0 markers and
+0 antenna nets. Its 14 hold buffers had been padded by one site while they were legalized, and 10 ended beside a
+locked neighbour (``DPL-0011`` padding check failed, ``DPL-0033``). The ECO stage now takes the padding off before the
+final check (``01d4c06``). That stage, the hold patch stage and the sign-off run were not run again, so this RTL has
+no routed and signed-off database yet. Release 1.4's layout (:doc:`twelfth_pass`) holds the RTL before this pass.
