@@ -146,7 +146,7 @@ route: $(BUILD)/route.odb
 final: $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
 
-$(BUILD)/cts.odb: $(BUILD)/$(CTS_FROM).odb flow/cts.tcl flow/clock_report.tcl
+$(BUILD)/cts.odb: $(BUILD)/$(CTS_FROM).odb flow/cts.tcl flow/clock_report.tcl flow/clock_fanout.tcl
 $(BUILD)/groute.odb: $(BUILD)/cts.odb flow/groute.tcl flow/clock_spread.tcl
 $(BUILD)/route_detailed.odb: $(BUILD)/groute.odb flow/route_detailed.tcl
 $(BUILD)/route.odb: $(BUILD)/route_detailed.odb flow/route.tcl
@@ -192,7 +192,7 @@ signoff: $(SIGNOFF_BUILD)/final.gds
 
 eco: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/port_skew.tcl flow/clock_report.tcl flow/extract.tcl \
-		flow/common.tcl
+		flow/clock_fanout.tcl flow/common.tcl
 	@mkdir -p $(ECO_BUILD)/logs
 	ln -sf $(BUILD)/synth.v $(ECO_BUILD)/synth.v
 	if [ -z "$(ECO_SPEF_DIR)" ]; then \

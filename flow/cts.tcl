@@ -1,6 +1,7 @@
 # Clock tree
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/clock_fanout.tcl
 load_stage $results/$::env(CTS_FROM).odb
 
 set block [ord::get_db_block]
@@ -35,6 +36,9 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
     -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
     -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# Copy the driver of each tree net that still has more than 8 loads (flow/clock_fanout.tcl)
+split_wide_clock_nets 8 clock_fanout
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -205,6 +209,7 @@ set handle [open $reports/cts_cells.txt w]
 puts $handle [format "SRAM clock plan %s, lead %.2f ns" $sram_plan $sram_lead]
 puts $handle [format "hold cells %d (%.0f um2), %d of them at SRAM inputs" $hold_cells $hold_area $sram_hold_cells]
 puts $handle [format "instances %d" [llength [$block getInsts]]]
+puts $handle [format "clock tree nets over 8 loads %d" [llength [wide_clock_nets 8]]]
 close $handle
 puts [exec cat $reports/cts_cells.txt]
 

@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/port_skew.tcl
+source $::env(FLOW_DIR)/clock_fanout.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_FROM)
 set block [ord::get_db_block]
@@ -26,6 +27,10 @@ foreach corner [timing_corners] {
 set over [llength [electrical_pins 0.0]]
 if {$over} {
     lappend reasons "$over pins over their slew or capacitance limit"
+}
+set wide [llength [wide_clock_nets 8]]
+if {$wide} {
+    lappend reasons "$wide clock tree nets over 8 loads"
 }
 set slow_clocks [llength [slow_clock_pins 0.16]]
 if {$slow_clocks} {
@@ -75,6 +80,10 @@ set before [snapshot]
 global_route -start_incremental
 detailed_placement
 set port_skew_buffers [delay_early_links 0.05 8]
+
+# Feed the clock gates of each link whose port registers come late from a higher tree level, with 0.05 ns
+# kept from sign-off's 0.5 (flow/port_skew.tcl). The nets whose pins change are routed again below.
+set rewired [advance_late_links 0.45 3]
 
 # Clock leaves whose far sinks see a slow edge (sign-off holds clock pins to 150 ps at the typical
 # corner). The slow corner's slew is compared with 0.16 ns: on these wires it reads 1.17 times the typical
@@ -165,6 +174,9 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03
 set_dont_use $delay_cells
 
+# Copy the driver of each clock tree net over 8 loads (flow/clock_fanout.tcl)
+lappend rewired {*}[split_wide_clock_nets 8 eco_clock_fanout]
+
 # Count what the repairs added
 set added {}
 foreach inst [$block getInsts] {
@@ -185,6 +197,8 @@ puts $handle "cells resized $resized"
 puts $handle "cells added [llength $added]"
 puts $handle "hold cells added $hold_added"
 puts $handle "port skew buffers added $port_skew_buffers"
+puts $handle "port skew tree levels taken $::port_skew_levels"
+puts $handle "clock drivers copied for fanout [llength [lsearch -all -inline $added eco_clock_fanout_*]]"
 puts $handle "clock gate delay cells added $gate_delays"
 close $handle
 puts [exec cat $reports/eco_cells.txt]
@@ -244,6 +258,14 @@ if {[file exists $marker_report]} {
     }
 }
 puts "nets named by router markers: [dict size $touched]"
+
+# Nets whose pins the port skew and fanout steps moved, which no cell change names
+foreach name $rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -378,3 +400,4 @@ puts $handle "after the ECO, on its extraction"
 close $handle
 report_port_offsets 0.5 $port_skew_file
 puts [exec cat $port_skew_file]
+puts "clock tree nets over 8 loads after the ECO: [llength [wide_clock_nets 8]]"

@@ -6,9 +6,10 @@
 # clocked their registers 0.030 to 0.668 ns and -0.559 to +0.072 ns from the mean (slow corner, routed),
 # while the other links' port gates clocked theirs within -0.247 and +0.474 ns.
 #
-# The step below delays every clock gate of a link together, by buffers in series ahead of the gates'
-# clock pins, so that the paths between the link's entries and its port registers keep their timing.
-# Only delay can be added: a link whose port registers come late is reported, not moved.
+# The steps below move every clock gate of a link together, so that the paths between the link's entries
+# and its port registers keep their timing: a link whose port registers come early is delayed by buffers in
+# series ahead of the gates' clock pins, and one whose port registers come late is fed from a net one tree
+# level higher.
 
 # Clock pins of the registers below a clock gate, through the buffers of its subtree
 proc gate_register_pins {gate} {
@@ -117,4 +118,97 @@ proc delay_early_links {centre limit} {
         }
     }
     return $added
+}
+
+# Feed the clock gates of each link whose port registers come more than 'window' ns after the mean at the slow
+# corner from the input net of the tree buffer that drives them, one level at a time and at most 'limit' levels,
+# while the earliest port register stays within the window and each net keeps to the fanout limit of 8. A net
+# left with no load loses its driver and diodes. Returns the names of the nets whose pins changed, which a
+# routed database must route again; ::port_skew_levels counts the levels taken.
+proc advance_late_links {window limit} {
+    set block [ord::get_db_block]
+    set changed {}
+    set ::port_skew_levels 0
+    dict for {link range} [port_gate_offsets slow] {
+        for {set step 1} {$step <= $limit} {incr step} {
+            lassign $range early late
+            if {$late <= $window} {
+                break
+            }
+
+            # Clock pins of the link's gates, by the net that feeds them
+            set feeds {}
+            foreach inst [$block getInsts] {
+                set name [string map {\\ ""} [$inst getName]]
+                if {[string match ${link}/* $name] && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+                    dict lappend feeds [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
+                }
+            }
+
+            # Each feed net's driver and its input net, the level's delay, and the loads that each input net gains
+            set plan {}
+            set gained {}
+            set largest 0.0
+            set reason ""
+            dict for {net_name iterms} $feeds {
+                set net [$block findNet $net_name]
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match {sg13g2_buf*} [[$driver getMaster] getName]]} {
+                    set reason "$net_name is not driven by a tree buffer"
+                    break
+                }
+                set parent [[$driver findITerm A] getNet]
+                set left [expr {[llength [net_loads $net]] - [llength $iterms]}]
+                dict incr gained [$parent getName] [expr {[llength $iterms] - ($left == 0 ? 1 : 0)}]
+                if {[llength [net_loads $parent]] + [dict get $gained [$parent getName]] > 8} {
+                    set reason "[$parent getName] has no room for the gates on $net_name"
+                    break
+                }
+                set gate_pin [get_pins [string map {\\ ""} [[[lindex $iterms 0] getInst] getName]]/CLK]
+                set driver_pin [get_pins [string map {\\ ""} [$driver getName]]/A]
+                set shift [expr {[dict get [pin_latency $gate_pin] slow] - [dict get [pin_latency $driver_pin] slow]}]
+                set largest [expr {max($largest, $shift)}]
+                lappend plan [list $net $driver $parent $iterms $left]
+            }
+            if {$reason eq "" && $early - $largest < -$window} {
+                set reason [format "a level of %.3f ns would take the earliest port register to %+.3f ns" $largest \
+                    [expr {$early - $largest}]]
+            }
+            if {$reason ne ""} {
+                puts [format "%s: port registers %+.3f to %+.3f ns, not moved: %s" $link $early $late $reason]
+                break
+            }
+
+            foreach item $plan {
+                lassign $item net driver parent iterms left
+                foreach iterm $iterms {
+                    $iterm disconnect
+                    $iterm connect $parent
+                }
+                dict set changed [$parent getName] 1
+                if {$left == 0} {
+                    foreach iterm [$net getITerms] {
+                        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                            odb::dbInst_destroy [$iterm getInst]
+                        }
+                    }
+                    dict unset changed [$net getName]
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $net
+                } else {
+                    dict set changed [$net getName] 1
+                }
+            }
+            incr ::port_skew_levels
+            set range [dict get [port_gate_offsets slow] $link]
+            puts [format "%s: late by %+.3f ns, gates fed one level higher (%d), now %+.3f to %+.3f ns" $link $late \
+                $step {*}$range]
+        }
+    }
+    return [dict keys $changed]
 }
