@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/clock_fanout.tcl
+source $::env(FLOW_DIR)/port_skew.tcl
 load_stage $results/$::env(CTS_FROM).odb
 
 set block [ord::get_db_block]
@@ -145,6 +146,14 @@ split_slow_clock_leaves 0.12 leaf_split
 detailed_placement
 estimate_parasitics -placement
 puts "clock pins over 0.12 ns (slow) after the split: [llength [slow_clock_pins 0.12]]"
+
+# Feed the clock gates of each link whose port registers come late from a higher tree level, delaying its
+# earliest port registers where needed (flow/port_skew.tcl). Routing makes far leaves later than placement
+# parasitics show: on the layout of 552d321 the latest west port register read +0.510 ns here and
+# +0.638 ns on the final database, so the window here is 0.35 ns against sign-off's 0.5.
+advance_late_links 0.35 3 cts_port_early
+detailed_placement
+estimate_parasitics -placement
 report_clock_arrivals cts_tree
 report_timing_summary cts_tree
 

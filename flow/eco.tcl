@@ -81,10 +81,6 @@ global_route -start_incremental
 detailed_placement
 set port_skew_buffers [delay_early_links 0.05 8]
 
-# Feed the clock gates of each link whose port registers come late from a higher tree level, with 0.05 ns
-# kept from sign-off's 0.5 (flow/port_skew.tcl). The nets whose pins change are routed again below.
-set rewired [advance_late_links 0.45 3]
-
 # Clock leaves whose far sinks see a slow edge (sign-off holds clock pins to 150 ps at the typical
 # corner). The slow corner's slew is compared with 0.16 ns: on these wires it reads 1.17 times the typical
 # corner's (452 against 386 ps on the third pass's worst pin), so 0.16 ns slow is about 137 ps typical.
@@ -174,8 +170,17 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03
 set_dont_use $delay_cells
 
-# Copy the driver of each clock tree net over 8 loads (flow/clock_fanout.tcl)
+# Feed the clock gates of each link whose port registers come late from a higher tree level, with 0.05 ns
+# kept from sign-off's 0.5 (flow/port_skew.tcl), and copy the driver of each clock tree net over 8 loads
+# (flow/clock_fanout.tcl). Both edit the database by hand, after which the resizer refuses to insert a buffer
+# until the parasitics are estimated again ([ERROR EST-0104] on the clock tree stage's database), so they
+# come after the timing repairs, and the placement estimate is taken only if they changed a net. The nets
+# whose pins change are routed again below.
+set rewired [advance_late_links 0.45 3 eco_port_early]
 lappend rewired {*}[split_wide_clock_nets 8 eco_clock_fanout]
+if {[llength $rewired]} {
+    estimate_parasitics -placement
+}
 
 # Count what the repairs added
 set added {}
@@ -197,7 +202,7 @@ puts $handle "cells resized $resized"
 puts $handle "cells added [llength $added]"
 puts $handle "hold cells added $hold_added"
 puts $handle "port skew buffers added $port_skew_buffers"
-puts $handle "port skew tree levels taken $::port_skew_levels"
+puts $handle "port skew tree levels taken $::port_skew_levels, early port register buffers $::port_early_buffers"
 puts $handle "clock drivers copied for fanout [llength [lsearch -all -inline $added eco_clock_fanout_*]]"
 puts $handle "clock gate delay cells added $gate_delays"
 close $handle

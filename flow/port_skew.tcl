@@ -122,13 +122,16 @@ proc delay_early_links {centre limit} {
 
 # Feed the clock gates of each link whose port registers come more than 'window' ns after the mean at the slow
 # corner from the input net of the tree buffer that drives them, one level at a time and at most 'limit' levels,
-# while the earliest port register stays within the window and each net keeps to the fanout limit of 8. A net
-# left with no load loses its driver and diodes. Returns the names of the nets whose pins changed, which a
-# routed database must route again; ::port_skew_levels counts the levels taken.
-proc advance_late_links {window limit} {
+# while each net keeps to the fanout limit of 8. Port registers that the level would take more than 'window' ns
+# before the mean are first delayed by a buffer (delay_early_port_registers); where that is not enough, the link
+# stays. A net left with no load loses its driver and diodes. Returns the names of the nets whose pins changed,
+# which a routed database must route again; ::port_skew_levels counts the levels taken, and the buffers take
+# the names 'prefix'_N.
+proc advance_late_links {window limit prefix} {
     set block [ord::get_db_block]
     set changed {}
     set ::port_skew_levels 0
+    set ::port_early_buffers 0
     dict for {link range} [port_gate_offsets slow] {
         for {set step 1} {$step <= $limit} {incr step} {
             lassign $range early late
@@ -176,8 +179,16 @@ proc advance_late_links {window limit} {
                 lappend plan [list $net $driver $parent $iterms $left]
             }
             if {$reason eq "" && $early - $largest < -$window} {
-                set reason [format "a level of %.3f ns would take the earliest port register to %+.3f ns" $largest \
-                    [expr {$early - $largest}]]
+                # Delay the port registers that the level would take out of the window, and measure again
+                set floor [expr {$largest - $window + 0.02}]
+                foreach name [delay_early_port_registers $link $floor $prefix] {
+                    dict set changed $name 1
+                }
+                lassign [dict get [port_gate_offsets slow] $link] early late
+                if {$early - $largest < -$window} {
+                    set reason [format "a level of %.3f ns would take the earliest port register to %+.3f ns" \
+                        $largest [expr {$early - $largest}]]
+                }
             }
             if {$reason ne ""} {
                 puts [format "%s: port registers %+.3f to %+.3f ns, not moved: %s" $link $early $late $reason]
@@ -211,4 +222,58 @@ proc advance_late_links {window limit} {
         }
     }
     return [dict keys $changed]
+}
+
+# Delay the registers below a link's port gate whose clock comes earlier than 'floor' ns from the mean at the slow
+# corner, by a buffer ahead of their clock pins, one for the early registers of each tree net. The buffers are
+# made in the database, placed at their registers' centre for the caller to legalize, and named 'prefix'_N;
+# ::port_early_buffers counts them. Returns the names of the nets whose pins changed.
+proc delay_early_port_registers {link floor prefix} {
+    set block [ord::get_db_block]
+    set gate ""
+    foreach inst [$block getInsts] {
+        if {[string match ${link}/u_port_gate/* [string map {\\ ""} [$inst getName]]] &&
+            [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+            set gate $inst
+        }
+    }
+    if {$gate eq ""} {
+        utl::error FLW 53 "no port gate found in $link"
+    }
+    sta::worst_slack_cmd max
+    set mean [dict get [mean_register_latency] slow]
+    set groups {}
+    foreach pin [gate_register_pins $gate] {
+        if {[dict get [pin_latency $pin] slow] - $mean < $floor} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend groups [[$iterm getNet] getName] $iterm
+        }
+    }
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set changed {}
+    dict for {net_name iterms} $groups {
+        set net [$block findNet $net_name]
+        set name ${prefix}_[incr ::port_early_buffers]
+        set buffer [odb::dbInst_create $block $master $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        $buffer setLocation [expr {$x / [llength $iterms] - [$master getWidth] / 2}] \
+            [expr {$y / [llength $iterms] - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend changed $net_name ${name}_net
+    }
+    puts [format "%s: %d port registers earlier than %+.3f ns delayed by %d buffers" $link \
+        [llength [concat {*}[dict values $groups]]] $floor [dict size $groups]]
+    return $changed
 }
