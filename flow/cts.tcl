@@ -147,7 +147,7 @@ detailed_placement
 estimate_parasitics -placement
 puts "clock pins over 0.12 ns (slow) after the split: [llength [slow_clock_pins 0.12]]"
 
-# Feed the clock gates of each link whose port registers come late from a higher tree level, delaying its
+# Feed the port gate of each link whose port registers come late from a higher tree level, delaying its
 # earliest port registers where needed (flow/port_skew.tcl). Routing makes far leaves later than placement
 # parasitics show: on the layout of 552d321 the latest west port register read +0.510 ns here and
 # +0.638 ns on the final database, so the window here is 0.35 ns against sign-off's 0.5.

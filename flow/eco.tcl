@@ -170,7 +170,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03
 set_dont_use $delay_cells
 
-# Feed the clock gates of each link whose port registers come late from a higher tree level, with 0.05 ns
+# Feed the port gate of each link whose port registers come late from a higher tree level, with 0.05 ns
 # kept from sign-off's 0.5 (flow/port_skew.tcl), and copy the driver of each clock tree net over 8 loads
 # (flow/clock_fanout.tcl). Both edit the database by hand, after which the resizer refuses to insert a buffer
 # until the parasitics are estimated again ([ERROR EST-0104] on the clock tree stage's database), so they

@@ -6,10 +6,11 @@
 # clocked their registers 0.030 to 0.668 ns and -0.559 to +0.072 ns from the mean (slow corner, routed),
 # while the other links' port gates clocked theirs within -0.247 and +0.474 ns.
 #
-# The steps below move every clock gate of a link together, so that the paths between the link's entries
-# and its port registers keep their timing: a link whose port registers come early is delayed by buffers in
-# series ahead of the gates' clock pins, and one whose port registers come late is fed from a net one tree
-# level higher.
+# A link whose port registers come early has every clock gate delayed together, by buffers in series ahead
+# of the gates' clock pins, so that the paths between the link's entries and its port registers keep their
+# timing. A link whose port registers come late has its port gate alone fed from a net one tree level
+# higher: the entry gates' enables have little setup to give, while the paths from the entries to the port
+# registers have several nanoseconds.
 
 # Clock pins of the registers below a clock gate, through the buffers of its subtree
 proc gate_register_pins {gate} {
@@ -120,8 +121,8 @@ proc delay_early_links {centre limit} {
     return $added
 }
 
-# Feed the clock gates of each link whose port registers come more than 'window' ns after the mean at the slow
-# corner from the input net of the tree buffer that drives them, one level at a time and at most 'limit' levels,
+# Feed the port gate of each link whose port registers come more than 'window' ns after the mean at the slow
+# corner from the input net of the tree buffer that drives it, one level at a time and at most 'limit' levels,
 # while each net keeps to the fanout limit of 8. Port registers that the level would take more than 'window' ns
 # before the mean are first delayed by a buffer (delay_early_port_registers); where that is not enough, the link
 # stays. A net left with no load loses its driver and diodes. Returns the names of the nets whose pins changed,
@@ -139,11 +140,11 @@ proc advance_late_links {window limit prefix} {
                 break
             }
 
-            # Clock pins of the link's gates, by the net that feeds them
+            # Clock pin of the link's port gate, by the net that feeds it
             set feeds {}
             foreach inst [$block getInsts] {
                 set name [string map {\\ ""} [$inst getName]]
-                if {[string match ${link}/* $name] && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+                if {[string match ${link}/u_port_gate/* $name] && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
                     dict lappend feeds [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
                 }
             }
@@ -169,7 +170,7 @@ proc advance_late_links {window limit prefix} {
                 set left [expr {[llength [net_loads $net]] - [llength $iterms]}]
                 dict incr gained [$parent getName] [expr {[llength $iterms] - ($left == 0 ? 1 : 0)}]
                 if {[llength [net_loads $parent]] + [dict get $gained [$parent getName]] > 8} {
-                    set reason "[$parent getName] has no room for the gates on $net_name"
+                    set reason "[$parent getName] has no room for the port gate on $net_name"
                     break
                 }
                 set gate_pin [get_pins [string map {\\ ""} [[[lindex $iterms 0] getInst] getName]]/CLK]
@@ -217,8 +218,8 @@ proc advance_late_links {window limit prefix} {
             }
             incr ::port_skew_levels
             set range [dict get [port_gate_offsets slow] $link]
-            puts [format "%s: late by %+.3f ns, gates fed one level higher (%d), now %+.3f to %+.3f ns" $link $late \
-                $step {*}$range]
+            puts [format "%s: late by %+.3f ns, port gate fed one level higher (%d), now %+.3f to %+.3f ns" $link \
+                $late $step {*}$range]
         }
     }
     return [dict keys $changed]
