@@ -193,16 +193,20 @@ signoff: $(SIGNOFF_BUILD)/final.gds
 
 eco: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.odb: $(BUILD)/final.odb flow/eco.tcl flow/port_skew.tcl flow/clock_report.tcl flow/extract.tcl \
-		flow/clock_fanout.tcl flow/common.tcl
+		flow/clock_fanout.tcl flow/clock_roots.tcl flow/common.tcl
 	@mkdir -p $(ECO_BUILD)/logs
 	ln -sf $(BUILD)/synth.v $(ECO_BUILD)/synth.v
+	cd $(DESIGN_ROOT) && ROOTS_FROM=$(BUILD)/final.odb RESULTS=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/roots.log $(FLOW_DIR)/clock_roots.tcl > $(ECO_BUILD)/logs/roots.out \
+		2> $(ECO_BUILD)/logs/roots.err \
+		|| { tail -n 20 $(ECO_BUILD)/logs/roots.log; cat $(ECO_BUILD)/logs/roots.err; exit 1; }
 	if [ -z "$(ECO_SPEF_DIR)" ]; then \
-		cd $(DESIGN_ROOT) && EXTRACT_ODB=$(BUILD)/final.odb EXTRACT_SPEF=$(ECO_BUILD)/parasitics/routed.spef \
+		cd $(DESIGN_ROOT) && EXTRACT_ODB=$(ECO_BUILD)/roots.odb EXTRACT_SPEF=$(ECO_BUILD)/parasitics/routed.spef \
 			RESULTS=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports $(OPENROAD) -log $(ECO_BUILD)/logs/extract.log \
 			$(FLOW_DIR)/extract.tcl > $(ECO_BUILD)/logs/extract.out 2>&1 \
 			|| { tail -n 20 $(ECO_BUILD)/logs/extract.log; exit 1; }; \
 	fi
-	cd $(DESIGN_ROOT) && ECO_FROM=$(BUILD)/final.odb RESULTS=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports \
+	cd $(DESIGN_ROOT) && ECO_FROM=$(ECO_BUILD)/roots.odb RESULTS=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports \
 		ECO_SPEF_DIR=$(or $(ECO_SPEF_DIR),$(ECO_BUILD)/parasitics) \
 		$(OPENROAD) -log $(ECO_BUILD)/logs/eco.log $(FLOW_DIR)/eco.tcl > $(ECO_BUILD)/logs/eco.out 2> $(ECO_BUILD)/logs/eco.err \
 		|| { tail -n 20 $(ECO_BUILD)/logs/eco.log; tail -n 5 $(ECO_BUILD)/logs/eco.out; cat $(ECO_BUILD)/logs/eco.err; exit 1; }

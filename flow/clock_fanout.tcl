@@ -167,3 +167,43 @@ proc split_wide_clock_nets {limit prefix} {
     puts "clock tree drivers copied for fanout: $copies"
     return [dict keys $changed]
 }
+
+# Move the root buffer of each clock gate's tree that lies more than 'reach' um from its gate to the gate's
+# side, so that the gate, whose largest cell is a single drive, drives a short net and the buffer the long one.
+# The tree builder puts a gate's root at the centre of its registers. Returns the moved buffers; the caller
+# legalizes them.
+proc place_gate_roots {reach} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach gate [$block getInsts] {
+        set master [$gate getMaster]
+        if {[$master findMTerm GCLK] eq "NULL"} {
+            continue
+        }
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set root [[lindex $loads 0] getInst]
+        if {![string match {sg13g2_buf*} [[$root getMaster] getName]]} {
+            continue
+        }
+        lassign [$gate getLocation] gx gy
+        lassign [$root getLocation] rx ry
+        set distance [expr {(abs($rx - $gx) + abs($ry - $gy)) / double($units)}]
+        if {$distance <= $reach} {
+            continue
+        }
+        $root setLocation [expr {$gx + [$master getWidth]}] $gy
+        $root setPlacementStatus PLACED
+        lappend moved $root
+        puts [format "clock root %s moved %.1f um to the side of %s" [$root getName] $distance [$gate getName]]
+    }
+    puts "clock roots moved to their gates: [llength $moved]"
+    return $moved
+}
