@@ -4,8 +4,9 @@
 # few picoseconds can read below zero on the extraction after routing. On the tenth pass two u_link_ho
 # entries, whose clock the port skew buffers had delayed, read -0.003 ns at the fast corner; a larger hold
 # margin in the ECO stage (0.06 ns, 15 hold cells) took setup at the slow corner to -0.383 ns instead.
-# This stage times the ECO build on its own extraction, puts one delay cell ahead of each endpoint whose
-# hold slack is under HOLD_BAR at any corner, and routes only the nets that those cells touch.
+# This stage times the ECO build on its own extraction, puts a delay cell ahead of each endpoint whose
+# hold slack is under the bar at any corner, times again and adds one more where the bar is still missed, up
+# to four in a row, and routes only the nets that those cells touch. The new nets are timed without wire.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/port_skew.tcl
@@ -19,17 +20,23 @@ report_timing_summary hold_before
 
 # Endpoints under the bar at any corner, register data pins only
 set bar 0.02
-set ends {}
-foreach corner [timing_corners] {
-    foreach path_end [find_timing_paths -corner $corner -path_delay min -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max $bar] {
-        set pin [get_property $path_end endpoint]
-        set name [get_full_name $pin]
-        set slack [get_property $path_end slack]
-        puts [format "%-5s %-50s hold %+.4f ns" $corner $name $slack]
-        dict set ends $name $pin
+proc hold_ends {bar} {
+    set ends {}
+    foreach corner [timing_corners] {
+        foreach path_end [find_timing_paths -corner $corner -path_delay min -group_path_count 1000 \
+                              -endpoint_path_count 1 -slack_max $bar] {
+            set pin [get_property $path_end endpoint]
+            set name [get_full_name $pin]
+            set slack [get_property $path_end slack]
+            puts [format "%-5s %-50s hold %+.4f ns" $corner $name $slack]
+            if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
+                dict set ends $name [list $pin $slack]
+            }
+        }
     }
+    return $ends
 }
+set ends [hold_ends $bar]
 if {![dict size $ends]} {
     file copy -force $::env(HOLD_FROM) $results/final.odb
     file copy -force [file rootname $::env(HOLD_FROM)].def $results/final.def
@@ -48,15 +55,23 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # The resizer legalizes each new cell through the detailed placer, whose grid a first detailed_placement sets up
 detailed_placement
-set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
+# The kit's longest delay cell goes ahead of an endpoint that misses by more than 0.1 ns, its shortest ahead
+# of the others
+set short_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
+set long_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
 set count 0
-dict for {name pin} $ends {
-    if {[get_property $pin direction] ne "input"} {
-        utl::error FLW 54 "hold endpoint $name is not an input pin"
+for {set round 1} {$round <= 4 && [dict size $ends]} {incr round} {
+    dict for {name end} $ends {
+        lassign $end pin slack
+        if {[get_property $pin direction] ne "input"} {
+            utl::error FLW 54 "hold endpoint $name is not an input pin"
+        }
+        set cell hold_patch_[incr count]
+        insert_buffer -buffer_cell [expr {$slack < -0.1 ? $long_cell : $short_cell}] -load_pins $pin \
+            -location [pin_xy $pin] -buffer_name $cell -net_name ${cell}_net
     }
-    set cell hold_patch_[incr count]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [pin_xy $pin] \
-        -buffer_name $cell -net_name ${cell}_net
+    puts "hold patch round $round: [dict size $ends] delay cells"
+    set ends [hold_ends $bar]
 }
 foreach corner [timing_corners] {
     puts [format "after %d delay cells, before routing: %-5s setup %+.3f ns, hold %+.3f ns" $count $corner \
