@@ -111,6 +111,15 @@ detailed_route -output_drc $reports/hold_drc.rpt -verbose 1 -droute_end_iter 10
 set markers [marker_count $reports/hold_drc.rpt]
 set antennas [check_antennas -report_file $reports/hold_antenna.txt]
 puts "hold patch routing: markers $markers, antenna nets $antennas"
+
+# Diodes where the new wires break the antenna rules, and the router again, for up to two rounds
+for {set round 1} {$round <= 2 && $antennas} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $reports/hold_drc.rpt -verbose 1 -droute_end_iter 10
+    set markers [marker_count $reports/hold_drc.rpt]
+    set antennas [check_antennas -report_file $reports/hold_antenna_$round.txt]
+    puts "hold patch antenna round $round: markers $markers, antenna nets $antennas"
+}
 if {$markers || $antennas} {
     utl::error FLW 55 "hold patch left $markers router markers and $antennas antenna nets"
 }
