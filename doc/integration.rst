@@ -7,15 +7,16 @@ west edge. You place it whole, land the chip grid on its north edge, and connect
 interface, the blade's processor (over the register ring) and the test controller. What the block does at its ports is
 specified in :doc:`interface`. This page gives what you need to place it, connect it and bring it up.
 
-The block is not signed off. The project's own Metal1 rail checks fail on release 1.4's layout, and each miss is listed
-in ``signoff/pending`` (What is not signed off, below).
+The block is not signed off. On release 1.5's layout one SRAM data input is over its slew limit at the slow corner,
+and the project's own Metal1 rail checks fail; each miss is listed in ``signoff/pending`` (What is not signed off,
+below).
 
 The figures below come from the release build of release 1.1, the ninth pass of ``runs/ninth_pass.rst``: its
 ECO database (``build/flow/eco``) and the whole sign-off run on it (``build/signoff/marquee_ios``), both made at
-``78a0863``. A figure from a later pass names its run. Releases 1.2 to 1.4 change the RTL behind the same ports,
-pins, outline and grid scripts. Release 1.4's layout (the twelfth pass, ``runs/twelfth_pass.rst``, built with the
-RTL of ``acd6a18`` and the scripts of ``1c0255c``) was measured for the port budgets, the static drop and the grid
-maps, which are given below where they differ. The tap currents, clock arrivals and wire figures below
+``78a0863``. A figure from a later pass names its run. Releases 1.2 to 1.5 change the RTL behind the same ports,
+pins, outline and grid scripts. Release 1.5's layout (the fourteenth pass, ``runs/fourteenth_pass.rst``, built with
+the RTL of ``552d321`` and the scripts of ``b6cbad0``) was measured for the port budgets, the static drop and the
+grid maps, which are given below where they differ. The tap currents, clock arrivals and wire figures below
 were not measured again and are release 1.1's.
 
 Outline and placement
@@ -198,8 +199,8 @@ Static current scales linearly with power, so the table gives 1.25 times those c
 
 The block's own static drop at 1.25 times peak power is 7.49 mV on VDD and 7.27 mV on VSS (0.62% and 0.61% of
 1.2 V, ``runs/grid_maps_pass9.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
-adds to it, so budget your share of the drop on top of the block's 2%. Release 1.4's layout reads 7.74 mV on VDD
-and 7.41 mV on VSS (0.65% and 0.62%, ``runs/grid_maps_pass12.txt``).
+adds to it, so budget your share of the drop on top of the block's 2%. Release 1.5's layout reads 7.90 mV on VDD
+and 7.72 mV on VSS (0.66% and 0.64%, ``runs/grid_maps_pass14.txt``).
 
 Timing model
 ------------
@@ -273,9 +274,9 @@ within these, or the budgets no longer hold.
 
 Every port path meets its budget in the release build's sign-off run. Read back from the timing models, the
 tightest are ``to_ready`` (+1.273 ns at the slow corner) and ``target out`` (``to_data[1]``, +1.288 ns), see
-``runs/views.rst``. In release 1.4's views (``make views views-check`` on the hold patch database, 27 passed) the
-tightest at the slow corner are ``target out`` (``to_data[9]``, +0.795 ns), ``host in`` (``hi_data[30]``, +1.337 ns)
-and ``target in`` (``to_ready``, +1.370 ns).
+``runs/views.rst``. In release 1.5's views (``make views views-check`` on the hold patch database, 27 passed) the
+tightest at the slow corner are ``target out`` (``to_data[1]``, +1.178 ns), ``host in`` (``hi_data[30]``, +1.191 ns)
+and ``target in`` (``to_ready``, +1.592 ns).
 
 Clocks and resets
 -----------------
@@ -498,27 +499,32 @@ What is not signed off
 
 The block is not signed off while any row stands in ``signoff/pending``. Releases 1.1, 1.2 and 1.4 passed the sign-off
 command (SIGNOFF PASS, 29 checks), but the project's own rail checks failed on each, and release 1.3 failed the
-command. Release 1.4's sign-off run has setup +0.099 ns at the slow corner and hold +0.023 ns at the fast corner
-(``runs/twelfth_pass.rst``), and these items stay open:
+command. Release 1.5's sign-off run fails one electrical item, listed in ``signoff/pending``, and the project's own
+rail checks fail on it too (``runs/fourteenth_pass.rst``). These items stay open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Eleventh pass (release 1.3)
      - Twelfth pass (release 1.4)
+     - Fourteenth pass (release 1.5)
      - Cause
+   * - SRAM data input slew, slow corner
+     - met
+     - ``u_parent_table_hi/u_sram/B_DIN[31]`` 0.648 ns against 0.5952, func and shift
+     - a 300 um net behind a ``sg13g2_buf_1`` of the global-route stage's repair; the ECO stage's routing changed the
+       net after the stage had sized the slew misses, which it does only before routing
    * - Metal1 rail segments at 125 C, grid maps
-     - 76.9% (VDD, 2 segments over 70%) and 73.9% (VSS, 4 over) (``runs/grid_maps_pass11.txt``)
      - 61.9% (VDD) and 71.2% (VSS, 4 over) (``runs/grid_maps_pass12.txt``)
-     - two or three ``sg13g2_buf_16`` clock buffers on one rail span in release 1.3, which the global-route stage now
-       keeps apart; in release 1.4 the worst segment lies beside one such buffer with flip-flops on the same rail
+     - 80.6% (VDD, 16 segments over 70%) and 97.4% (VSS, 21 over) (``runs/grid_maps_pass14.txt``)
+     - in release 1.4 the worst segment lies beside one ``sg13g2_buf_16`` clock buffer with flip-flops on the same
+       rail; in release 1.5 both worst segments lie just above the middle SRAM row, and their cells were not read out
    * - Metal1 rail spans at 125 C, own solve
-     - 2 VDD spans over, worst 129.5%; 6 VSS spans, worst 170.0% (``runs/rail_bound_pass11.txt``)
      - 4 VDD spans over, worst 77.2%, or 71.8% without the end-to-end term; VSS worst 63.4%
        (``runs/rail_bound_pass12.txt``)
-     - the worst span holds no cell, so its current is all the end-to-end term, which the solve takes from the
-       voltages at the nearest cell terminals and which is in doubt; the worst span without it lies beside a clock
-       buffer
+     - 5 VDD spans over, worst 99.4%, or 81.4% without the end-to-end term; 1 VSS span, worst 104.7%, or 68.7%
+       without it (``runs/rail_bound_pass14.txt``)
+     - the worst spans hold almost no cell current, so their figure is the end-to-end term, which the solve takes
+       from the voltages at the nearest cell terminals and which is in doubt
 
 One more point is open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps).

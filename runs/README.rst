@@ -545,3 +545,19 @@ file give the cause and the fix for the runs that decided something.
      - 0 router markers after 3 antenna rounds
      - 2,927,185 (global route)
      - :doc:`thirteenth_pass`
+   * - fourteenth pass, RTL of ``552d321``, tree to final at ``d3d4259`` (8 threads), final database
+     - final; ``ho_`` port registers +0.969 to +1.412 ns (slow), the port gate's root 563 um away
+     - +0.096 (0)
+     - -0.188 / -0.040
+     - 0
+     - 0 router markers after 2 antenna rounds
+     - 2,933,510 (global route)
+     - :doc:`fourteenth_pass`
+   * - fourteenth pass, clock root session and ECO at ``e7bae59``, hold patch at ``b6cbad0`` (8 threads), hold patch database
+     - sign-off, SIGNOFF FAIL, 28 checks pass; electrical fails on one SRAM input's slew (0.648 ns against 0.5952, slow); own grid maps and rail span solve fail on Metal1
+     - +0.027 (0)
+     - +0.226 / +0.018
+     - 0
+     - DRC 3 of 3, LVS 13 of 13, 0 router markers
+     - 2,933,510 (global route)
+     - :doc:`fourteenth_pass`

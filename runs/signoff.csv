@@ -1,20 +1,20 @@
 name,figure,value
 marquee_ios,bench_back_to_back_commands,6
 marquee_ios,bench_command_interval_cycles,3.99
-marquee_ios,bench_cycles,16655
+marquee_ios,bench_cycles,16528
 marquee_ios,bench_mixed_descriptors_per_cycle,1
 marquee_ios,bench_saturation_end_ns,89827
 marquee_ios,bench_saturation_start_ns,55787
-marquee_ios,cell_area_um2,1.3675e+06
+marquee_ios,cell_area_um2,1.42102e+06
 marquee_ios,core_area_um2,5.01123e+06
 marquee_ios,die_area_um2,5.20442e+06
-marquee_ios,excepted_endpoints,5534
+marquee_ios,excepted_endpoints,5558
 marquee_ios,exceptions,14
-marquee_ios,hold_slack_ns,0.023153
+marquee_ios,hold_slack_ns,0.017848
 marquee_ios,max_delays_ns,48.51
 marquee_ios,period_ns,8.51
-marquee_ios,power_mw,75.8681
-marquee_ios,setup_slack_ns,0.098753
-marquee_ios,synth_cells,101082
-marquee_ios,timed_endpoints,50693
-marquee_ios,wire_length_um,6.21034e+06
+marquee_ios,power_mw,78.4095
+marquee_ios,setup_slack_ns,0.027309
+marquee_ios,synth_cells,102742
+marquee_ios,timed_endpoints,51053
+marquee_ios,wire_length_um,6.31675e+06

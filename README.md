@@ -4,37 +4,38 @@ Marquee-IOS is the virtual-volume I/O splitter of a SAN switch blade, built as o
 117.5 MHz. Host command descriptors enter on the west edge. The block looks up each command's volume and extents,
 cuts it at an extent boundary, copies writes to a mirror target and sends up to four child commands east. Target
 responses come back on the east edge and leave on the west edge, with the children's statuses merged into one host
-response. It holds about 48,600 logic cells after synthesis, 65,800 once placed with its clock tree and repairs, and
+response. It holds about 49,400 logic cells after synthesis, 70,400 once placed with its clock tree and repairs, and
 twelve SRAM macros.
 
 ![Layout](doc/layout.png)
 
-**The block is not signed off.** Release 1.4, the twelfth pass, passes the sign-off command: `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` at `4664e5d` on its hold patch database ended SIGNOFF PASS with 29 checks, DRC 3
-of 3 and LVS 13 of 13 among them (setup +0.099 ns, hold +0.023 ns), and `signoff run --release` on the same database
-at `c007ecc` ended SIGNOFF PASS with 30 (`runs/signoff_pass12_excerpt.txt`). The
-project's own Metal1 checks at 1.25 times peak power and 125 C still fail, and both stand in `signoff/pending`:
+**The block is not signed off.** Release 1.5, the fourteenth pass, is the layout of the RTL at `552d321`. `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` on its hold patch database ended SIGNOFF FAIL with 28 checks passed, DRC 3
+of 3 and LVS 13 of 13 among them (setup +0.027 ns, hold +0.018 ns, port register skew 0.306 ns), and one failed:
+electrical, on one pin over its slew limit at the slow corner, `u_parent_table_hi/u_sram/B_DIN[31]` at 0.648 ns
+against 0.5952 in both modes (`runs/signoff_pass14_excerpt.txt`). That pin now stands in `signoff/pending`, whose rows
+the run read before they were added. The project's own Metal1 checks at 1.25 times peak power and 125 C fail too, and
+stand in `signoff/pending`:
 
-- `make grid-maps`: 4 VSS rail segments over 70% of the limit, worst 71.2%,
-- `make rail-bound`: 4 VDD rail spans over 70%, worst 77.2% (71.8% without the solve's end-to-end term, which is in
-  doubt).
+- `make grid-maps`: 16 VDD and 21 VSS rail segments over 70% of the limit, worst 80.6% and 97.4%,
+- `make rail-bound`: 5 VDD spans and 1 VSS span over 70%, worst 99.4% and 104.7% (81.4% and 68.7% without the
+  solve's end-to-end term, which is in doubt).
 
-The RTL has changed since release 1.4's layout. At `552d321` write steering queues up to five burst ends and the
-completion merge takes one beside read data in every free cycle, so `hi_` and `ti_` keep one descriptor per cycle
-when the last frames of several writes come together. The layout of that RTL (the thirteenth pass,
-`runs/thirteenth_pass.rst`) reached the final database but stopped in the ECO stage, so it has no sign-off run, and
-the layout figures below are release 1.4's, of the RTL before it (`signoff/pending`, `layout_552d321`).
+Release 1.5 queues up to five burst ends in write steering and lets the completion merge take one beside read data in
+every free cycle, so `hi_` and `ti_` keep one descriptor per cycle when the last frames of several writes come
+together. Its clock tree stage gives a copy of its driver to each tree net over the kit's fanout limit of 8 (the ring
+bridge's request clock root drove 16), and feeds the port gate of a link whose port registers come late from a higher
+tree level. Ahead of the ECO stage, a clock gate's root buffer that lies over 100 um from its gate moves to the gate's
+side: the `ho_` port gate had driven its root 563 um away, which made its port registers up to 1.41 ns late. The hold
+patch stage adds delay cells in rounds and mends the antenna rules on its new wires (`runs/fourteenth_pass.rst`). The
+layout was built in the working tree (`build/flow14`) and not rebuilt from a clean clone. The picture shows its hold
+patch database (`make picture PICTURE_ODB=build/flow14/eco/hold/final.odb BUILD=build/flow14`, `flow/picture.py`).
 
-Release 1.4 reads the parent entry for the release step on port B of the parent table, so `ti_` keeps one descriptor
-per cycle after a command burst with the write data of several writes interleaved. Write steering keeps its
-children's live bits in registers, so the enable of its output clock gate meets setup without a delay of that gate,
-which had broken the port register skew and the slew and capacitance limits in release 1.3. The global-route stage
-moves the strongest clock buffers apart along the Metal1 rails (`runs/twelfth_pass.rst`). The layout was built in the
-working tree and not rebuilt from a clean clone. The picture shows its hold patch database (`make picture
-PICTURE_ODB=build/flow12s/eco2/hold/final.odb BUILD=build/flow12s`, `flow/picture.py`).
+Release 1.4, the twelfth pass, holds the RTL before `552d321`: its sign-off run ended SIGNOFF PASS with 29 checks, and
+`signoff run --release` with 30 (`runs/signoff_pass12_excerpt.txt`), but its own Metal1 checks failed.
 
-Releases 1.1 and 1.2 passed the sign-off command as well but not the project's own rail checks, and release 1.3
-failed it, so no release has been signed off.
+Releases 1.1 and 1.2 passed the sign-off command as well but not the project's own rail checks, release 1.3 failed
+it, and release 1.5 fails it on one pin, so no release has been signed off.
 
 ## Targets and results
 
@@ -58,25 +59,26 @@ bench-lockstep` and `make four-state`.
 
 ### Layout
 
-Release 1.3 is the eleventh pass (`runs/eleventh_pass.rst`). The release 1.4 column is the twelfth pass's hold patch
-database (`build/flow12s/eco2/hold`) in the sign-off run `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
-`4664e5d`, unless a cell names another run.
+The release 1.4 column is the twelfth pass's hold patch database (`build/flow12s/eco2/hold`) in the sign-off run `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` at `4664e5d`. The release 1.5 column is the fourteenth pass's hold patch
+database (`build/flow14/eco/hold`) in the sign-off run `make signoff THREADS=12 SIGNOFF_FLAGS=--record` with the
+scripts of `b6cbad0` (`build/signoff14`), unless a cell names another run.
 
-| Target | Specification | Release 1.3 (eleventh pass) | Release 1.4 (twelfth pass) | State of release 1.4 |
+| Target | Specification | Release 1.4 (twelfth pass) | Release 1.5 (fourteenth pass) | State of release 1.5 |
 |---|---|---|---|---|
-| Cells | about 31,000 planned, 62,000 locked ceiling | 45,943 logic cells (58,600 with ABC's buffers) after synthesis, 65,163 placed | 48,570 cells, buffers and ties aside (the size check; 101,082 with ABC's buffers, which the flow removes before placement), 65,836 placed | within the ceiling |
-| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | 5,204,415 um2; 57% utilization at global route | same outline; 58% utilization at global route | met |
-| Setup, every corner, 8.51 ns | WNS at least 0 | +0.006 ns slow, +1.739 typical, +2.494 fast, after two delay cells ahead of write steering's output clock gate | +0.099 ns slow (`u_link_ti/read_pointer[1]` to `u_child_table_hi` A_MEN), +1.699 typical, +2.517 fast | met |
-| Hold, every corner | WNS at least 0 | +0.020 ns fast, +0.066 typical, +0.129 slow | +0.023 ns fast, +0.074 typical, +0.141 slow, after 2 hold buffers of the ECO stage | met |
-| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 96.7 ps; 0.610 ns at the slow corner, 1 of 894 port registers over | 94.7 ps; 0.280 ns slow, 0.207 typical, 0.174 fast, 0 of 891 port registers over; clocks 16 of 16 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 11 pins over the slew limit and 3 over 300 fF; electrical 11 of 19 | every pin within its limits (worst SRAM output `u_extent_bank_0` A_DOUT[9] 62.6 fF against 64, slow); electrical 19 of 19 | met |
-| Edges, halos, layers, taps, scan | as specified, 16 chains | placement 3 of 3 and grid 7 of 7; floorplan and scan check 13 of 13; shift simulation 16 of 16 | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains, and its bad case fails | met |
+| Cells | about 31,000 planned, 62,000 locked ceiling | 48,570 cells, buffers and ties aside (the size check; 101,082 with ABC's buffers, which the flow removes before placement), 65,836 placed | 49,357 cells, buffers and ties aside (the size check; 102,742 with ABC's buffers), 70,446 placed | within the ceiling |
+| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | same outline; 58% utilization at global route | same outline; 59% utilization at global route | met |
+| Setup, every corner, 8.51 ns | WNS at least 0 | +0.099 ns slow (`u_link_ti/read_pointer[1]` to `u_child_table_hi` A_MEN), +1.699 typical, +2.517 fast | +0.027 ns slow, +1.936 typical, +2.626 fast | met |
+| Hold, every corner | WNS at least 0 | +0.023 ns fast, +0.074 typical, +0.141 slow, after 2 hold buffers of the ECO stage | +0.018 ns fast, +0.114 typical, +0.226 slow, after 304 delay cells of the hold patch stage | met |
+| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 94.7 ps; 0.280 ns slow, 0.207 typical, 0.174 fast, 0 of 891 port registers over; clocks 16 of 16 | 115.6 ps; 0.306 ns, 0 port registers over; clocks 16 of 16 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits (worst SRAM output `u_extent_bank_0` A_DOUT[9] 62.6 fF against 64, slow); electrical 19 of 19 | `u_parent_table_hi/u_sram/B_DIN[31]` 0.648 ns against 0.5952 at the slow corner, func and shift; every other pin within its limits, fanout on clock nets too; electrical 17 of 19 | open: one SRAM input's slew (`signoff/pending`) |
+| Edges, halos, layers, taps, scan | as specified, 16 chains | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains, and its bad case fails | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains, and its bad case fails | met |
 | Memory BIST | all twelve SRAMs, shown by netlist simulation | gate-level bench 24 of 24 | gate-level bench 24 of 24 | met |
-| Power, static IR drop | reported; 1.6% at peak power | 76.58 mW; 0.52% (VDD) and 0.50% (VSS) | 75.87 mW on `test=workload` (power 4 of 4); 0.52% (VDD, 6.19 mV) and 0.49% (VSS, 5.93 mV) | met |
-| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.65% and 0.62%; Metal1 rails 76.9% (VDD, 2 segments over) and 73.9% (VSS, 4 over) | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 61.9% (VDD) and 71.2% (VSS, 4 segments over), every other layer and via at most 19.3% (`make grid-maps` on the sign-off run's ir results, `runs/grid_maps_pass12.txt`) | open: Metal1 on VSS (`grid_maps_metal1`) |
-| Routing, antenna, DRC, LVS | clean | 0 router markers; DRC 3 of 3, LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (862 rules, density not checked), LVS 13 of 13 | met |
-| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 2 VDD spans over, worst 129.5%; 6 VSS spans, worst 170.0% | 4 VDD spans over, worst 77.2% on a span with no cells, whose current is all the solve's end-to-end term; 71.8% without that term; VSS worst 63.4% (`make rail-bound` on the same run, `runs/rail_bound_pass12.txt`) | open: VDD (`rail_span_bound`) |
-| Port budgets, read back from the views | every port path within its budget | 27 passed; `ho_ready` +1.123 ns, `to_ready` +1.129 ns, `to_data[15]` +1.161 ns (slow) | `make views views-check VIEW_BUILD=build/flow12s/eco2/hold`: 27 passed; tightest target out `to_data[9]` +0.795 ns, host in `hi_data[30]` +1.337 ns, target in `to_ready` +1.370 ns (slow) | met |
+| Power, static IR drop | reported; 1.6% at peak power | 75.87 mW on `test=workload` (power 4 of 4); 0.52% (VDD, 6.19 mV) and 0.49% (VSS, 5.93 mV) | 78.41 mW on `test=workload` (power 4 of 4); 0.53% (6.32 mV, ir 2 of 2) | met |
+| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 61.9% (VDD) and 71.2% (VSS, 4 segments over), every other layer and via at most 19.3% (`make grid-maps` on the sign-off run's ir results, `runs/grid_maps_pass12.txt`) | drop 0.66% (VDD) and 0.64% (VSS); Metal1 rails 80.6% (VDD, 16 segments over) and 97.4% (VSS, 21 over), every other layer and via at most 20.1% (`make grid-maps`, `runs/grid_maps_pass14.txt`) | open: Metal1 (`grid_maps_metal1`) |
+| Routing, antenna, DRC, LVS | clean | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (862 rules, density not checked), LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 1 of 1, DRC 3 of 3, LVS 13 of 13 | met |
+| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 4 VDD spans over, worst 77.2% on a span with no cells, whose current is all the solve's end-to-end term; 71.8% without that term; VSS worst 63.4% (`make rail-bound` on the same run, `runs/rail_bound_pass12.txt`) | 5 VDD spans over, worst 99.4%, 81.4% without the end-to-end term; 1 VSS span, worst 104.7%, 68.7% without it (`make rail-bound`, `runs/rail_bound_pass14.txt`) | open (`rail_span_bound`) |
+| Port budgets, read back from the views | every port path within its budget | `make views views-check VIEW_BUILD=build/flow12s/eco2/hold`: 27 passed; tightest target out `to_data[9]` +0.795 ns, host in `hi_data[30]` +1.337 ns, target in `to_ready` +1.370 ns (slow) | `make views views-check VIEW_BUILD=build/flow14/eco/hold`: 27 passed; tightest target out `to_data[1]` +1.178 ns, host in `hi_data[30]` +1.191 ns, target in `to_ready` +1.592 ns (slow) | met |
 
 The saturation window's link load is in `runs/saturation_load.rst` (release 1.1's bench): the target links carry a
 descriptor in 99.7% (out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every
@@ -94,7 +96,8 @@ limit, for the third window of `test=mixed_throughput`, which failed on the rele
 Release 1.4 moves the release step's reads to port B of the parent table, for `ti_` in that window, and registers
 write steering's live check, for its one failing setup path (`runs/twelfth_pass.rst`). The queue of burst ends
 and the side slot in every free cycle (`fc35215`, `552d321`) are for the fourth window of `test=mixed_throughput`,
-which fails on the release 1.4 RTL (`runs/thirteenth_pass.rst`), and have no signed-off layout yet. A later RTL change needs a reason from a report, a review or a failing test,
+which fails on the release 1.4 RTL (`runs/thirteenth_pass.rst`), and are laid out in release 1.5
+(`runs/fourteenth_pass.rst`). A later RTL change needs a reason from a report, a review or a failing test,
 and is listed with it in `runs/`.
 
 ## Releases
@@ -103,7 +106,7 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
-| 1.5 (not built) | thirteenth pass (`runs/thirteenth_pass.rst`): clean clone, RTL of `552d321`, stages to the final database with the scripts of `3931887`; the ECO stage stopped at its placement check (mended in `01d4c06`, not run again) | none | queue of burst ends in write steering; side slot in every free cycle and an insertion bound of 7; fourth window of `test=mixed_throughput`; rounds of `test=completions` on a released parent's waiting burst end |
+| 1.5 | fourteenth pass (`runs/fourteenth_pass.rst`): RTL of `552d321`; synthesis to stitching with the scripts of `e4277a6`, clock tree to the final database with those of `d3d4259`, clock root session and ECO stage with those of `e7bae59`, hold patch stage with those of `b6cbad0` (`build/flow14`, 8 threads), in the working tree; sign-off with the scripts of `b6cbad0` | not signed off: SIGNOFF FAIL (`--record`, 28 checks pass; electrical fails on one SRAM input's slew, now in `signoff/pending`), and the own grid maps and rail span solve fail; `--release` not run | queue of burst ends in write steering; side slot in every free cycle and an insertion bound of 7; fourth window of `test=mixed_throughput`; rounds of `test=completions` on a released parent's waiting burst end; clock tree nets over 8 loads split by copies of their driver; a late link's port gate fed from a higher tree level; far clock gate roots moved to their gates ahead of the ECO stage; hold patch in rounds with antenna repair |
 | 1.4 | twelfth pass (`runs/twelfth_pass.rst`): `make final` to the tree stage with the RTL of `acd6a18`, global route on with the scripts of `e074d6a`, ECO and hold patch stages with those of `1c0255c` (`build/flow12s/eco2/hold`), in the working tree; sign-off at `4664e5d` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c007ecc` on the same database), but the own grid maps and rail span solve fail on Metal1, both in `signoff/pending` | release step reads on port B of the parent table; copy stage's live bits in registers; global route spreads strong clock buffers along the rails; ECO stage puts a load buffer at its pin; ring bridge crossing named by its registers |
 | 1.3 | eleventh pass (`runs/eleventh_pass.rst`): `make final eco hold` in the working tree with the RTL and scripts of `d1b7116`; sign-off at `5409214` | not signed off: SIGNOFF OPEN, 26 checks pass, clocks, electrical and the descriptor rate goal open, and the own grid maps and rail span solve fail, all in `signoff/pending`; `--release` not run, since it allows nothing open | command queue and command limit for the host link after a burst; third window of `test=mixed_throughput` and `test=mixed_lockstep`; bench figure judged by its goal; global route keeps buffers in its incremental repairs; ECO stage delays a clock gate whose enable misses setup |
 | 1.2 | tenth pass (`runs/tenth_pass.rst`): clean clone, every stage and the whole sign-off at `d7cb2f2` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c15ce0c` on the same databases), but the own grid maps and rail span solve failed | seven RTL repairs with their bench checks (BIST_START during initialization, ID return after the response has left, held write parts of a released parent, epoch at BIST, no exchange ID FFFFh, host link rate, core reset against table writes); `ti_` rate (parent entry reuse, burst ends beside read data, release queue of 8); bench runs `mixed_throughput` and `bist_reset`; ECO stage delays the clock gates of a link whose port registers come early; hold patch stage on the routed ECO database |
@@ -111,13 +114,13 @@ Releases are named by the commit of their build, since git tags do not travel wi
 | 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | not signed off: SIGNOFF PASS and `--release` SIGNOFF PASS, but Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
 | 1.0 | sixth pass (`runs/sixth_pass.rst`): clean clone, `make final` at `0f2f9b3`, sign-off at `5d17d4e` on `build/flow` | SIGNOFF OPEN (3 SRAM input slews at slow), `--release` not run | first release |
 
-Release 1.4's database is the twelfth pass's hold patch build (`build/flow12s/eco2/hold`, copied unchanged from its
-ECO build, since no endpoint was under 0.02 ns of hold). The stages ran in the working tree, not in a clean clone,
-with the commits named in the table. Later commits change only comments in `flow/clock_spread.tcl` and
-`flow/eco.tcl` among the files that those stages read. The ECO and hold patch
-stages (`flow/eco.tcl`, `flow/eco_hold.tcl`) are part of the build, and no ECO script or metal patch of an earlier
-database is needed by it or kept outside it. Release 1.3's database is the eleventh pass's hold patch build at
-`d1b7116`, release 1.2's the tenth pass's at `d7cb2f2`, and release 1.1's the ninth pass's ECO build at `78a0863`.
+Release 1.5's database is the fourteenth pass's hold patch build (`build/flow14/eco/hold`). The stages ran in the
+working tree, not in a clean clone, with the commits named in the table. Among the files that the clock tree stage
+read, later commits change only `flow/clock_fanout.tcl`, by adding `place_gate_roots`, which that stage does not call. The ECO, clock root and hold patch stages (`flow/eco.tcl`, `flow/clock_roots.tcl`,
+`flow/eco_hold.tcl`) are part of the build, and no ECO script or metal patch of an earlier database is needed by it or
+kept outside it. Release 1.4's database is the twelfth pass's hold patch build (`build/flow12s/eco2/hold`), release
+1.3's the eleventh pass's hold patch build at `d1b7116`, release 1.2's the tenth pass's at `d7cb2f2`, and release
+1.1's the ninth pass's ECO build at `78a0863`.
 
 ## Building
 
