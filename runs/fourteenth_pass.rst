@@ -59,7 +59,8 @@ legalizes it alone and routes its nets again (``flow/clock_roots.tcl``, ``e7bae5
 and session start from its database. On this layout it moved that one root, and the router left 0 markers and 0
 antenna nets. The ``ho_`` port registers then read -0.538 to -0.098 ns, and the ECO stage's step for early links
 put three buffers ahead of both ``ho_`` gates (-0.195 to +0.244 ns), one ahead of the ``ti_`` gates and one ahead
-of the ``to_`` gates.
+of the ``to_`` gates. The ECO stage's own late-link and fanout steps found nothing to do on this layout (0 levels, 0
+copies), so their ECO form, which edits a routed database, has not run on a change.
 
 The clock tree stage does not move roots: a change to it would have meant building the clock tree, global route and
 detailed routing again, and the two steps at that stage (two levels up, then three buffers back in the ECO stage)
@@ -123,8 +124,8 @@ at 1.175 ns of slew on 0.371 pF. The ECO stage's report before its repairs does 
 its own extraction after routing does (0.65 ns): its routing changed that net after it had sized the slew misses,
 which it does only before routing. A sizing stage on the routed database and a whole sign-off run again did not fit in
 this pass, so the pin stands in ``signoff/pending``. The sign-off run read the pending list before those rows were
-added, so its verdict is FAIL rather than OPEN; ``signoff run --only electrical`` on the same database with the rows in
-place was started but its verdict is not recorded here.
+added, so its verdict is FAIL rather than OPEN. ``signoff run --only electrical`` on the same database with the rows
+in place (``build/signoff14e``) marks both items open and ends SIGNOFF PARTIAL with electrical open.
 
 The project's own checks on this database and run:
 

@@ -14,7 +14,8 @@ signoff THREADS=12 SIGNOFF_FLAGS=--record` on its hold patch database ended SIGN
 of 3 and LVS 13 of 13 among them (setup +0.027 ns, hold +0.018 ns, port register skew 0.306 ns), and one failed:
 electrical, on one pin over its slew limit at the slow corner, `u_parent_table_hi/u_sram/B_DIN[31]` at 0.648 ns
 against 0.5952 in both modes (`runs/signoff_pass14_excerpt.txt`). That pin now stands in `signoff/pending`, whose rows
-the run read before they were added. The project's own Metal1 checks at 1.25 times peak power and 125 C fail too, and
+the run read before they were added; `signoff run --only electrical` on the same database with them marks both items
+open. The project's own Metal1 checks at 1.25 times peak power and 125 C fail too, and
 stand in `signoff/pending`:
 
 - `make grid-maps`: 16 VDD and 21 VSS rail segments over 70% of the limit, worst 80.6% and 97.4%,
