@@ -95,17 +95,17 @@ Layout
      - +0.039, hold -0.324 (typ -0.332, slow -0.316; 219 ``ho_`` entry registers under 0.02 ns); 8 port skew
        buffers, 5 leaf buffers, 24 hold cells, 2 cells sized, 2 antenna buffers; 0 markers and 0 antenna nets after
        3 routing rounds; port registers within -0.177 and +0.304 ns (slow); no tree net over 8 loads
-
-The three buffers ahead of the ``ho_`` entry gate delayed its registers too, and the ECO stage's hold repair left
-the paths into them short. That repair times the new buffers' nets without wire; whether that is the whole cause
-was not traced. The hold patch
-stage now adds a delay cell where the bar is still missed after each round, up to four in a row, with the kit's
-longest delay cell where an endpoint misses by over 0.1 ns (``0b528cd``). On this layout it added 219, 81 and 4
-cells in three rounds.
    * - hold patch stage, on its extraction
      -
      - +0.027, hold +0.018 (typ +0.113, slow +0.226); 304 delay cells in three rounds; 0 markers and 0 antenna nets
        after one antenna round (3 nets); ``ho_`` port registers -0.129 to +0.306 ns (slow)
+
+The three buffers ahead of the ``ho_`` entry gate delayed its registers too, and the ECO stage's hold repair left
+the paths into them short. That repair times the new buffers' nets without wire; whether that is the whole cause
+was not traced. The hold patch stage now adds a delay cell where the bar is still missed after each round, up to four
+in a row, with the kit's longest delay cell where an endpoint misses by over 0.1 ns (``0b528cd``). On this layout it
+added 219, 81 and 4 cells in three rounds, and routing them left 3 antenna nets, which stopped the stage until it
+mended antennas itself (``b6cbad0``).
 
 Sign-off
 --------
