@@ -135,7 +135,7 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 | `make place` | synthesis, floorplan, scan flop replacement, power grid and placement into `build/flow/` |
 | `make stitch cts groute route final` | scan stitching, clock tree (with a copy of each tree driver that the tree builder leaves over 8 loads, `flow/clock_fanout.tcl`, and the port gate of a link whose port registers come over 0.35 ns late fed from a higher tree level, `flow/port_skew.tcl`), global routing (with the spread of strong clock buffers along the Metal1 rails, the split of slow clock leaves and the repairs), detailed routing (`route_detailed`, then the antenna rounds in `route`), fill and GDS |
 | `make eco` | on the routed database, as a build of its own (`build/flow/eco`): a session first moves each clock gate's root buffer that lies over 100 um from its gate to the gate's side and routes its nets again (`flow/clock_roots.tcl`); then, on an extraction of that database, if setup, hold, slew, capacitance, clock tree fanout, clock pin slew, port register skew, router markers and antennas all pass, the database is copied unchanged; otherwise the clock gates of a link whose port registers come early are delayed together (`flow/port_skew.tcl`), slow clock leaves are split, drivers of slew and capacitance misses sized up (or their loads buffered at the pin where no larger drive exists), setup sized and hold repaired, the port gate of a link whose port registers come over 0.45 ns late fed from a higher tree level and each clock tree net over 8 loads split by copies of its driver, pins still over the antenna ratio after a round of diodes buffered, and the changed nets routed again (`ECO_SPEF_DIR` names the parasitics of an earlier extraction or sign-off run instead, which fit only where no root moved) |
-| `make hold` | on the ECO build's routed database, as a build of its own (`build/flow/eco/hold`): a delay cell ahead of each endpoint under 0.02 ns of hold at any corner on the ECO build's extraction, and only the nets of the new cells routed again; the database is copied unchanged when no endpoint is under |
+| `make hold` | on the ECO build's routed database, as a build of its own (`build/flow/eco/hold`): a delay cell ahead of each endpoint under 0.02 ns of hold at any corner on the ECO build's extraction (the kit's longest where it misses by over 0.1 ns), timed again and one more added where the bar is still missed, up to four in a row; only the nets of the new cells routed again, with up to two rounds of antenna diodes; the database is copied unchanged when no endpoint is under |
 | `make signoff` | the whole sign-off run on the hold patch build's database, which is the database that the figures above come from (`SIGNOFF_BUILD` names another build) |
 | `make views views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner from the hold patch database (`VIEW_BUILD`), and their read-back against the port budgets |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
