@@ -102,8 +102,8 @@ The model leaves out RELEASE over the ring, the merged status value, protocol er
 and child table access cycles of the return path, TASK SET FULL rejects on ``ho_``, and the parts that write steering
 and the east output still hold when a parent goes to the release step, together with write steering's drop of a
 waiting burst end for that parent. Only the first command writes, so the model holds one burst end. It does not
-check write steering's queue of burst ends behind the output register, two burst ends in the side registers at once,
-or a second burst end reaching the full retry register. The host's last data frame reaches write steering only when no burst
+check write steering's queue of burst ends behind the output register or the insertion of every burst end while 4 wait
+in it, two burst ends in the side registers at once, or a second burst end reaching the full retry register. The host's last data frame reaches write steering only when no burst
 end waits there. With 2 parent IDs, and the host's last frame following the transfer-ready, the output path never holds more
 than 2 descriptors from statuses alone, so the hold of the return path is reached only with read data.
 ``make -C model data`` adds one read data frame from slot 0 of the second command, which reaches the hold and puts

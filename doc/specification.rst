@@ -272,10 +272,18 @@ burst end that would complete its parent, or that has waited 7 cycles for such a
 enter the loop in a cycle that the return mapper leaves free for them. The first kind waits in a retry register, and
 no burst end takes the side slot or counts a cycle of its wait while that register is full. The register cannot
 overflow, because a merge fills it only in a cycle in which the loop moves, and in that cycle the return mapper also
-takes the burst end already waiting there. The last frames of several writes can reach write steering in consecutive
-cycles, so write steering holds up to 5 burst ends (its output register and a queue of 4 behind it) in the order their
-frames were copied. The copy stage waits at the last copy of a burst only while all 5 are full. A parent that goes to
-the release step loses its burst ends from the register and the queue alike. The release step queues up to 8 parents.
+takes the burst end already waiting there.
+
+The last frames of many writes can reach write steering in consecutive data cycles while the statuses of the same
+writes fill the loop, so burst ends can arrive faster than the side slot takes them. Write steering holds up to 9
+burst ends (its output register and a queue of 8 behind it) in the order their frames were copied. Once 4 wait in the
+queue, the burst end in the output register is inserted at once, in every cycle, ahead of target frames, and the side
+slot is not used until the queue is shorter again. The queue then falls by one in every cycle that the loop moves,
+except in up to three cycles that go to retries of side merges already under way, while the copy stage adds at most
+one. It so stays below 8 while the loop moves, however many writes end together, and the copy stage waits at the last
+copy of a burst only while all 9 are full, which takes a loop held by the host output link or the release queue. The
+target link gives a cycle to each inserted burst end. A parent that goes to the release step loses its burst ends
+from the register and the queue alike. The release step queues up to 8 parents.
 
 Clocks, resets and modes
 ------------------------

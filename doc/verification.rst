@@ -120,8 +120,8 @@ Runs
    * - ``test=mixed_throughput``
      - 40 unmirrored writes of 64 blocks opened and asked for, then one-block read commands on ``hi_`` in the fourth
        cycle after the previous command was taken, with write data frames in the other cycles, and a target frame on
-       ``ti_`` in every cycle (three read data frames and a status for each read), both outputs always ready. Three
-       windows of 1,000 cycles. The second follows commands offered one cycle early until ``hi_`` stalls (at most
+       ``ti_`` in every cycle (three read data frames and a status for each read), both outputs always ready. Four
+       windows of 1,000 cycles and a fifth of 1,200. The second follows commands offered one cycle early until ``hi_`` stalls (at most
        three), so that the host's grid runs ahead of the block's spacing. Before the third the block goes idle, and
        reads are then offered in every cycle until ``hi_ready`` first falls. The third window starts on ``hi_`` at the
        edge that takes the held read and on ``ti_`` at its first target frame, since the idle block has no read data
@@ -130,11 +130,17 @@ Runs
        blocks, opened and asked for after the third. Reads are offered in every cycle until ``hi_ready`` first falls
        and then on the grid, and the write data frames come from four writes at a time, one frame of each in turn,
        so that four writes end in four consecutive data cycles once every 64 data frames. It starts 100 cycles after
-       the first data frame. Prints the reads taken back to back and the least of the eight rates of descriptors
-       taken on ``hi_`` and ``ti_``, and fails when it is below 1.0.
+       the first data frame. The fifth window follows 108 unmirrored writes of 16 blocks, opened and asked for after
+       the fourth. Reads are offered in every cycle until ``hi_ready`` first falls and then on the grid, each answered
+       by one data frame and its status, and the write data frames come from 16 writes at a time, one frame of each in
+       turn, so that 16 writes end in 16 consecutive data cycles. It starts 100 cycles after the first data frame and
+       must take 1,200 descriptors on ``hi_``, 300 of them commands, and send 1,200 on ``to_``. Because ``ti_`` is not
+       offered in every cycle there, its rates are those of ``hi_`` and ``to_``, and its ``ti_`` counts are printed
+       for information. Prints the reads taken back to back and the least of the ten rates, and fails when it is
+       below 1.0.
      - descriptor rate goal
    * - ``test=mixed_lockstep``
-     - ``test=mixed_throughput`` without its fourth window, and with the four writes of the third window in the turn
+     - ``test=mixed_throughput`` without its fourth and fifth windows, and with the four writes of the third window in the turn
        from its start, so that their last frames come within four frames of each other. Not one of the sign-off
        runs. ``make bench-lockstep`` runs it at QUEUE_DEPTH 1, 2 and 3.
      - write completions together

@@ -22,6 +22,7 @@ module completion_merge (
     output wire         burst_end_ready,
     input  wire [8:0]   burst_end_child,
     input  wire [8:0]   burst_end_parent,
+    input  wire         burst_backlog,
     input  wire         ring_release_valid,
     output wire         ring_release_ready,
     input  wire [8:0]   ring_release_parent,
@@ -86,14 +87,16 @@ module completion_merge (
     // and then the return mapper also takes the retry already waiting there.
     // Cycles with a retry waiting do not count toward the bound of 7, which is
     // long enough that burst ends queued back to back beside a run of statuses
-    // still take the side slot and cost the target link no cycle.
+    // still take the side slot and cost the target link no cycle. A backlog in
+    // write steering inserts at once instead, so that the host link never waits
+    // for burst ends while the target link has statuses to give.
     reg       side_retry;
     reg [8:0] side_retry_child;
     reg [2:0] burst_wait;
     reg       stage3_side;
     reg       stage4_side;
 
-    wire burst_insert = burst_end_valid && (burst_wait == 3'd7);
+    wire burst_insert = burst_end_valid && ((burst_wait == 3'd7) || burst_backlog);
     wire side_slot = !event_valid || (event_kind == KIND_DATA);
     wire side_ready = burst_end_valid && !burst_insert && !side_retry && side_slot;
     wire side_take = side_ready && !hold;

@@ -469,6 +469,7 @@ module marquee_ios #(
     wire         burst_end_ready;
     wire [8:0]   burst_end_child;
     wire [8:0]   burst_end_parent;
+    wire         burst_backlog;
     wire         release_valid;
     wire [8:0]   release_parent;
     wire         stale_part;
@@ -512,6 +513,7 @@ module marquee_ios #(
         .burst_end_ready          (burst_end_ready),
         .burst_end_child          (burst_end_child),
         .burst_end_parent         (burst_end_parent),
+        .burst_backlog            (burst_backlog),
         .flush_valid              (release_valid),
         .flush_parent             (release_parent),
         .stale_part               (stale_part),
@@ -618,6 +620,7 @@ module marquee_ios #(
         .burst_end_ready             (burst_end_ready),
         .burst_end_child             (burst_end_child),
         .burst_end_parent            (burst_end_parent),
+        .burst_backlog               (burst_backlog),
         .ring_release_valid          (ring_release_valid),
         .ring_release_ready          (ring_release_ready),
         .ring_release_parent         (ring_release_parent),

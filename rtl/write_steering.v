@@ -39,6 +39,7 @@ module write_steering (
     input  wire         burst_end_ready,
     output reg  [8:0]   burst_end_child,
     output reg  [8:0]   burst_end_parent,
+    output reg          burst_backlog,
 
     input  wire         flush_valid,
     input  wire [8:0]   flush_parent,
@@ -494,25 +495,28 @@ module write_steering (
     };
 
     // Tell the completion merge that the host burst has ended. Burst ends wait in a queue
-    // of four behind the output register, in the order their frames finished, because the
+    // of eight behind the output register, in the order their frames finished, because the
     // merge takes them only beside read data or in empty slots, while the last frames of
-    // several writes can come back to back. A flush drops the burst ends of its parent
-    // wherever they wait.
-    reg [8:0] burst_queue_child [0:3];
-    reg [8:0] burst_queue_parent [0:3];
-    reg [3:0] burst_queue_live;
-    reg [1:0] burst_write_pointer;
-    reg [1:0] burst_read_pointer;
-    reg [2:0] burst_count;
+    // several writes can come back to back. Once four wait in the queue, burst_backlog makes
+    // the merge insert one in every cycle ahead of target frames, so the queue drains at
+    // least as fast as last frames can arrive and fills only while the loop holds.
+    // A flush drops the burst ends of its parent wherever they wait.
+    reg [8:0] burst_queue_child [0:7];
+    reg [8:0] burst_queue_parent [0:7];
+    reg [7:0] burst_queue_live;
+    reg [2:0] burst_write_pointer;
+    reg [2:0] burst_read_pointer;
+    reg [3:0] burst_count;
 
     wire burst_hit = flush_valid && (burst_end_parent == flush_parent);
     wire burst_push = copy_finish && copy_ends_burst;
     wire burst_free = !burst_end_valid || burst_end_ready || burst_hit;
-    wire burst_pop = burst_free && (burst_count != 3'd0);
-    wire burst_direct = burst_push && burst_free && (burst_count == 3'd0);
+    wire burst_pop = burst_free && (burst_count != 4'd0);
+    wire burst_direct = burst_push && burst_free && (burst_count == 4'd0);
     wire burst_enqueue = burst_push && !burst_direct;
+    wire [3:0] burst_count_next = burst_count + {3'd0, burst_enqueue} - {3'd0, burst_pop};
 
-    assign burst_full = burst_count == 3'd4;
+    assign burst_full = burst_count == 4'd8;
 
     wire [8:0] burst_head_child = burst_queue_child[burst_read_pointer];
     wire [8:0] burst_head_parent = burst_queue_parent[burst_read_pointer];
@@ -544,19 +548,21 @@ module write_steering (
     // Queue behind the output register
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            burst_write_pointer <= 2'd0;
-            burst_read_pointer <= 2'd0;
-            burst_count <= 3'd0;
+            burst_write_pointer <= 3'd0;
+            burst_read_pointer <= 3'd0;
+            burst_count <= 4'd0;
+            burst_backlog <= 1'b0;
         end else begin
-            burst_write_pointer <= burst_write_pointer + {1'b0, burst_enqueue};
-            burst_read_pointer <= burst_read_pointer + {1'b0, burst_pop};
-            burst_count <= burst_count + {2'd0, burst_enqueue} - {2'd0, burst_pop};
+            burst_write_pointer <= burst_write_pointer + {2'd0, burst_enqueue};
+            burst_read_pointer <= burst_read_pointer + {2'd0, burst_pop};
+            burst_count <= burst_count_next;
+            burst_backlog <= burst_count_next >= 4'd4;
         end
     end
 
     genvar entry;
     generate
-        for (entry = 0; entry < 4; entry = entry + 1) begin : burst_queue
+        for (entry = 0; entry < 8; entry = entry + 1) begin : burst_queue
             wire load = burst_enqueue && (burst_write_pointer == entry);
             wire hit = flush_valid && (burst_queue_parent[entry] == flush_parent);
 
@@ -597,6 +603,6 @@ module write_steering (
     end
 
     assign idle = !stage1_valid && (queue_count == 2'd0) && !copy_valid && !target_valid && !burst_end_valid &&
-                  (burst_count == 3'd0);
+                  (burst_count == 4'd0);
 
 endmodule

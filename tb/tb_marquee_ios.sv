@@ -564,6 +564,9 @@ module tb_marquee_ios;
   localparam int MIXED_INTERLEAVE_WRITES = 4;
   localparam int MIXED_STAGGER_FRAMES = 16;
   localparam int MIXED_SHORT_BLOCKS = 16;
+  localparam int MIXED_CROWD_WRITES = 108;
+  localparam int MIXED_CROWD_GROUP = 16;
+  localparam int MIXED_CROWD_CYCLES = 1200;
 
   // Answer a one-block read with three or four data frames and its status, so that ti_ always has a frame waiting
   task automatic mixed_answer_read(target_child target);
@@ -617,18 +620,21 @@ module tb_marquee_ios;
   endtask
 
   task automatic test_mixed_throughput(bit lockstep);
-    string window_names[4] = '{"grid on the block's command spacing", "grid ahead of the block's command spacing",
+    string window_names[5] = '{"grid on the block's command spacing", "grid ahead of the block's command spacing",
                                "grid from the edge that ends a burst from idle",
-                               "grid with four short writes in turn, ending together"};
+                               "grid with four short writes in turn, ending together",
+                               "grid with sixteen short writes in turn, ending together"};
     host_exchange writes[$];
     host_exchange short_writes[$];
+    host_exchange crowd_writes[$];
     host_exchange reads[$];
     descriptor_t write_data[$];
     int write_keys[$];
     descriptor_t frames_of[int][$];
     int waiting_writes[$];
     int turns[$];
-    longint window_start[4];
+    longint window_start[5];
+    int window_cycles[5];
     int windows;
     longint shift_edge;
     longint last_command;
@@ -636,18 +642,21 @@ module tb_marquee_ios;
     bit early_done;
     int burst_reads;
     int short_burst_reads;
+    int crowd_burst_reads;
     bit burst_done;
     longint target_start;
     bit offer_read;
     int write_count;
     int short_count;
-    int hi_commands[4];
-    int hi_frames[4];
-    int hi_stalls[4];
-    int hi_idle[4];
-    int ti_taken[4];
-    int ti_stalls[4];
-    int ti_idle[4];
+    int hi_commands[5];
+    int hi_frames[5];
+    int hi_stalls[5];
+    int hi_idle[5];
+    int ti_taken[5];
+    int ti_stalls[5];
+    int ti_idle[5];
+    int to_commands;
+    int to_frames;
     real figure;
     string worst;
     bring_up();
@@ -684,7 +693,11 @@ module tb_marquee_ios;
       ti_taken[w] = 0;
       ti_stalls[w] = 0;
       ti_idle[w] = 0;
+      window_cycles[w] = MIXED_WINDOW_CYCLES;
     end
+    window_cycles[4] = MIXED_CROWD_CYCLES;
+    to_commands = 0;
+    to_frames = 0;
     last_command = -1000;
     early_commands = 0;
     early_done = 0;
@@ -821,9 +834,9 @@ module tb_marquee_ios;
     while (write_data.size() != 0) bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), bench.cycle);
     wait_quiet();
 
-    // Measure window 4 in test=mixed_throughput only, so that test=mixed_lockstep keeps its own figure
-    windows = lockstep ? 3 : 4;
-    if (windows == 4) begin
+    // Measure windows 4 and 5 in test=mixed_throughput only, so that test=mixed_lockstep keeps its own figure
+    windows = lockstep ? 3 : 5;
+    if (!lockstep) begin
 
       // Open short writes, enough for window 4 and the settling before it
       short_count = ((MIXED_SETTLE_CYCLES + MIXED_WINDOW_CYCLES) * 3 / 4 / MIXED_SHORT_BLOCKS + 5) / MIXED_INTERLEAVE_WRITES
@@ -900,28 +913,130 @@ module tb_marquee_ios;
       wait_quiet();
     end
 
+    if (!lockstep) begin
+
+      // Open the writes of window 5
+      mixed_open_writes(MIXED_CROWD_WRITES, MIXED_SHORT_BLOCKS, crowd_writes);
+
+      // Take their frames sixteen writes at a time, one frame of each in turn, so that sixteen last frames come in
+      // sixteen consecutive data cycles
+      for (int group = 0; group < MIXED_CROWD_WRITES; group += MIXED_CROWD_GROUP) begin
+        for (int frame = 0; frame < MIXED_SHORT_BLOCKS; frame++) begin
+          for (int n = group; n < group + MIXED_CROWD_GROUP && n < MIXED_CROWD_WRITES; n++) begin
+            write_data.push_back(crowd_writes[n].held_data[frame]);
+            write_keys.push_back(crowd_writes[n].serial);
+          end
+        end
+      end
+      foreach (crowd_writes[n]) crowd_writes[n].held_data.delete();
+      bench.note($sformatf("%0d write data frames, taken from %0d writes of %0d blocks in turn that start together",
+                           write_data.size(), MIXED_CROWD_GROUP, MIXED_SHORT_BLOCKS));
+
+      // Offer reads in every cycle until hi_ready first falls, then the grid, and start window 5 after settling
+      bench.note("one-block reads offered on hi_ in every cycle, each answered with one data frame and its status");
+      window_start[4] = -1;
+      crowd_burst_reads = 0;
+      burst_done = 0;
+      while (window_start[4] < 0 || bench.cycle < window_start[4] + MIXED_CROWD_CYCLES || reads.size() != 0) begin
+        longint next_edge;
+        bit hi_taken;
+        @(negedge clk);
+        next_edge = bench.cycle + 1;
+        hi_taken = hi_valid && hi_ready;
+        if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) last_command = next_edge;
+        if (!burst_done && hi_taken) crowd_burst_reads++;
+        if (!burst_done && hi_valid && !hi_ready) begin
+          burst_done = 1;
+          bench.note($sformatf("hi_ready first low at cycle %0d, after %0d reads taken back to back", next_edge, crowd_burst_reads));
+        end
+        if (!burst_done && crowd_burst_reads > BURST_TAKEN_LIMIT)
+          bench.fail($sformatf("hi_ took %0d reads in a row without lowering hi_ready", crowd_burst_reads));
+
+        // Count the transfers of window 5
+        if (window_start[4] >= 0 && next_edge >= window_start[4] && next_edge < window_start[4] + MIXED_CROWD_CYCLES) begin
+          if (hi_taken && field_r_ctl(hi_data) == RCTL_CMND) hi_commands[4]++;
+          else if (hi_taken) hi_frames[4]++;
+          if (hi_valid && !hi_ready) hi_stalls[4]++;
+          if (!hi_valid) hi_idle[4]++;
+          if (ti_valid && ti_ready) ti_taken[4]++;
+          if (ti_valid && !ti_ready) ti_stalls[4]++;
+          if (!ti_valid) ti_idle[4]++;
+          if (to_valid && to_ready && field_r_ctl(to_data) == RCTL_CMND) to_commands++;
+          else if (to_valid && to_ready) to_frames++;
+        end
+
+        // Answer each read with one data frame and its status
+        while (reads.size() != 0 && bench.target_of(reads[0], 0) != null) begin
+          target_child target;
+          target = bench.target_of(reads[0], 0);
+          bench.target_send(target, bench.make_read_data(target, 0, 512), 0);
+          bench.target_status(target, STATUS_GOOD, 0);
+          void'(reads.pop_front());
+        end
+
+        // Choose a read in the burst, then a command on the grid or else write data until window 5 ends
+        if (hi_valid && !hi_taken) continue;
+        if (window_start[4] >= 0 && bench.cycle >= window_start[4] + MIXED_CROWD_CYCLES) continue;
+        offer_read = !burst_done || next_edge >= last_command + 3;
+        if (!offer_read && window_start[4] < 0) begin
+          window_start[4] = next_edge + MIXED_SETTLE_CYCLES;
+          bench.note($sformatf("first write data frame offered at cycle %0d, window 5 of %0d cycles from cycle %0d",
+                               next_edge, MIXED_CROWD_CYCLES, window_start[4]));
+        end
+        mixed_offer(offer_read, next_edge, "window 5", reads, write_data, write_keys);
+      end
+
+      // Send the rest of the write data and drain
+      bench.note($sformatf("window 5 over, sending the last %0d write data frames", write_data.size()));
+      while (write_data.size() != 0) bench.host_pool.push(write_keys.pop_front(), write_data.pop_front(), bench.cycle);
+      wait_quiet();
+    end
+
     // Report each link in each window, and the lesser rate of all
     figure = 2.0;
     for (int w = 0; w < windows; w++) begin
       real hi_rate;
       real ti_rate;
-      hi_rate = real'(hi_commands[w] + hi_frames[w]) / real'(MIXED_WINDOW_CYCLES);
-      ti_rate = real'(ti_taken[w]) / real'(MIXED_WINDOW_CYCLES);
+      real to_rate;
+      hi_rate = real'(hi_commands[w] + hi_frames[w]) / real'(window_cycles[w]);
+      ti_rate = real'(ti_taken[w]) / real'(window_cycles[w]);
+      to_rate = real'(to_commands + to_frames) / real'(window_cycles[w]);
       bench.note($sformatf("window %0d, %s:", w + 1, window_names[w]));
       if (w == 1) bench.note($sformatf("  commands offered early before it: %0d", early_commands));
       if (w == 2) bench.note($sformatf("  reads taken back to back before it: %0d", burst_reads));
       if (w == 3) bench.note($sformatf("  reads taken back to back before it: %0d, then %0d writes of %0d blocks, four at a time",
                                        short_burst_reads, short_count, MIXED_SHORT_BLOCKS));
+      if (w == 4) bench.note($sformatf("  reads taken back to back before it: %0d, then %0d writes of %0d blocks, %0d at a time",
+                                       crowd_burst_reads, MIXED_CROWD_WRITES, MIXED_SHORT_BLOCKS, MIXED_CROWD_GROUP));
       bench.note($sformatf("  hi_ %0.4f a cycle: %0d commands and %0d data frames in %0d cycles, %0d stall and %0d idle cycles",
-                           hi_rate, hi_commands[w], hi_frames[w], MIXED_WINDOW_CYCLES, hi_stalls[w], hi_idle[w]));
+                           hi_rate, hi_commands[w], hi_frames[w], window_cycles[w], hi_stalls[w], hi_idle[w]));
+      if (w == 4)
+        bench.note($sformatf("  to_ %0.4f a cycle: %0d commands and %0d data frames in %0d cycles",
+                             to_rate, to_commands, to_frames, window_cycles[w]));
       bench.note($sformatf("  ti_ %0.4f a cycle: %0d target frames in %0d cycles, %0d stall and %0d idle cycles",
-                           ti_rate, ti_taken[w], MIXED_WINDOW_CYCLES, ti_stalls[w], ti_idle[w]));
+                           ti_rate, ti_taken[w], window_cycles[w], ti_stalls[w], ti_idle[w]));
       if (hi_idle[w] != 0) bench.fail($sformatf("bench: hi_ offered nothing in %0d cycles of window %0d", hi_idle[w], w + 1));
       if (hi_rate < figure) begin
         figure = hi_rate;
         worst = $sformatf("hi_ in window %0d", w + 1);
       end
-      if (ti_rate < figure) begin
+
+      // Judge window 5 on hi_ and to_ instead of ti_. Its reads return one data frame and a status, so ti_ is not
+      // offered in every cycle, while every descriptor taken on hi_ leaves on to_.
+      if (w == 4) begin
+        if (to_rate < figure) begin
+          figure = to_rate;
+          worst = "to_ in window 5";
+        end
+        if (hi_stalls[w] == 0 && hi_commands[w] != window_cycles[w] / 4)
+          bench.fail($sformatf("bench: %0d commands taken on hi_ in window 5 without a stall, expected %0d",
+                               hi_commands[w], window_cycles[w] / 4));
+        if (hi_commands[w] + hi_frames[w] == window_cycles[w] && to_commands + to_frames == window_cycles[w])
+          bench.note("  window 5 met: every cycle took a descriptor on hi_ and sent one on to_");
+        else
+          bench.note($sformatf("  window 5 missed: %0d of %0d taken on hi_ and %0d sent on to_, %0d hi_ stall cycles",
+                               hi_commands[w] + hi_frames[w], window_cycles[w], to_commands + to_frames, hi_stalls[w]));
+      end else if (ti_rate < figure) begin
         figure = ti_rate;
         worst = $sformatf("ti_ in window %0d", w + 1);
       end
