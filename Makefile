@@ -147,7 +147,7 @@ final: $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
 
 $(BUILD)/cts.odb: $(BUILD)/$(CTS_FROM).odb flow/cts.tcl flow/clock_report.tcl flow/clock_fanout.tcl \
-		flow/port_skew.tcl
+		flow/port_skew.tcl flow/clock_spread.tcl
 $(BUILD)/groute.odb: $(BUILD)/cts.odb flow/groute.tcl flow/clock_spread.tcl
 $(BUILD)/route_detailed.odb: $(BUILD)/groute.odb flow/route_detailed.tcl
 $(BUILD)/route.odb: $(BUILD)/route_detailed.odb flow/route.tcl

@@ -35,7 +35,8 @@ proc spread_clock_drivers {span gap reach} {
 
     # Find the strong clock drivers. Their current follows the span of the net that they drive: in
     # the eleventh pass every one over 30 uA drove a net over 200 um across, and none under 150 um
-    # drew more than 29 uA.
+    # drew more than 29 uA. The tree builder's delay buffers ahead of the clock gates sit on the
+    # ungated clock and draw 17 uA each whatever they drive, so every one of them is taken too.
     set drivers {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
@@ -59,7 +60,7 @@ proc spread_clock_drivers {span gap reach} {
             set x1 [expr {max($x1, $x)}]
             set y1 [expr {max($y1, $y)}]
         }
-        if {$x0 ne "" && ($x1 - $x0 + $y1 - $y0) >= $span * $units} {
+        if {$x0 ne "" && (($x1 - $x0 + $y1 - $y0) >= $span * $units || [string match delaybuf* [$inst getName]])} {
             lappend drivers $inst
         }
     }
@@ -165,4 +166,47 @@ proc clock_spot_blocked {keepouts x0 y0 x1 y1} {
         }
     }
     return 0
+}
+
+# Shrink the inner links of the tree builder's delay chains
+#
+# The tree builder balances the clock gates against the registers with chains of sg13g2_buf_16
+# (delaybuf_*), which toggle in every cycle. On the fourteenth pass 258 links drove only the next link
+# and drew 20 uW each, and the worst Metal1 rail segments of both supplies lay under groups of them.
+# A link whose net has one load, a delay buffer within 'reach' um, becomes a sg13g2_buf_8, which draws
+# half the internal power at about the same delay (0.099 against 0.096 ns at the slow corner on 0.006 pF
+# of wire). Smaller links shift the gated registers: with sg13g2_buf_2 on links up to 15 um, a trial on
+# the fourteenth pass's placement put the latest register 0.35 ns later at the slow corner. Returns the count.
+proc shrink_delay_chains {reach} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set medium [[ord::get_db] findMaster sg13g2_buf_8]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || ![string match delaybuf* [[[lindex $loads 0] getInst] getName]]} {
+            continue
+        }
+        lassign [[$inst findITerm X] getAvgXY] found x0 y0
+        lassign [[lindex $loads 0] getAvgXY] found_load x1 y1
+        if {!$found || !$found_load || abs($x1 - $x0) + abs($y1 - $y0) > $reach * $units} {
+            continue
+        }
+        $inst swapMaster $medium
+        incr count
+    }
+    puts "delay chain links shrunk to sg13g2_buf_8: $count"
+    return $count
 }

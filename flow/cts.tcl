@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/clock_fanout.tcl
 source $::env(FLOW_DIR)/port_skew.tcl
+source $::env(FLOW_DIR)/clock_spread.tcl
 load_stage $results/$::env(CTS_FROM).odb
 
 set block [ord::get_db_block]
@@ -37,6 +38,9 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
     -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
     -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# Shrink the inner links of the delay chains (flow/clock_spread.tcl)
+shrink_delay_chains 60
 
 # Copy the driver of each tree net that still has more than 8 loads (flow/clock_fanout.tcl)
 split_wide_clock_nets 8 clock_fanout

@@ -1,12 +1,15 @@
-# Hold patch on the ECO build's routed database
+# Hold and electrical patch on the ECO build's routed database
 #
-# The ECO stage repairs hold before its new cells and nets are routed, so an endpoint that it leaves with a
-# few picoseconds can read below zero on the extraction after routing. On the tenth pass two u_link_ho
-# entries, whose clock the port skew buffers had delayed, read -0.003 ns at the fast corner; a larger hold
-# margin in the ECO stage (0.06 ns, 15 hold cells) took setup at the slow corner to -0.383 ns instead.
-# This stage times the ECO build on its own extraction, puts a delay cell ahead of each endpoint whose
-# hold slack is under the bar at any corner, times again and adds one more where the bar is still missed, up
-# to four in a row, and routes only the nets that those cells touch. The new nets are timed without wire.
+# The ECO stage repairs hold and sizes for slew before its new cells and nets are routed, so an endpoint that
+# it leaves with a few picoseconds can read below zero on the extraction after routing, and a net that its
+# routing lengthens can end over a slew limit. On the tenth pass two u_link_ho entries, whose clock the port
+# skew buffers had delayed, read -0.003 ns at the fast corner; a larger hold margin in the ECO stage (0.06 ns,
+# 15 hold cells) took setup at the slow corner to -0.383 ns instead. On the fourteenth pass the ECO's routing
+# left u_parent_table_hi/u_sram/B_DIN[31] at 0.648 ns against 0.5952 behind a buf_1 on 300 um of wire.
+# This stage times the ECO build on its own extraction, sizes the driver of each pin within 3% of its slew
+# or capacitance limit, puts a delay cell ahead of each endpoint whose hold slack is under the bar at any
+# corner, times again and adds one more where the bar is still missed, up to four in a row, and routes only
+# the nets that those cells touch. It stops with an error if its own extraction leaves a pin over a limit.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/port_skew.tcl
@@ -37,7 +40,10 @@ proc hold_ends {bar} {
     return $ends
 }
 set ends [hold_ends $bar]
-if {![dict size $ends]} {
+set slew_margin 0.03
+set electrical [electrical_pins $slew_margin]
+puts "pins within [expr {round(100 * $slew_margin)}]% of their slew or capacitance limit: [llength $electrical]"
+if {![dict size $ends] && ![llength $electrical]} {
     file copy -force $::env(HOLD_FROM) $results/final.odb
     file copy -force [file rootname $::env(HOLD_FROM)].def $results/final.def
     set handle [open $reports/hold_cells.txt w]
@@ -50,11 +56,17 @@ if {![dict size $ends]} {
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 # The resizer legalizes each new cell through the detailed placer, whose grid a first detailed_placement sets up
 detailed_placement
+
+# Size the drivers of pins near their slew or capacitance limit on the routed wires, then time hold again
+if {[llength $electrical]} {
+    size_electrical_drivers $slew_margin
+    set ends [hold_ends $bar]
+}
 # The kit's longest delay cell goes ahead of an endpoint that misses by more than 0.1 ns, its shortest ahead
 # of the others
 set short_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
@@ -78,11 +90,12 @@ foreach corner [timing_corners] {
         [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
 }
 
-# Legalize the new cells alone, then route every net on them again
+# Legalize the new and resized cells alone, then route every net on them again
 set new {}
 set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
         lappend new $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -105,7 +118,7 @@ foreach inst $new {
         }
     }
 }
-puts "delay cells added: [llength $new], nets to route again: [dict size $touched]"
+puts "cells added or resized: [llength $new], nets to route again: [dict size $touched]"
 global_route -end_incremental
 detailed_route -output_drc $reports/hold_drc.rpt -verbose 1 -droute_end_iter 10
 set markers [marker_count $reports/hold_drc.rpt]
@@ -131,6 +144,7 @@ write_db $results/final.odb
 write_def $results/final.def
 set handle [open $reports/hold_cells.txt w]
 puts $handle "delay cells added $count at endpoints under $bar ns of hold"
+puts $handle "drivers sized or buffered for [llength $electrical] pins within [expr {round(100 * $slew_margin)}]% of their slew or capacitance limit"
 close $handle
 
 # Time the result on fresh parasitics
@@ -141,3 +155,10 @@ puts $handle "after the hold patch, on its extraction"
 close $handle
 report_port_offsets 0.5 $reports/hold_port_skew.txt
 puts [exec cat $reports/hold_port_skew.txt]
+
+# Stop if the routed patch leaves a pin over its slew or capacitance limit
+set left [electrical_pins 0.0]
+if {[llength $left]} {
+    utl::error FLW 56 "hold patch left [llength $left] pins over their slew or capacitance limit: [join $left {, }]"
+}
+puts "pins over their slew or capacitance limit after the hold patch: 0"
