@@ -1,4 +1,4 @@
-# Hold and electrical patch on the ECO build's routed database
+# Hold, setup and electrical patch on the ECO build's routed database
 #
 # The ECO stage repairs hold and sizes for slew before its new cells and nets are routed, so an endpoint that
 # it leaves with a few picoseconds can read below zero on the extraction after routing, and a net that its
@@ -7,9 +7,10 @@
 # 15 hold cells) took setup at the slow corner to -0.383 ns instead. On the fourteenth pass the ECO's routing
 # left u_parent_table_hi/u_sram/B_DIN[31] at 0.648 ns against 0.5952 behind a buf_1 on 300 um of wire.
 # This stage times the ECO build on its own extraction, sizes the driver of each pin within 3% of its slew
-# or capacitance limit, puts a delay cell ahead of each endpoint whose hold slack is under the bar at any
-# corner, times again and adds one more where the bar is still missed, up to four in a row, and routes only
-# the nets that those cells touch. It stops with an error if its own extraction leaves a pin over a limit.
+# or capacitance limit, repairs setup under 0.02 ns by sizing and buffers, puts a delay cell ahead of each
+# endpoint whose hold slack is under the bar at any corner, times again and adds one more where the bar is
+# still missed, up to four in a row, and routes only the nets that those cells touch. It stops with an error
+# if its own extraction leaves a pin over a limit.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/port_skew.tcl
@@ -43,7 +44,9 @@ set ends [hold_ends $bar]
 set slew_margin 0.03
 set electrical [electrical_pins $slew_margin]
 puts "pins within [expr {round(100 * $slew_margin)}]% of their slew or capacitance limit: [llength $electrical]"
-if {![dict size $ends] && ![llength $electrical]} {
+set setup_bar 0.02
+set setup_before [sta::worst_slack -max]
+if {![dict size $ends] && ![llength $electrical] && $setup_before >= $setup_bar} {
     file copy -force $::env(HOLD_FROM) $results/final.odb
     file copy -force [file rootname $::env(HOLD_FROM)].def $results/final.def
     set handle [open $reports/hold_cells.txt w]
@@ -65,6 +68,16 @@ detailed_placement
 # Size the drivers of pins near their slew or capacitance limit on the routed wires, then time hold again
 if {[llength $electrical]} {
     size_electrical_drivers $slew_margin
+    set ends [hold_ends $bar]
+}
+
+# Repair setup that the ECO stage's routing lost. On the fifteenth pass its routing left the enable of
+# write steering's held gate at -0.642 ns (slow) behind a sg13g2_buf_8 on 0.498 pF, after +0.034 ns before
+# routing. Buffers are allowed, since sizing cannot shorten a wire; their nets are timed without wire until
+# they are routed below.
+if {[sta::worst_slack -max] < $setup_bar} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,buffer
+    puts [format "setup after the repair, before routing: %+.3f ns (%+.3f ns before)" [sta::worst_slack -max] $setup_before]
     set ends [hold_ends $bar]
 }
 # The kit's longest delay cell goes ahead of an endpoint that misses by more than 0.1 ns, its shortest ahead
@@ -145,6 +158,7 @@ write_def $results/final.def
 set handle [open $reports/hold_cells.txt w]
 puts $handle "delay cells added $count at endpoints under $bar ns of hold"
 puts $handle "drivers sized or buffered for [llength $electrical] pins within [expr {round(100 * $slew_margin)}]% of their slew or capacitance limit"
+puts $handle [format "setup on the ECO build's extraction %+.3f ns, repaired where under %.2f ns" $setup_before $setup_bar]
 close $handle
 
 # Time the result on fresh parasitics
