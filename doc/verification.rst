@@ -330,9 +330,9 @@ register map says read as zero::
      - 6 commands back to back from idle, then 3.88 cycles between commands on average over the next 8; every write got its response without a host transfer-ready
    * - ``test=mixed_throughput``
      - pass
-     - 18,145
+     - 20,810
      - 2 commands (10), 3 returns (6)
-     - 1.0000 descriptors per cycle, ``hi_`` and ``ti_`` with no stall or idle cycle in all four windows; the goal judges the figure
+     - 1.0000 descriptors per cycle, ``hi_`` and ``ti_`` with no stall or idle cycle in the first four windows, and ``hi_`` and ``to_`` with none in the fifth (``ti_`` stalled in 25 cycles there); the goal judges the figure
    * - ``test=core_reset``
      - pass
      - 44,472
