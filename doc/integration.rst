@@ -7,16 +7,15 @@ west edge. You place it whole, land the chip grid on its north edge, and connect
 interface, the blade's processor (over the register ring) and the test controller. What the block does at its ports is
 specified in :doc:`interface`. This page gives what you need to place it, connect it and bring it up.
 
-The block is not signed off. On release 1.5's layout one SRAM data input is over its slew limit at the slow corner,
-and the project's own Metal1 rail checks fail; each miss is listed in ``signoff/pending`` (What is not signed off,
-below).
+The block is not signed off. Release 1.6's layout passes the sign-off command, but the project's own Metal1 rail
+checks fail on it; each miss is listed in ``signoff/pending`` (What is not signed off, below).
 
 The figures below come from the release build of release 1.1, the ninth pass of ``runs/ninth_pass.rst``: its
 ECO database (``build/flow/eco``) and the whole sign-off run on it (``build/signoff/marquee_ios``), both made at
-``78a0863``. A figure from a later pass names its run. Releases 1.2 to 1.5 change the RTL behind the same ports,
-pins, outline and grid scripts. Release 1.5's layout (the fourteenth pass, ``runs/fourteenth_pass.rst``, built with
-the RTL of ``552d321`` and the scripts of ``b6cbad0``) was measured for the port budgets, the static drop and the
-grid maps, which are given below where they differ. The tap currents, clock arrivals and wire figures below
+``78a0863``. A figure from a later pass names its run. Releases 1.2 to 1.6 change the RTL behind the same ports,
+pins, outline and grid scripts. Release 1.6's layout (the fifteenth pass, ``runs/fifteenth_pass.rst``, built from a
+clean clone with the RTL of ``a7be91e`` and the scripts of ``858f7bd`` and ``5a4b021``) was measured for the port
+budgets, the static drop and the grid maps, which are given below where they differ. The tap currents, clock arrivals and wire figures below
 were not measured again and are release 1.1's.
 
 Outline and placement
@@ -199,8 +198,8 @@ Static current scales linearly with power, so the table gives 1.25 times those c
 
 The block's own static drop at 1.25 times peak power is 7.49 mV on VDD and 7.27 mV on VSS (0.62% and 0.61% of
 1.2 V, ``runs/grid_maps_pass9.txt``), against a limit of 2% for the block. The drop in the chip grid up to the taps
-adds to it, so budget your share of the drop on top of the block's 2%. Release 1.5's layout reads 7.90 mV on VDD
-and 7.72 mV on VSS (0.66% and 0.64%, ``runs/grid_maps_pass14.txt``).
+adds to it, so budget your share of the drop on top of the block's 2%. Release 1.6's layout reads 7.91 mV on VDD
+and 7.79 mV on VSS (0.66% and 0.65%, ``runs/grid_maps_pass15.txt``).
 
 Timing model
 ------------
@@ -274,9 +273,9 @@ within these, or the budgets no longer hold.
 
 Every port path meets its budget in the release build's sign-off run. Read back from the timing models, the
 tightest are ``to_ready`` (+1.273 ns at the slow corner) and ``target out`` (``to_data[1]``, +1.288 ns), see
-``runs/views.rst``. In release 1.5's views (``make views views-check`` on the hold patch database, 27 passed) the
-tightest at the slow corner are ``target out`` (``to_data[1]``, +1.178 ns), ``host in`` (``hi_data[30]``, +1.191 ns)
-and ``target in`` (``to_ready``, +1.592 ns).
+``runs/views.rst``. In release 1.6's views (``make views views-check`` on the hold patch database, 27 passed) the
+tightest at the slow corner are ``target out`` (``to_data[2]``, +0.921 ns), ``target in`` (``to_ready``, +1.214 ns)
+and ``host in`` (``hi_data[30]``, +1.366 ns).
 
 Clocks and resets
 -----------------
@@ -498,33 +497,29 @@ What is not signed off
 ----------------------
 
 The block is not signed off while any row stands in ``signoff/pending``. Releases 1.1, 1.2 and 1.4 passed the sign-off
-command (SIGNOFF PASS, 29 checks), but the project's own rail checks failed on each, and release 1.3 failed the
-command. Release 1.5's sign-off run fails one electrical item, listed in ``signoff/pending``, and the project's own
-rail checks fail on it too (``runs/fourteenth_pass.rst``). These items stay open:
+command (SIGNOFF PASS, 29 checks), but the project's own rail checks failed on each, and releases 1.3 and 1.5 failed
+the command. Release 1.6 passes it (SIGNOFF PASS, 29 checks), and the project's own rail checks fail on it
+(``runs/fifteenth_pass.rst``). These items stay open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Twelfth pass (release 1.4)
-     - Fourteenth pass (release 1.5)
+     - Fifteenth pass (release 1.6)
      - Cause
-   * - SRAM data input slew, slow corner
-     - met
-     - ``u_parent_table_hi/u_sram/B_DIN[31]`` 0.648 ns against 0.5952, func and shift
-     - a 300 um net behind a ``sg13g2_buf_1`` of the global-route stage's repair; the ECO stage's routing changed the
-       net after the stage had sized the slew misses, which it does only before routing
    * - Metal1 rail segments at 125 C, grid maps
      - 61.9% (VDD) and 71.2% (VSS, 4 over) (``runs/grid_maps_pass12.txt``)
-     - 80.6% (VDD, 16 segments over 70%) and 97.4% (VSS, 21 over) (``runs/grid_maps_pass14.txt``)
+     - 90.6% (VDD, 16 segments over 70%) and 66.1% (VSS) (``runs/grid_maps_pass15.txt``)
      - in release 1.4 the worst segment lies beside one ``sg13g2_buf_16`` clock buffer with flip-flops on the same
-       rail; in release 1.5 both worst segments lie just above the middle SRAM row, and their cells were not read out
+       rail; in release 1.6 it lies at the lower edge of the middle SRAM row beside an SRAM clock buffer, several
+       gated tree buffers and rows of signal buffers, and the cause is not traced further
    * - Metal1 rail spans at 125 C, own solve
      - 4 VDD spans over, worst 77.2%, or 71.8% without the end-to-end term; VSS worst 63.4%
        (``runs/rail_bound_pass12.txt``)
-     - 5 VDD spans over, worst 99.4%, or 81.4% without the end-to-end term; 1 VSS span, worst 104.7%, or 68.7%
-       without it (``runs/rail_bound_pass14.txt``)
-     - the worst spans hold almost no cell current, so their figure is the end-to-end term, which the solve takes
-       from the voltages at the nearest cell terminals and which is in doubt
+     - 5 VDD spans over, worst 112.7%, or 62.3% without the end-to-end term; 7 VSS spans, worst 152.8%, or 71.4%
+       without it (``runs/rail_bound_pass15.txt``)
+     - the worst spans' figures are mostly the end-to-end term, which the solve takes from the voltages at the
+       nearest cell terminals and which is in doubt
 
 One more point is open for integration. The VSS taps cannot be reached from the north on TopMetal2 (Supply taps).

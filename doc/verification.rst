@@ -292,12 +292,15 @@ Not covered
 Results
 -------
 
-The runs below were made on the RTL of commit ``552d321`` (``QUEUE_DEPTH`` 1) with the bench that these results are
-committed with, by ``signoff run signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants -j 4``
-(``runs/thirteenth_pass.rst``). The checks that each repair of release 1.2 added failed on the RTL before it, as
+The runs below were made on the RTL of commit ``a7be91e`` (``QUEUE_DEPTH`` 1) with the bench that these results are
+committed with, in the fifteenth pass's sign-off run (``runs/fifteenth_pass.rst``), which ran the bench, coverage and
+mutants with the rest of the sign-off. The earlier table, from the RTL of ``552d321`` and the bench before the fifth window
+(``runs/thirteenth_pass.rst``), differed only in ``test=mixed_throughput`` (18,145 cycles), ``test=early_status``
+(28,387) and ``test=errors`` (39,099). The checks that each repair of release 1.2 added failed on the RTL before it, as
 ``runs/tenth_pass.rst`` gives. The third window of ``test=mixed_throughput`` read 0.7450 on ``hi_`` on the RTL of
 release 1.2, and 0.9970 on ``ti_`` on the RTL of release 1.3 (``7173b6d``). Its fourth window read 0.9520, 0.9480 and
-0.9520 on ``hi_`` at QUEUE_DEPTH 1, 2 and 3 on the RTL of release 1.4 (``2e4ccab``), and the check that a released
+0.9520 on ``hi_`` at QUEUE_DEPTH 1, 2 and 3 on the RTL of release 1.4 (``2e4ccab``), and its fifth window read
+0.9583, 0.9592 and 0.9617 (1,150, 1,151 and 1,154 of 1,200 on ``hi_``) on the RTL of release 1.5 (``552d321``). The check that a released
 parent's waiting burst end never reaches its next owner (``test=completions``) catches the mutant that holds one
 queue entry's live flag at 1. The mutation run lists it as caught by that run without its message, and the same
 mutant on the RTL of ``fc35215`` ended::
@@ -355,7 +358,7 @@ register map says read as zero::
      -
    * - ``test=early_status``
      - pass
-     - 28,387
+     - 28,058
      - 24 commands (10), 3 returns (6)
      - the release came first in 4 of 13 races
    * - ``test=split_reads``
@@ -365,7 +368,7 @@ register map says read as zero::
      -
    * - ``test=errors``
      - pass
-     - 39,099
+     - 39,052
      - 3 commands (10), 2 returns (6)
      -
    * - ``test=bist``

@@ -561,3 +561,19 @@ file give the cause and the fix for the runs that decided something.
      - DRC 3 of 3, LVS 13 of 13, 0 router markers
      - 2,933,510 (global route)
      - :doc:`fourteenth_pass`
+   * - fifteenth pass, clean clone, RTL of ``a7be91e``, every stage to the ECO at ``858f7bd`` (12 threads), final database
+     - final; one SRAM address net at 0.409 pF after global route's antenna round
+     - -1.754 (-3.294)
+     - +0.049 / +0.019
+     - 0
+     - 0 router markers after 3 antenna rounds
+     - 2,919,120 (global route)
+     - :doc:`fifteenth_pass`
+   * - fifteenth pass, hold patch at ``5a4b021`` (12 threads), hold patch database
+     - sign-off, SIGNOFF PASS, 29 checks pass; own grid maps (Metal1 VDD) and rail span solve fail
+     - +0.036 (0)
+     - +0.044 / +0.020
+     - 0
+     - DRC 3 of 3, LVS 13 of 13, 0 router markers
+     - 2,919,120 (global route)
+     - :doc:`fifteenth_pass`

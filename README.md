@@ -9,78 +9,77 @@ twelve SRAM macros.
 
 ![Layout](doc/layout.png)
 
-**The block is not signed off.** Release 1.5, the fourteenth pass, is the layout of the RTL at `552d321`. `make
-signoff THREADS=12 SIGNOFF_FLAGS=--record` on its hold patch database ended SIGNOFF FAIL with 28 checks passed, DRC 3
-of 3 and LVS 13 of 13 among them (setup +0.027 ns, hold +0.018 ns, port register skew 0.306 ns), and one failed:
-electrical, on one pin over its slew limit at the slow corner, `u_parent_table_hi/u_sram/B_DIN[31]` at 0.648 ns
-against 0.5952 in both modes (`runs/signoff_pass14_excerpt.txt`). That pin now stands in `signoff/pending`, whose rows
-the run read before they were added; `signoff run --only electrical` on the same database with them marks both items
-open. The project's own Metal1 checks at 1.25 times peak power and 125 C fail too, and
-stand in `signoff/pending`:
+**The block is not signed off.** Release 1.6, the fifteenth pass, is the layout of the RTL at `a7be91e`, built from a
+clean clone at `858f7bd` with the hold patch stage of `5a4b021` (`runs/fifteenth_pass.rst`). `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` on its hold patch database ended SIGNOFF PASS with 29 checks, DRC 3 of 3, LVS 13 of 13 and
+electrical 19 of 19 among them (setup +0.036 ns, hold +0.020 ns, port register skew 0.435 ns,
+`runs/signoff_pass15_excerpt.txt`). The project's own Metal1 checks at 1.25 times peak power and 125 C still fail,
+and stand in `signoff/pending`:
 
-- `make grid-maps`: 16 VDD and 21 VSS rail segments over 70% of the limit, worst 80.6% and 97.4%,
-- `make rail-bound`: 5 VDD spans and 1 VSS span over 70%, worst 99.4% and 104.7% (81.4% and 68.7% without the
+- `make grid-maps`: 16 VDD rail segments over 70% of the limit, worst 90.6%; VSS passes at 66.1%,
+- `make rail-bound`: 5 VDD spans and 7 VSS spans over 70%, worst 112.7% and 152.8% (62.3% and 71.4% without the
   solve's end-to-end term, which is in doubt).
 
 Write steering queues up to nine burst ends, and the completion merge takes one beside read data in every free
 cycle. Once four wait in the queue, it inserts one in every cycle ahead of target frames, so `hi_` keeps one
-descriptor per cycle however many writes end together, and `ti_` keeps it when a few do (four, in the fourth
-window of `test=mixed_throughput`). Its clock tree stage gives a copy of its driver to each tree net over the kit's fanout limit of 8 (the ring
-bridge's request clock root drove 16), and feeds the port gate of a link whose port registers come late from a higher
-tree level. Ahead of the ECO stage, a clock gate's root buffer that lies over 100 um from its gate moves to the gate's
-side: the `ho_` port gate had driven its root 563 um away, which made its port registers up to 1.41 ns late. The hold
-patch stage adds delay cells in rounds and mends the antenna rules on its new wires (`runs/fourteenth_pass.rst`). The
-layout was built in the working tree (`build/flow14`) and not rebuilt from a clean clone. The picture shows its hold
-patch database (`make picture PICTURE_ODB=build/flow14/eco/hold/final.odb BUILD=build/flow14`, `flow/picture.py`).
+descriptor per cycle however many writes end together, and `ti_` keeps it when a few do (four, in the fourth window
+of `test=mixed_throughput`). The clock tree stage gives a copy of its driver to each tree net over the kit's fanout
+limit of 8, feeds the port gate of a link whose port registers come late from a higher tree level, and turns the
+inner links of the tree builder's delay chains into `sg13g2_buf_8`, at half their power. The global-route stage
+keeps every delay buffer and every strong clock driver of a long net apart on the Metal1 rails. Ahead of the ECO
+stage, a clock gate's root buffer that lies over 100 um from its gate moves to the gate's side. The hold patch stage
+times the ECO build on its own extraction, sizes the drivers of pins near a slew or capacitance limit, repairs setup
+that the ECO stage's routing lost, adds delay cells in rounds, and stops if its own extraction leaves a pin over a
+limit. The picture shows the hold patch database (`make picture PICTURE_ODB=/work/clone15/build/flow/eco/hold/final.odb
+BUILD=/work/clone15/build/flow`, `flow/picture.py`).
 
 Release 1.4, the twelfth pass, holds the RTL before `552d321`: its sign-off run ended SIGNOFF PASS with 29 checks, and
 `signoff run --release` with 30 (`runs/signoff_pass12_excerpt.txt`), but its own Metal1 checks failed.
 
-Releases 1.1 and 1.2 passed the sign-off command as well but not the project's own rail checks, release 1.3 failed
-it, and release 1.5 fails it on one pin, so no release has been signed off.
+Releases 1.1, 1.2, 1.4 and 1.6 passed the sign-off command but not the project's own rail checks, and releases 1.3
+and 1.5 failed it, so no release has been signed off.
 
 ## Targets and results
 
 ### RTL and bench
 
-Figures come from the RTL at `552d321` with the bench of `822afaa` (`QUEUE_DEPTH` 1, the RTL's default): `signoff
-run signoff/marquee_ios.toml --only lock,design,bench,coverage,mutants -j 4`, `make bench-depths`, `make
-bench-lockstep` and `make four-state`.
+Figures come from the RTL and bench of `a7be91e` (`QUEUE_DEPTH` 1, the RTL's default) in the fifteenth pass's
+sign-off run, and from `make bench-depths` and `make bench-lockstep` at `858f7bd`, unless a row names another run.
 
-| Target | Specification | Result | Run | State |
+| Target | Specification | Release 1.4 (twelfth pass) | Release 1.6 (fifteenth pass) | State of release 1.6 |
 |---|---|---|---|---|
 | Command rate | one host command every four cycles, the same at every queue depth from 1 to 3 | 3.99 cycles per command (`test=throughput`, split mirrored writes back to back) at QUEUE_DEPTH 1, 2 and 3. In the fourth window of `test=mixed_throughput`, with four writes ending together once every 64 data frames, 250 commands in 1,000 cycles at each depth (release 1.4's RTL: 244, 243 and 242) | bench; `make bench-depths` | met |
 | Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`: 1.0000 at QUEUE_DEPTH 1, 2 and 3, the least of `hi_` and `ti_` over four windows of 1,000 cycles, with no stall or idle cycle on either link, and of `hi_` and `to_` over a fifth of 1,200 cycles, with no stall on `hi_`. The third window follows a burst of commands from an idle block with the write data of four writes interleaved, and in the fourth four writes of 16 blocks end in four consecutive data cycles once every 64 data frames (release 1.4's RTL: 0.9520, 0.9480 and 0.9520 on `hi_`). In the fifth, 16 writes of 16 blocks end in 16 consecutive data cycles and each read returns one data frame and a status, so `ti_` is not offered in every cycle and gives 19 to 25 cycles to inserted burst ends (release 1.5's RTL: 1,150, 1,151 and 1,154 of 1,200 taken on `hi_`, 50, 49 and 46 stall cycles). `test=mixed_lockstep`, four writes of 64 blocks ending within four frames of each other (not a sign-off run): 1.0000 at each depth | bench; `make bench-depths`; `make bench-lockstep` | met |
 | Command latency, no contention | first child within 10 cycles | at most 10 | bench, every run | met, with no cycle to spare |
 | Return latency, no contention | within 8 cycles | at most 6 | bench, every run | met |
-| Bench | every run passes | 16 of 16 bench items (12 runs, 18.3 s of simulation) | bench | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (`doc/verification.rst` gives why each survivor passes) | `--only coverage,mutants` | met, at the bar |
-| Coverage | 90% lines and branches | 98.6% lines, 97.7% branches | `--only coverage,mutants` | met |
-| Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` | met |
-| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample; the models hold one burst end, so write steering's queue of burst ends is not in them | `make model` and `make -C model mutant` at `552d321` (the classifier and the command limit are not in the models) | met |
+| Bench | every run passes | 16 of 16 bench items (12 runs, 20.8 s of simulation) | bench | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20, with the same survivors as on the RTL of `552d321` (`doc/verification.rst` gives why each survivor passes) | mutants | met, at the bar |
+| Coverage | 90% lines and branches | 98.6% lines, 97.7% branches | coverage | met |
+| Four-state reset | no control output X or Z after reset | 1,539 cycles, none | `make four-state` on the RTL of `552d321`, not run again | met on the earlier RTL |
+| Protocol models | pass, each mutant a counterexample | both pass, 7 of 7 mutants give a counterexample; the models hold one burst end, so write steering's queue of burst ends and the insertion under backlog are not in them | `make model` at `a7be91e` and `make -C model mutant` at `552d321` (the classifier and the command limit are not in the models) | met |
 
 ### Layout
 
 The release 1.4 column is the twelfth pass's hold patch database (`build/flow12s/eco2/hold`) in the sign-off run `make
-signoff THREADS=12 SIGNOFF_FLAGS=--record` at `4664e5d`. The release 1.5 column is the fourteenth pass's hold patch
-database (`build/flow14/eco/hold`) in the sign-off run `make signoff THREADS=12 SIGNOFF_FLAGS=--record` with the
-scripts of `b6cbad0` (`build/signoff14`), unless a cell names another run.
+signoff THREADS=12 SIGNOFF_FLAGS=--record` at `4664e5d`. The release 1.6 column is the fifteenth pass's hold patch
+database (`/work/clone15/build/flow/eco/hold`) in the sign-off run `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
+in that clone at `ac57018` (`build/signoff15`), unless a cell names another run.
 
-| Target | Specification | Release 1.4 (twelfth pass) | Release 1.5 (fourteenth pass) | State of release 1.5 |
+| Target | Specification | Release 1.4 (twelfth pass) | Release 1.6 (fifteenth pass) | State of release 1.6 |
 |---|---|---|---|---|
-| Cells | about 31,000 planned, 62,000 locked ceiling | 48,570 cells, buffers and ties aside (the size check; 101,082 with ABC's buffers, which the flow removes before placement), 65,836 placed | 49,357 cells, buffers and ties aside (the size check; 102,742 with ABC's buffers), 70,446 placed | within the ceiling |
-| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | same outline; 58% utilization at global route | same outline; 59% utilization at global route | met |
-| Setup, every corner, 8.51 ns | WNS at least 0 | +0.099 ns slow (`u_link_ti/read_pointer[1]` to `u_child_table_hi` A_MEN), +1.699 typical, +2.517 fast | +0.027 ns slow, +1.936 typical, +2.626 fast | met |
-| Hold, every corner | WNS at least 0 | +0.023 ns fast, +0.074 typical, +0.141 slow, after 2 hold buffers of the ECO stage | +0.018 ns fast, +0.114 typical, +0.226 slow, after 304 delay cells of the hold patch stage | met |
-| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 94.7 ps; 0.280 ns slow, 0.207 typical, 0.174 fast, 0 of 891 port registers over; clocks 16 of 16 | 115.6 ps; 0.306 ns, 0 port registers over; clocks 16 of 16 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits (worst SRAM output `u_extent_bank_0` A_DOUT[9] 62.6 fF against 64, slow); electrical 19 of 19 | `u_parent_table_hi/u_sram/B_DIN[31]` 0.648 ns against 0.5952 at the slow corner, func and shift; every other pin within its limits, fanout on clock nets too; electrical 17 of 19 | open: one SRAM input's slew (`signoff/pending`) |
+| Cells | about 31,000 planned, 62,000 locked ceiling | 48,570 cells, buffers and ties aside (the size check; 101,082 with ABC's buffers, which the flow removes before placement), 65,836 placed | 49,313 cells, buffers and ties aside (the size check; 102,732 with ABC's buffers), 69,422 placed | within the ceiling |
+| Outline | fixed at 1,975.68 x 2,634.24 um (locked at most 5,204,500 um2) | same outline; 58% utilization at global route | same outline; 58% utilization | met |
+| Setup, every corner, 8.51 ns | WNS at least 0 | +0.099 ns slow (`u_link_ti/read_pointer[1]` to `u_child_table_hi` A_MEN), +1.699 typical, +2.517 fast | +0.036 ns slow (`u_link_hi/read_pointer[0]` to the enable of write steering's held gate), +1.663 typical, +2.445 fast | met |
+| Hold, every corner | WNS at least 0 | +0.023 ns fast, +0.074 typical, +0.141 slow, after 2 hold buffers of the ECO stage | +0.020 ns fast, +0.118 typical, +0.044 slow, after 4 delay cells of the hold patch stage | met |
+| Clock pin slew, port register skew | 150 ps at typical; 3% of the period or 500 ps of the mean | 94.7 ps; 0.280 ns slow, 0.207 typical, 0.174 fast, 0 of 891 port registers over; clocks 16 of 16 | 95.4 ps; 0.435 ns slow (`ho_data[5]`), 0.350 typical, 0.279 fast, 0 of 891 port registers over; clocks 16 of 16 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | every pin within its limits (worst SRAM output `u_extent_bank_0` A_DOUT[9] 62.6 fF against 64, slow); electrical 19 of 19 | every pin within its limits (worst slew `u_parent_table_hi` A_ADDR[2] 0.543 ns against 0.5952, worst capacitance `u_parent_table_lo` A_DOUT[12] 62.8 fF against 64, slow); electrical 19 of 19 | met |
 | Edges, halos, layers, taps, scan | as specified, 16 chains | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains, and its bad case fails | placement 3 of 3 and grid 7 of 7; the project's floorplan and scan check on the hold patch database 13 of 13; shift simulation of its netlist 16 of 16 chains, and its bad case fails | met |
 | Memory BIST | all twelve SRAMs, shown by netlist simulation | gate-level bench 24 of 24 | gate-level bench 24 of 24 | met |
-| Power, static IR drop | reported; 1.6% at peak power | 75.87 mW on `test=workload` (power 4 of 4); 0.52% (VDD, 6.19 mV) and 0.49% (VSS, 5.93 mV) | 78.41 mW on `test=workload` (power 4 of 4); 0.53% (6.32 mV, ir 2 of 2) | met |
-| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 61.9% (VDD) and 71.2% (VSS, 4 segments over), every other layer and via at most 19.3% (`make grid-maps` on the sign-off run's ir results, `runs/grid_maps_pass12.txt`) | drop 0.66% (VDD) and 0.64% (VSS); Metal1 rails 80.6% (VDD, 16 segments over) and 97.4% (VSS, 21 over), every other layer and via at most 20.1% (`make grid-maps`, `runs/grid_maps_pass14.txt`) | open: Metal1 (`grid_maps_metal1`) |
+| Power, static IR drop | reported; 1.6% at peak power | 75.87 mW on `test=workload` (power 4 of 4); 0.52% (VDD, 6.19 mV) and 0.49% (VSS, 5.93 mV) | 77.51 mW on `test=workload` (power 4 of 4); 0.53% (VDD, 6.33 mV) and 0.52% (VSS, 6.23 mV), ir 2 of 2 | met |
+| Drop and electromigration at 1.25 times | drop 2%, straps and vias under 70% of DC at 125 C | drop 0.65% (VDD) and 0.62% (VSS); Metal1 rails 61.9% (VDD) and 71.2% (VSS, 4 segments over), every other layer and via at most 19.3% (`make grid-maps` on the sign-off run's ir results, `runs/grid_maps_pass12.txt`) | drop 0.66% (VDD) and 0.65% (VSS); Metal1 rails 90.6% (VDD, 16 segments over) and 66.1% (VSS), every other layer and via at most 19.4% (`make grid-maps`, `runs/grid_maps_pass15.txt`) | open: Metal1 VDD (`grid_maps_metal1`) |
 | Routing, antenna, DRC, LVS | clean | 0 router markers; routing 6 of 6, antenna 0 nets, DRC 3 of 3 (862 rules, density not checked), LVS 13 of 13 | 0 router markers; routing 6 of 6, antenna 1 of 1, DRC 3 of 3, LVS 13 of 13 | met |
-| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 4 VDD spans over, worst 77.2% on a span with no cells, whose current is all the solve's end-to-end term; 71.8% without that term; VSS worst 63.4% (`make rail-bound` on the same run, `runs/rail_bound_pass12.txt`) | 5 VDD spans over, worst 99.4%, 81.4% without the end-to-end term; 1 VSS span, worst 104.7%, 68.7% without it (`make rail-bound`, `runs/rail_bound_pass14.txt`) | open (`rail_span_bound`) |
-| Port budgets, read back from the views | every port path within its budget | `make views views-check VIEW_BUILD=build/flow12s/eco2/hold`: 27 passed; tightest target out `to_data[9]` +0.795 ns, host in `hi_data[30]` +1.337 ns, target in `to_ready` +1.370 ns (slow) | `make views views-check VIEW_BUILD=build/flow14/eco/hold`: 27 passed; tightest target out `to_data[1]` +1.178 ns, host in `hi_data[30]` +1.191 ns, target in `to_ready` +1.592 ns (slow) | met |
+| Metal1 rail spans at 1.25 times (own solve) | under 70% of DC at 125 C | 4 VDD spans over, worst 77.2% on a span with no cells, whose current is all the solve's end-to-end term; 71.8% without that term; VSS worst 63.4% (`make rail-bound` on the same run, `runs/rail_bound_pass12.txt`) | 5 VDD spans over, worst 112.7%, 62.3% without the end-to-end term; 7 VSS spans, worst 152.8%, 71.4% without it (`make rail-bound`, `runs/rail_bound_pass15.txt`) | open (`rail_span_bound`) |
+| Port budgets, read back from the views | every port path within its budget | `make views views-check VIEW_BUILD=build/flow12s/eco2/hold`: 27 passed; tightest target out `to_data[9]` +0.795 ns, host in `hi_data[30]` +1.337 ns, target in `to_ready` +1.370 ns (slow) | `make views views-check VIEW_BUILD=/work/clone15/build/flow/eco/hold`: 27 passed; tightest target out `to_data[2]` +0.921 ns, target in `to_ready` +1.214 ns, host in `hi_data[30]` +1.366 ns (slow) | met |
 
 The saturation window's link load is in `runs/saturation_load.rst` (release 1.1's bench): the target links carry a
 descriptor in 99.7% (out) and 93.8% (in) of its cycles, the host links in 37.4% (in) and 12.6% (out), since every
@@ -99,7 +98,9 @@ Release 1.4 moves the release step's reads to port B of the parent table, for `t
 write steering's live check, for its one failing setup path (`runs/twelfth_pass.rst`). The queue of burst ends
 and the side slot in every free cycle (`fc35215`, `552d321`) are for the fourth window of `test=mixed_throughput`,
 which fails on the release 1.4 RTL (`runs/thirteenth_pass.rst`), and are laid out in release 1.5
-(`runs/fourteenth_pass.rst`). A later RTL change needs a reason from a report, a review or a failing test,
+(`runs/fourteenth_pass.rst`). The insertion of burst ends while four wait in write steering's queue of eight
+(`a7be91e`) is for the fifth window, which fails on the release 1.5 RTL, and is laid out in release 1.6
+(`runs/fifteenth_pass.rst`). A later RTL change needs a reason from a report, a review or a failing test,
 and is listed with it in `runs/`.
 
 ## Releases
@@ -108,6 +109,7 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
+| 1.6 | fifteenth pass (`runs/fifteenth_pass.rst`): clean clone, RTL of `a7be91e`, every stage at `858f7bd` (12 threads) but the hold patch stage, which ran again at `5a4b021` after a first run of it was stopped; sign-off in the clone at `ac57018` | not signed off: SIGNOFF PASS (`--record`, 29 checks), but the own grid maps (Metal1 VDD) and rail span solve fail, both in `signoff/pending` | burst ends inserted while four wait in write steering's queue of eight; fifth window of `test=mixed_throughput`; inner delay chain links shrunk to `sg13g2_buf_8` and every delay buffer kept apart on the rails; hold patch stage sizes routed slew misses and repairs setup that the ECO stage's routing lost |
 | 1.5 | fourteenth pass (`runs/fourteenth_pass.rst`): RTL of `552d321`; synthesis to stitching with the scripts of `e4277a6`, clock tree to the final database with those of `d3d4259`, clock root session and ECO stage with those of `e7bae59`, hold patch stage with those of `b6cbad0` (`build/flow14`, 8 threads), in the working tree; sign-off with the scripts of `b6cbad0` | not signed off: SIGNOFF FAIL (`--record`, 28 checks pass; electrical fails on one SRAM input's slew, now in `signoff/pending`), and the own grid maps and rail span solve fail; `--release` not run | queue of burst ends in write steering; side slot in every free cycle and an insertion bound of 7; fourth window of `test=mixed_throughput`; rounds of `test=completions` on a released parent's waiting burst end; clock tree nets over 8 loads split by copies of their driver; a late link's port gate fed from a higher tree level; far clock gate roots moved to their gates ahead of the ECO stage; hold patch in rounds with antenna repair |
 | 1.4 | twelfth pass (`runs/twelfth_pass.rst`): `make final` to the tree stage with the RTL of `acd6a18`, global route on with the scripts of `e074d6a`, ECO and hold patch stages with those of `1c0255c` (`build/flow12s/eco2/hold`), in the working tree; sign-off at `4664e5d` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c007ecc` on the same database), but the own grid maps and rail span solve fail on Metal1, both in `signoff/pending` | release step reads on port B of the parent table; copy stage's live bits in registers; global route spreads strong clock buffers along the rails; ECO stage puts a load buffer at its pin; ring bridge crossing named by its registers |
 | 1.3 | eleventh pass (`runs/eleventh_pass.rst`): `make final eco hold` in the working tree with the RTL and scripts of `d1b7116`; sign-off at `5409214` | not signed off: SIGNOFF OPEN, 26 checks pass, clocks, electrical and the descriptor rate goal open, and the own grid maps and rail span solve fail, all in `signoff/pending`; `--release` not run, since it allows nothing open | command queue and command limit for the host link after a burst; third window of `test=mixed_throughput` and `test=mixed_lockstep`; bench figure judged by its goal; global route keeps buffers in its incremental repairs; ECO stage delays a clock gate whose enable misses setup |
@@ -116,12 +118,13 @@ Releases are named by the commit of their build, since git tags do not travel wi
 | 1.1, first build (superseded) | eighth pass (`runs/eighth_pass.rst`): flow stages at `7cf3d49`, ECO stage and sign-off at `1d40825` | not signed off: SIGNOFF PASS and `--release` SIGNOFF PASS, but Metal1 rails over 70% at 125 C in the grid maps | replaced by the ninth pass, which is built at one commit and passes the grid maps |
 | 1.0 | sixth pass (`runs/sixth_pass.rst`): clean clone, `make final` at `0f2f9b3`, sign-off at `5d17d4e` on `build/flow` | SIGNOFF OPEN (3 SRAM input slews at slow), `--release` not run | first release |
 
-Release 1.5's database is the fourteenth pass's hold patch build (`build/flow14/eco/hold`). The stages ran in the
-working tree, not in a clean clone, with the commits named in the table. Among the files that the clock tree stage
-read, later commits change only `flow/clock_fanout.tcl`, by adding `place_gate_roots`, which that stage does not call. The ECO, clock root and hold patch stages (`flow/eco.tcl`, `flow/clock_roots.tcl`,
-`flow/eco_hold.tcl`) are part of the build, and no ECO script or metal patch of an earlier database is needed by it or
-kept outside it. Release 1.4's database is the twelfth pass's hold patch build (`build/flow12s/eco2/hold`), release
-1.3's the eleventh pass's hold patch build at `d1b7116`, release 1.2's the tenth pass's at `d7cb2f2`, and release
+Release 1.6's database is the fifteenth pass's hold patch build, made in the clean clone `/work/clone15` at
+`858f7bd` (`build/flow`, 12 threads, `make hold THREADS=12`), with the hold patch stage run again after the clone was
+brought to `5a4b021`, which changes only `flow/eco_hold.tcl`. The ECO, clock root and hold patch stages
+(`flow/eco.tcl`, `flow/clock_roots.tcl`, `flow/eco_hold.tcl`) are part of the build, and no ECO script or metal patch
+of an earlier database is needed by it or kept outside it. Release 1.5's database was the fourteenth pass's hold patch
+build in the working tree (`build/flow14/eco/hold`), release 1.4's the twelfth pass's (`build/flow12s/eco2/hold`),
+release 1.3's the eleventh pass's hold patch build at `d1b7116`, release 1.2's the tenth pass's at `d7cb2f2`, and release
 1.1's the ninth pass's ECO build at `78a0863`.
 
 ## Building
@@ -134,9 +137,9 @@ Make `build/` a link to a folder outside the checkout if you want the results to
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis to placement with the floorplan check, its bad cases and the early sign-off |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid and placement into `build/flow/` |
-| `make stitch cts groute route final` | scan stitching, clock tree (with a copy of each tree driver that the tree builder leaves over 8 loads, `flow/clock_fanout.tcl`, and the port gate of a link whose port registers come over 0.35 ns late fed from a higher tree level, `flow/port_skew.tcl`), global routing (with the spread of strong clock buffers along the Metal1 rails, the split of slow clock leaves and the repairs), detailed routing (`route_detailed`, then the antenna rounds in `route`), fill and GDS |
+| `make stitch cts groute route final` | scan stitching, clock tree (with the inner links of the tree builder's delay chains shrunk to `sg13g2_buf_8`, `flow/clock_spread.tcl`, a copy of each tree driver that the tree builder leaves over 8 loads, `flow/clock_fanout.tcl`, and the port gate of a link whose port registers come over 0.35 ns late fed from a higher tree level, `flow/port_skew.tcl`), global routing (with the spread of delay buffers and strong clock buffers along the Metal1 rails, the split of slow clock leaves and the repairs), detailed routing (`route_detailed`, then the antenna rounds in `route`), fill and GDS |
 | `make eco` | on the routed database, as a build of its own (`build/flow/eco`): a session first moves each clock gate's root buffer that lies over 100 um from its gate to the gate's side and routes its nets again (`flow/clock_roots.tcl`); then, on an extraction of that database, if setup, hold, slew, capacitance, clock tree fanout, clock pin slew, port register skew, router markers and antennas all pass, the database is copied unchanged; otherwise the clock gates of a link whose port registers come early are delayed together (`flow/port_skew.tcl`), slow clock leaves are split, drivers of slew and capacitance misses sized up (or their loads buffered at the pin where no larger drive exists), setup sized and hold repaired, the port gate of a link whose port registers come over 0.45 ns late fed from a higher tree level and each clock tree net over 8 loads split by copies of its driver, pins still over the antenna ratio after a round of diodes buffered, and the changed nets routed again (`ECO_SPEF_DIR` names the parasitics of an earlier extraction or sign-off run instead, which fit only where no root moved) |
-| `make hold` | on the ECO build's routed database, as a build of its own (`build/flow/eco/hold`): a delay cell ahead of each endpoint under 0.02 ns of hold at any corner on the ECO build's extraction (the kit's longest where it misses by over 0.1 ns), timed again and one more added where the bar is still missed, up to four in a row; only the nets of the new cells routed again, with up to two rounds of antenna diodes; the database is copied unchanged when no endpoint is under |
+| `make hold` | on the ECO build's routed database, as a build of its own (`build/flow/eco/hold`), timed on the ECO build's extraction: the drivers of pins within 3% of a slew or capacitance limit sized, setup under 0.02 ns repaired by sizing, pin swaps and buffers, then a delay cell ahead of each endpoint under 0.02 ns of hold at any corner (the kit's longest where it misses by over 0.1 ns), timed again and one more added where the bar is still missed, up to four in a row; only the nets of the new and sized cells routed again, with up to two rounds of antenna diodes; stops if its own extraction leaves a pin over a slew or capacitance limit; the database is copied unchanged when nothing is under its bar |
 | `make signoff` | the whole sign-off run on the hold patch build's database, which is the database that the figures above come from (`SIGNOFF_BUILD` names another build) |
 | `make views views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC for the chip owner from the hold patch database (`VIEW_BUILD`), and their read-back against the port budgets |
 | `make model` | the two Murphi models of the exchange protocol (outside CI) |
