@@ -40,7 +40,7 @@ and ``to_`` over 1,200 cycles, since ``ti_`` is not offered in every cycle there
 
 The first four windows and ``test=mixed_lockstep`` read 1.0000 before and after, with no stall on either link. A probe
 outside the committed bench, with 48 writes in turn at QUEUE_DEPTH 1, gave the same 1,200 on ``hi_`` and ``to_`` and 64
-stall cycles on ``ti_``. A second probe with all 108 in turn showed nothing, because no write ends inside its window. ``make model`` passes; the models hold one burst end, so
+stall cycles on ``ti_``. A second probe with all 108 in turn showed nothing, because no write ends inside its window. ``make model`` passes and ``make -C model mutant`` gives a counterexample for each of its 7 mutants; the models hold one burst end, so
 neither the queue nor the insertion under backlog is in them.
 
 Delay chains on the Metal1 rails
@@ -67,7 +67,8 @@ The ECO stage sizes slew and capacitance misses before it routes, and on release
 ``u_parent_table_hi/u_sram/B_DIN[31]`` at 0.648 ns behind a ``sg13g2_buf_1``. The hold patch stage now sizes the
 driver of every pin within 3% of a limit on the ECO stage's extraction, legalizes the sized cells with its delay
 cells, routes their nets again, and stops with an error if its own extraction leaves any pin over a limit
-(``858f7bd``). A trial on the fourteenth pass's ECO database sized that buffer to ``sg13g2_buf_2`` and ended with no
+(``858f7bd``). The stop's three lines, run alone on the fourteenth pass's ECO database and extraction, end with
+``[ERROR FLW-0056] hold patch left 1 pins over their slew or capacitance limit: u_parent_table_hi/u_sram/B_DIN[31]``. A trial on the fourteenth pass's ECO database sized that buffer to ``sg13g2_buf_2`` and ended with no
 pin over a limit.
 
 The first hold patch run on this layout added its delay cells but had no setup step, while the ECO stage's routing
@@ -196,6 +197,6 @@ Not done
 - The global-route stage ended at -1.682 ns (an ``sg13g2_o21ai_1`` 460 um from its two SRAM loads, on 0.409 pF after
   the antenna round); detailed routing was started on it, and the ECO stage buffered that driver. Why the antenna
   round lengthened the net was not traced.
-- ``make four-state`` and ``make -C model mutant`` were not run on the RTL of ``a7be91e``.
+- ``make four-state`` passes on the RTL of ``a7be91e`` (1,539 cycles, no control output X or Z, run at ``f716737``).
 - The fifth window judges ``hi_`` and ``to_`` only, and a miss there lowers the run's figure without failing the run
   itself, as in the other windows; the locked goal fails it.
