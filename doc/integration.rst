@@ -498,7 +498,7 @@ What is not signed off
 
 The block is not signed off while any row stands in ``signoff/pending``. Releases 1.1, 1.2 and 1.4 passed the sign-off
 command (SIGNOFF PASS, 29 checks), but the project's own rail checks failed on each, and releases 1.3 and 1.5 failed
-the command. Release 1.6 passes it (SIGNOFF PASS, 29 checks), and the project's own rail checks fail on it
+the command. Release 1.6 passes it (SIGNOFF PASS, 29 checks, and 30 with ``--release``), and the project's own rail checks fail on it
 (``runs/fifteenth_pass.rst``). These items stay open:
 
 .. list-table::

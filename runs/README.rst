@@ -570,7 +570,7 @@ file give the cause and the fix for the runs that decided something.
      - 2,919,120 (global route)
      - :doc:`fifteenth_pass`
    * - fifteenth pass, hold patch at ``5a4b021`` (12 threads), hold patch database
-     - sign-off, SIGNOFF PASS, 29 checks pass; own grid maps (Metal1 VDD) and rail span solve fail
+     - sign-off, SIGNOFF PASS, 29 checks pass; ``--release`` 30 pass; own grid maps (Metal1 VDD) and rail span solve fail
      - +0.036 (0)
      - +0.044 / +0.020
      - 0

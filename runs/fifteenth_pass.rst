@@ -177,7 +177,9 @@ patch database, ended SIGNOFF PASS with 29 checks (``runs/signoff_pass15_excerpt
      - 3 of 3, 13 of 13
      - 3 of 3, 13 of 13
 
-The record check wrote the run's 19 figures to ``runs/signoff.csv``. The project's own checks on the same database:
+The record check wrote the run's 19 figures to ``runs/signoff.csv`` (``8fae885``). ``signoff run --release`` in the
+clone at ``8fae885`` on the same database (``build/signoff15r``) ended SIGNOFF PASS with 30 checks, the record
+compared (21 of 21). The project's own checks on the same database:
 
 - ``make views views-check``: 27 passed; tightest at the slow corner ``target out`` (``to_data[2]``, +0.921 ns),
   ``target in`` (``to_ready``, +1.214 ns), ``host in`` (``hi_data[30]``, +1.366 ns).

@@ -13,7 +13,7 @@ twelve SRAM macros.
 clean clone at `858f7bd` with the hold patch stage of `5a4b021` (`runs/fifteenth_pass.rst`). `make signoff THREADS=12
 SIGNOFF_FLAGS=--record` on its hold patch database ended SIGNOFF PASS with 29 checks, DRC 3 of 3, LVS 13 of 13 and
 electrical 19 of 19 among them (setup +0.036 ns, hold +0.020 ns, port register skew 0.435 ns,
-`runs/signoff_pass15_excerpt.txt`). The project's own Metal1 checks at 1.25 times peak power and 125 C still fail,
+`runs/signoff_pass15_excerpt.txt`), and `signoff run --release` on the same database at `8fae885` with 30. The project's own Metal1 checks at 1.25 times peak power and 125 C still fail,
 and stand in `signoff/pending`:
 
 - `make grid-maps`: 16 VDD rail segments over 70% of the limit, worst 90.6%; VSS passes at 66.1%,
@@ -109,7 +109,7 @@ Releases are named by the commit of their build, since git tags do not travel wi
 
 | Release | Build | Sign-off | What changed from the one before |
 |---|---|---|---|
-| 1.6 | fifteenth pass (`runs/fifteenth_pass.rst`): clean clone, RTL of `a7be91e`, every stage at `858f7bd` (12 threads) but the hold patch stage, which ran again at `5a4b021` after a first run of it was stopped; sign-off in the clone at `ac57018` | not signed off: SIGNOFF PASS (`--record`, 29 checks), but the own grid maps (Metal1 VDD) and rail span solve fail, both in `signoff/pending` | burst ends inserted while four wait in write steering's queue of eight; fifth window of `test=mixed_throughput`; inner delay chain links shrunk to `sg13g2_buf_8` and every delay buffer kept apart on the rails; hold patch stage sizes routed slew misses and repairs setup that the ECO stage's routing lost |
+| 1.6 | fifteenth pass (`runs/fifteenth_pass.rst`): clean clone, RTL of `a7be91e`, every stage at `858f7bd` (12 threads) but the hold patch stage, which ran again at `5a4b021` after a first run of it was stopped; sign-off in the clone at `ac57018` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `8fae885` on the same database), but the own grid maps (Metal1 VDD) and rail span solve fail, both in `signoff/pending` | burst ends inserted while four wait in write steering's queue of eight; fifth window of `test=mixed_throughput`; inner delay chain links shrunk to `sg13g2_buf_8` and every delay buffer kept apart on the rails; hold patch stage sizes routed slew misses and repairs setup that the ECO stage's routing lost |
 | 1.5 | fourteenth pass (`runs/fourteenth_pass.rst`): RTL of `552d321`; synthesis to stitching with the scripts of `e4277a6`, clock tree to the final database with those of `d3d4259`, clock root session and ECO stage with those of `e7bae59`, hold patch stage with those of `b6cbad0` (`build/flow14`, 8 threads), in the working tree; sign-off with the scripts of `b6cbad0` | not signed off: SIGNOFF FAIL (`--record`, 28 checks pass; electrical fails on one SRAM input's slew, now in `signoff/pending`), and the own grid maps and rail span solve fail; `--release` not run | queue of burst ends in write steering; side slot in every free cycle and an insertion bound of 7; fourth window of `test=mixed_throughput`; rounds of `test=completions` on a released parent's waiting burst end; clock tree nets over 8 loads split by copies of their driver; a late link's port gate fed from a higher tree level; far clock gate roots moved to their gates ahead of the ECO stage; hold patch in rounds with antenna repair |
 | 1.4 | twelfth pass (`runs/twelfth_pass.rst`): `make final` to the tree stage with the RTL of `acd6a18`, global route on with the scripts of `e074d6a`, ECO and hold patch stages with those of `1c0255c` (`build/flow12s/eco2/hold`), in the working tree; sign-off at `4664e5d` | not signed off: SIGNOFF PASS (`--record`, 29 checks) and `--release` SIGNOFF PASS (30 checks, at `c007ecc` on the same database), but the own grid maps and rail span solve fail on Metal1, both in `signoff/pending` | release step reads on port B of the parent table; copy stage's live bits in registers; global route spreads strong clock buffers along the rails; ECO stage puts a load buffer at its pin; ring bridge crossing named by its registers |
 | 1.3 | eleventh pass (`runs/eleventh_pass.rst`): `make final eco hold` in the working tree with the RTL and scripts of `d1b7116`; sign-off at `5409214` | not signed off: SIGNOFF OPEN, 26 checks pass, clocks, electrical and the descriptor rate goal open, and the own grid maps and rail span solve fail, all in `signoff/pending`; `--release` not run, since it allows nothing open | command queue and command limit for the host link after a burst; third window of `test=mixed_throughput` and `test=mixed_lockstep`; bench figure judged by its goal; global route keeps buffers in its incremental repairs; ECO stage delays a clock gate whose enable misses setup |
