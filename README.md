@@ -4,7 +4,7 @@ Marquee-IOS is the virtual-volume I/O splitter of a SAN switch blade, built as o
 117.5 MHz. Host command descriptors enter on the west edge. The block looks up each command's volume and extents,
 cuts it at an extent boundary, copies writes to a mirror target and sends up to four child commands east. Target
 responses come back on the east edge and leave on the west edge, with the children's statuses merged into one host
-response. It holds about 49,400 logic cells after synthesis, 70,400 once placed with its clock tree and repairs, and
+response. It holds about 49,300 logic cells after synthesis, 69,400 once placed with its clock tree and repairs, and
 twelve SRAM macros.
 
 ![Layout](doc/layout.png)
@@ -13,8 +13,8 @@ twelve SRAM macros.
 clean clone at `858f7bd` with the hold patch stage of `5a4b021` (`runs/fifteenth_pass.rst`). `make signoff THREADS=12
 SIGNOFF_FLAGS=--record` on its hold patch database ended SIGNOFF PASS with 29 checks, DRC 3 of 3, LVS 13 of 13 and
 electrical 19 of 19 among them (setup +0.036 ns, hold +0.020 ns, port register skew 0.435 ns,
-`runs/signoff_pass15_excerpt.txt`), and `signoff run --release` on the same database at `8fae885` with 30. The project's own Metal1 checks at 1.25 times peak power and 125 C still fail,
-and stand in `signoff/pending`:
+`runs/signoff_pass15_excerpt.txt`), and `signoff run --release` on the same database at `8fae885` with 30. The
+project's own Metal1 checks at 1.25 times peak power and 125 C still fail, and stand in `signoff/pending`:
 
 - `make grid-maps`: 16 VDD rail segments over 70% of the limit, worst 90.6%; VSS passes at 66.1%,
 - `make rail-bound`: 5 VDD spans and 7 VSS spans over 70%, worst 112.7% and 152.8% (62.3% and 71.4% without the
