@@ -53,7 +53,7 @@ beside a strong tree buffer (``clkbuf_3_2_0_clk``, ``clkbuf_4_12_0_clk_regs``). 
 gave 20 uW for each delay buffer and 26 to 27 uW for those tree buffers. The tree builder balances the clock gates
 against the registers with 348 such ``sg13g2_buf_16`` on the ungated clock, 258 of which drove only the next link of
 their chain (median 19.5 um). The global-route stage's spread keeps strong clock drivers apart only where their net
-spans 150 um, which no inner chain link reaches.
+spans 150 um, which few inner chain links reach (median 19.5 um).
 
 The clock tree stage now turns each inner link within 60 um into ``sg13g2_buf_8``, which draws half the internal power
 at about the same delay, and the spread takes every delay buffer whatever its span (``858f7bd``). A trial on the
@@ -199,6 +199,11 @@ Not done
 - The global-route stage ended at -1.682 ns (an ``sg13g2_o21ai_1`` 460 um from its two SRAM loads, on 0.409 pF after
   the antenna round); detailed routing was started on it, and the ECO stage buffered that driver. Why the antenna
   round lengthened the net was not traced.
+- The setup repair and the slew sizing of the hold patch stage mend on the routed result what the ECO stage's own
+  routing lost. The deeper cause, that the ECO stage moves neighbours of its load buffers and routes all their nets
+  again, is not changed.
+- The fifth window's loop in ``tb/tb_marquee_ios.sv`` repeats the fourth window's (burst of reads, grid, counting,
+  drain). One task for both would take a dozen counters by reference, so the two loops stay apart.
 - ``make four-state`` passes on the RTL of ``a7be91e`` (1,539 cycles, no control output X or Z, run at ``f716737``).
 - The fifth window judges ``hi_`` and ``to_`` only, and a miss there lowers the run's figure without failing the run
   itself, as in the other windows; the locked goal fails it.

@@ -49,7 +49,7 @@ sign-off run, and from `make bench-depths` and `make bench-lockstep` at `858f7bd
 | Target | Specification | Release 1.4 (twelfth pass) | Release 1.6 (fifteenth pass) | State of release 1.6 |
 |---|---|---|---|---|
 | Command rate | one host command every four cycles, the same at every queue depth from 1 to 3 | 3.99 cycles per command (`test=throughput`, split mirrored writes back to back) at QUEUE_DEPTH 1, 2 and 3. In the fourth window of `test=mixed_throughput`, with four writes ending together once every 64 data frames, 250 commands in 1,000 cycles at each depth (release 1.4's RTL: 244, 243 and 242) | bench; `make bench-depths` | met |
-| Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`: 1.0000 at QUEUE_DEPTH 1, 2 and 3, the least of `hi_` and `ti_` over four windows of 1,000 cycles, with no stall or idle cycle on either link, and of `hi_` and `to_` over a fifth of 1,200 cycles, with no stall on `hi_`. The third window follows a burst of commands from an idle block with the write data of four writes interleaved, and in the fourth four writes of 16 blocks end in four consecutive data cycles once every 64 data frames (release 1.4's RTL: 0.9520, 0.9480 and 0.9520 on `hi_`). In the fifth, 16 writes of 16 blocks end in 16 consecutive data cycles and each read returns one data frame and a status, so `ti_` is not offered in every cycle and gives 19 to 25 cycles to inserted burst ends (release 1.5's RTL: 1,150, 1,151 and 1,154 of 1,200 taken on `hi_`, 50, 49 and 46 stall cycles). `test=mixed_lockstep`, four writes of 64 blocks ending within four frames of each other (not a sign-off run): 1.0000 at each depth | bench; `make bench-depths`; `make bench-lockstep` | met |
+| Descriptor rate | one descriptor per cycle in each direction while commands arrive every four cycles, the same at every queue depth from 1 to 3 | `test=mixed_throughput`: 1.0000 at QUEUE_DEPTH 1, 2 and 3, the least of `hi_` and `ti_` over four windows of 1,000 cycles, with no stall or idle cycle on either link, and of `hi_` and `to_` over a fifth of 1,200 cycles, with no stall on `hi_`. The third window follows a burst of commands from an idle block with the write data of four writes interleaved, and in the fourth four writes of 16 blocks end in four consecutive data cycles once every 64 data frames (release 1.4's RTL: 0.9520, 0.9480 and 0.9520 on `hi_`). In the fifth, 16 writes of 16 blocks end in 16 consecutive data cycles and each read returns one data frame and a status, so `ti_` is not offered in every cycle, and it stalls in 19 to 25 cycles while burst ends are inserted (release 1.5's RTL: 1,150, 1,151 and 1,154 of 1,200 taken on `hi_`, 50, 49 and 46 stall cycles). `test=mixed_lockstep`, four writes of 64 blocks ending within four frames of each other (not a sign-off run): 1.0000 at each depth | bench; `make bench-depths`; `make bench-lockstep` | met |
 | Command latency, no contention | first child within 10 cycles | at most 10 | bench, every run | met, with no cycle to spare |
 | Return latency, no contention | within 8 cycles | at most 6 | bench, every run | met |
 | Bench | every run passes | 16 of 16 bench items (12 runs, 20.8 s of simulation) | bench | met |
